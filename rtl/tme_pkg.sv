@@ -5,7 +5,7 @@ package tme_pkg;
   localparam int PARTITIONS   = 8;
   localparam int LIST_ENTRIES = 1024;
 
-  // Credit depths, each one credit round trip (the specification derives them)
+  // Credit depths: a four-cycle round trip and two spare, derived in the specification
   localparam int HDR_DEPTH   = 6;
   localparam int POST_DEPTH  = 6;
   localparam int CPL_CREDITS = 6;
