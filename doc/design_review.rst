@@ -1,0 +1,214 @@
+==========================
+Joist-TME design review
+==========================
+
+The plan was reviewed before design work by working concrete cases through
+it. Findings 1 to 12 come from the review of the architecture and findings
+13 to 16 from the second review of the plan. Every fix is in the
+specification, and none eases a requirement. Finding 13 replaces the shared
+completion pool, and with it the fix of finding 12.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 30 20
+
+   * - #
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - 1
+     - With empty lists, header H1 and post P1 of one key arrive in cycle 0
+       and post P2 of the same key in cycle 1. P1 takes H1 in flight and P2,
+       which also saw H1 in flight, takes it again, so two completions name
+       H1's descriptor and P2 is never posted. Likewise with a full UMQ, H
+       overflows and a post of the same cycle still takes it.
+     - high
+     - A request may take an older one in flight only after missing its
+       own whole list, and only if the older one will be stored (missed, not
+       taken, append list not full). The one-cycle resolve loop keeps a
+       taken bit per request in flight.
+     - matcher testbench, run test=collide (three requests at offsets 0 to
+       3, append list empty and full); both Murphi models, with each check
+       removed as a seeded fault
+   * - 2
+     - A receive for a rare tag stays in row 0 while 1,023 receives of
+       another context are posted and matched behind it. The head never
+       moves, the rows run out with a handful of valid entries and the next
+       miss overflows. On the way each header walks up to 250 empty rows.
+     - high
+     - The OR of each row's valid bits lets the head and every walk skip
+       empty rows. With no free row and fewer than 1,024 valid entries the
+       list compacts in order. Overflow happens only at 1,024 valid entries.
+       While such an entry pins the head row, hits taken from the next row
+       run at four fifths, a limit that the specification states.
+     - matcher testbench, runs test=longlived (no overflow, rate reported
+       against four fifths) and test=full (overflow at 1,024, none at
+       1,023); top testbench, run test=overflow
+   * - 3
+     - Headers match receives in order, one per cycle. The header in compare
+       while the previous one empties the head row sees the old row, misses
+       and walks, so every fourth header costs two cycles: 67% of the rate
+       at four lanes and 50% at two.
+     - high
+     - Every search compares the head and next rows in one cycle, and the
+       resolve loop uses the next row's hits when the head row has just
+       emptied.
+     - top testbench, run test=workload (``hit_rate_pct`` with lists that
+       span several rows)
+   * - 4
+     - Row r is written when the tail moves on to r+1, and the next-row
+       prefetch then reads r+1 from the SRAM, which still holds the previous
+       lap. A header matches the stale lane 0 and returns an old buffer.
+       Parity was checked only on SRAM reads, so an injected error was
+       reported or not depending on the list length.
+     - high
+     - The tail row is always taken from the tail register, and it has no
+       SRAM address until it is written (finding 14). Parity is checked on
+       every compare source.
+     - matcher testbench, runs test=wrap and test=parity (injection at short
+       and long lengths gives the same completion); Murphi pipeline model
+   * - 5
+     - With both resets released together the core accepted a send about
+       29 cycles before the threshold's handshake landed and classified it
+       against the power-up value. A core reset alone loaded the default
+       threshold while the ring register still read back the programmed one.
+     - high
+     - The core's copies reset to the ring registers' reset values. After a
+       core reset the core holds ``config_request`` until the ring has sent
+       the current values, and ``nh_ready`` and ``hp_ready`` stay low until
+       they land, so the reset need not be long.
+     - top testbench, runs test=reset_core, test=reset_ring and
+       test=reset_both (a send in the first accepted cycle with a programmed
+       threshold, from a random state)
+   * - 6
+     - The SRAM Liberty charges 1.345 pJ on every clock edge, so an SRAM
+       clocked every cycle draws 2.35 mW before its stated full-load power,
+       about 24 mW per matcher. At about 1.3 W/mm2 a 50 um bump array with
+       one point per bump reads about 2.2% at the top, above a 1.5% share,
+       while the matcher's own drop is about 0.2%.
+     - high
+     - Each SRAM clock is gated to the cycles that access it. The 2.5% is
+       split 0.7% in the matcher and 1.8% at the top. Each bump is fed as
+       points along the M9 straps under its pad.
+     - sign-off ir at both levels, with the bump points at the top
+   * - 7
+     - The kit's SRAM model writes the OR of the new and the old word.
+       After the first lap every rewritten row reads wrong, and in four-state
+       simulation a fresh row reads X.
+     - medium
+     - Own simulation models of both macros replace the word, and the
+       sign-off configuration names them as the macro models.
+     - matcher testbench, run test=wrap; sign-off gatesim
+   * - 8
+     - Rows 20 to 40 each hold one valid receive, matched one per cycle,
+       while receives are appended one per cycle. Each head advance needs a
+       row read and every fourth append a row write, 1.25 accesses per cycle
+       on one port, so the stream runs at 80%.
+     - medium
+     - None in this memory organization. The specification states the limit
+       of four fifths.
+     - matcher testbench, run test=sparse (rate reported against four
+       fifths)
+   * - 9
+     - Eight receives and eight unexpected messages with disjoint keys are
+       stored and each cycle a header and a post both hit. Two completions
+       are due per cycle and the port carries one, so the accept rate falls
+       to 50%.
+     - medium
+     - The rate applies to streams that need at most one completion per
+       cycle, and ``hit_rate_pct`` is defined that way. The specification
+       states the drain case.
+     - top testbench, runs test=workload and test=drain; matcher testbench,
+       run test=drain
+   * - 10
+     - The upstream node sends a threshold write in the first ring cycle
+       after ``ring_rst_n`` rises, while the synchronizer still holds the
+       node in reset, and the write is lost unseen. A status read during a
+       core reset alone is taken although the logic behind it is in reset.
+     - medium
+     - Frames carry an acknowledge, set only when the node and, for a
+       core-side register, the core are out of reset. The master retries a
+       frame without it, and the specification gives the earliest access.
+     - top testbench, runs test=reset_ring (a frame in the first ring cycle
+       after reset) and test=reset_core (a status read during a core reset)
+   * - 11
+     - About 6,800 scan flops at 0.3645 um2 leave about 0.067 um2 for each
+       of about 15,000 other cells. Hold on the 768 data and 20 control
+       inputs of the typical-only SRAM views needs 800 to 3,900 delay cells,
+       so the 146 x 157 um outline would run at 56 to 59%, not 52%.
+     - medium
+     - The outline is sized from the placed area with scan, hold and repair
+       included: about 152 x 166 um for the matcher and 650 x 408 um for the
+       top, fixed at RTL freeze from the routed area.
+     - floorplan check script (placed utilization) at the first placement;
+       the outline at RTL freeze
+   * - 12
+     - A FIFO of four 128-bit entries per completion bus is 4,096 flops,
+       which with the port, bus and ring registers makes about 9,400 flops,
+       two thirds of the 14,000-cell estimate before any mux.
+     - medium
+     - The shared pool first chosen here fails (finding 13). The collector
+       now has a buffer of six entries per bus, 6,144 flops, and the top's
+       estimate is raised to about 9,600 flops and 18,000 cells, within the
+       28,000 cells planned in the top's limits.
+     - sign-off size at the top (cell count at first synthesis)
+   * - 13
+     - With a credit round trip of about five cycles, a pool of 8 reserved
+       and 5 shared entries fails. A context in partition 0 streams and
+       stops, and its matcher keeps the shared credits because no port
+       returns them. A context in partition 1 then gets one completion per
+       5 cycles. If every matcher starts with 5 credits instead, 40
+       completions can arrive while ``cpl_ready`` is low, and 13 entries
+       overflow.
+     - high
+     - No shared pool. Each completion bus has its own buffer of exactly
+       ``CPL_CREDITS`` = 6 entries, more than the four-cycle credit round
+       trip, and exactly that many credits. This changes the architecture and the top's size
+       (finding 12).
+     - top testbench, runs test=workload (one context streaming in one
+       partition, then in another) and test=random (``cpl_ready`` low for
+       long stretches with all eight matchers completing)
+   * - 14
+     - The PRQ holds 1,022 entries in 255 full rows and a tail row of two,
+       and each cycle a header hits in the head row and a post is appended.
+       In the third cycle the post needs a new row while all 256 rows are
+       occupied with 1,021 valid entries, so the list compacts with about
+       255 reads and 255 writes. The rate is about three pairs per 510
+       cycles.
+     - high
+     - A row's SRAM address is freed once the head or next register holds
+       the row, and the tail row gets its address only when it is written.
+       Those rows keep their valid bits with their registers, so a list has
+       256 SRAM rows plus three register rows for 1,024 entries.
+     - matcher testbench, run test=compact (the nearly full stream must not
+       compact and must hold one pair per cycle)
+   * - 15
+     - A frame took several beats with no delimiter. When ``ring_rst_n``
+       falls after the node has taken two beats, the frame never returns
+       and the master, which retried only frames that came back without an
+       acknowledge, waits forever. When the reset ends during a later beat,
+       the node decodes data as a header and can write a wrong register.
+     - high
+     - A frame is exactly two beats and frames are separated by an idle
+       cycle. After reset the node drops its input until it has seen an
+       idle cycle. The master resends a frame that has not returned within
+       64 ``ring_clk`` cycles.
+     - top testbench, runs test=ring_cut and test=reset_ring (reset in each
+       beat of a frame)
+   * - 16
+     - Only ``ring_rst_n`` falls, close to the ring edge at which the node
+       loads a new threshold and raises its request. Asserted
+       asynchronously into synchronous-reset flops, the reset changes their
+       inputs inside the setup window. The request captures 1 while the data
+       flops are half new and half reset, and about 3 ns later the core loads
+       a threshold that was never written. RTL simulation has no such skew.
+     - high
+     - Both edges of each reset pass through ``tme_reset_sync``, two plain
+       scan flops. They delay both edges alike, so they add latency but not
+       length to the reset, and the minimum lengths are set by what the
+       reset must clear. The held data of each handshake has no reset and
+       stays stable while its request is up.
+     - sign-off crossings at the top (each reset input reaches only its
+       synchronizer); top testbench, run test=reset_ring (reset in each
+       cycle of a handshake)

@@ -1,0 +1,318 @@
+Matcher micro-architecture
+--------------------------
+
+A matcher takes one slot per cycle, a slot being the header and the post
+that arrived in the same cycle, header first. The slot passes an order stage,
+a compare stage in which each request is compared against the row registers
+of its own list, and a resolve stage in which the oldest candidate of each
+list is taken and its valid bit cleared. The header searches the PRQ and is
+appended to the UMQ on a miss; the post searches the UMQ and is appended to
+the PRQ. Completions leave through a small queue that spends the credits of
+the top's collector.
+
+.. table:: Matcher pipeline, first-row hit
+
+   ====  ===================  ==================================================
+   edge  stage                work done in the cycle before the edge
+   ====  ===================  ==================================================
+   0     top bus register     the dispatcher loads ``hdr_data`` or ``post_data``
+   1     input register       every input goes straight into a flop
+   2     order                the slot moves into the compare registers, from
+                              the input registers when no older slot waits, else
+                              from the header, post and order FIFOs, and its
+                              credit pulses are set
+   3     compare              each list compares its request against its head,
+                              next and tail rows and the SRAM row arriving;
+                              the slot is compared against the requests of the
+                              resolve stage; the hits are loaded into the
+                              resolve stage
+   4     resolve              the oldest candidate of each list is selected and
+                              removed, misses are appended, and up to two
+                              completions are formatted
+   5     output               the oldest completion loads ``cpl_valid`` and
+                              ``cpl_data`` if a credit is left, else it waits
+                              in the completion queue
+   ====  ===================  ==================================================
+
+A slot that cannot move on at once is pushed from the input registers into
+the FIFOs (``HDR_DEPTH`` and ``POST_DEPTH`` entries, with an order FIFO of
+one entry per slot that records which kinds it holds), and the order stage
+then takes slots from there, oldest first. A credit is returned when the slot
+moves into the compare registers. A request in an input register already
+holds a credit, so the FIFOs never overflow. A first-row hit leaves the
+matcher five cycles after the top's bus register launched it, which is the
+one plus three plus one cycles of the latency budget.
+
+Lists and row registers
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Each list (``tme_list``) keeps its entries in arrival order as a sequence of
+rows: the head row, the next row, the rows in the SRAM ring, and the tail
+row. The head, next and tail rows are registers with keys, descriptors, a
+valid bit and a parity flag per lane. The SRAM rows are in four
+``tme_sram_256x64`` (one key lane each) and one ``tme_sram_256x128`` (the
+four descriptors of a word), with their valid bits in flops, four per word.
+
+.. table:: Row moves
+
+   ==================  ==========================================================
+   move                when
+   ==================  ==========================================================
+   head from next      the head row has no valid entry left after this cycle's
+                       removal and the next row is present
+   next from SRAM      a prefetch lands while the next row is free or loses its
+                       last entry in this cycle
+   head or next from   an append meets a full tail row while no SRAM row is
+   tail                occupied and no read is in flight; the tail goes to the
+                       head register if both are free, else to the next register
+                       if it is free
+   SRAM from tail      an append meets a full tail row otherwise; the row's
+                       valid bits go to the SRAM row the tail row was written to
+   tail lane           every append fills the next free lane of the tail row
+   ==================  ==========================================================
+
+The SRAM rows form a ring of 256 rows (512 with two lanes) between a head
+pointer and a tail pointer, both with a lap bit. A row's address is freed as
+soon as the row moves into the next register, and the ring head moves past
+it. The tail row gets its address only when it is written: once it is full,
+in the first cycle in which the port is free, and at the latest in the cycle
+of the append that needs a new tail row. So a list near 1,024 entries that
+is served by first-row hits keeps freeing addresses and never compacts. When
+no row of the ring is occupied the ring head moves to the ring tail, which
+frees the rows that walks emptied.
+
+The OR of each SRAM row's valid bits gives its occupancy. The resolve stage
+uses a registered summary (is any ring row occupied), which takes in the rows
+written at an edge at once but may read one for a cycle after the last row
+empties; a request that sees it then walks no rows and resolves a cycle or
+two later. One search
+(``tme_list_find``) returns the first occupied row in ring order within a
+range, in groups of sixteen rows, so prefetches, walks and compaction skip
+empty rows without spending cycles on them.
+
+Prefetch
+~~~~~~~~
+
+The next row is read from the SRAM whenever it is free. Two more reads keep
+sparse rows moving:
+
+* an early read, when the searcher is about to take the last valid entry of
+  the head row (with the next row present) or of the next row;
+* a chained read of the row after a row that lands with a single entry, issued
+  in the cycle in which that row lands.
+
+The data of an early or chained read is used only if the next row is free or
+empties in the cycle it arrives, and only if the read before a chained read
+was used; otherwise it is dropped and the row stays in the ring. A read
+always uses its data in the cycle after the read, because the SRAM output is
+not held after a cycle without an access.
+
+The SRAM port serves, in order: compaction, a walk, a prefetch of a free next
+row, the write of a full tail row, and then early and chained reads, which
+give way to a tail row that waits to be written.
+
+Compare and the searcher's hits
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The request in the compare stage is compared against the head, next and tail
+rows and against the SRAM row arriving from a read. Each compare is 64 key
+bits per lane: the context always equal, the source equal unless either side
+has the source wildcard, the tag equal unless either side has the tag
+wildcard (only a posted receive carries wildcards, so the flags are ORed).
+
+When a slot moves into the resolve stage its hits are loaded per row and per
+lane into the searcher registers of each list. From then on these hits follow
+their rows through every move at every edge, so the resolve stage always
+sees them in the coordinates of the current row registers. A row that leaves
+for the SRAM drops its hits, a freed next row clears its hits, and a newly
+filled tail lane takes the in-flight match of the request appended into it
+and nothing else. A searcher that waits while a row arrives from the SRAM
+gets that row's hits from its own compare of the SRAM data, so no hit is ever
+unknown and a stalled slot never needs to compare again. The compare stage
+itself compares again every cycle, so a slot that waits there never holds
+stale hits.
+
+Resolve
+~~~~~~~
+
+The resolve loop is one cycle: valid-bit mask, oldest-first select over
+the head row, the next row, a walked SRAM row and the tail row (at most 16
+lanes), removal, and the row moves that follow from it. The next slot is
+resolved against the valid bits written at that edge, so it sees the
+previous removal.
+
+A candidate is a valid entry that matches or has bad parity. The oldest
+candidate is taken: a match completes the request, a bad entry is removed
+with a parity-error completion and the request resolves again in the next
+cycle. A request without candidates in the head and next rows walks the
+occupied SRAM rows, unless the next row is still being read, in which case
+it waits for it. A request without any candidate, and with the SRAM rows
+walked, has missed its whole list.
+
+.. table:: Resolve outcome of each part of the slot
+
+   ==========================  ==================================================
+   result                      action
+   ==========================  ==================================================
+   header hits                 receive matched completion, entry removed
+   header misses               appended to the UMQ, or an overflow completion if
+                               the UMQ holds 1,024 entries
+   post hits                   unexpected matched completion, entry removed
+   post misses                 takes the header of its own slot when that header
+                               also missed and will be stored, else appended to
+                               the PRQ, or an overflow completion if the PRQ holds
+                               1,024 entries after this cycle's header removal
+   bad entry first             parity-error completion, entry removed, the part
+                               stays and resolves again
+   ==========================  ==================================================
+
+The post of a slot resolves in the same cycle as its header, or later, never
+earlier. Both parts can complete in one cycle, and up to two completions go
+into the format registers, header first.
+
+The in-flight rule and taken bits
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A request may take an older request of the other kind only after missing its
+own whole list, and only if that request is really stored. We get this
+without a separate in-flight search. A request that misses is appended into
+the tail row at the edge at which it leaves the resolve stage, and the
+younger slot enters the resolve stage at that same edge. The compare stage
+has already compared the younger slot against the requests of the resolve
+stage, and that match becomes the hit of the tail lane the request was
+appended into. Being the youngest entry of the list, it is found only after
+the whole list has missed, and only if the older request was appended. A
+request that was taken, matched or overflowed is never appended, which is
+its taken bit.
+
+Within one slot the post takes its header directly: when both miss and the
+header would be stored, the header is not appended and the post completes
+with it. When UMQ parity injection is armed the header is appended instead,
+with bad parity, and the post resolves one cycle later, finds it in the tail
+row as a bad entry and removes it with a parity-error completion, as the
+sequential rules require.
+
+Walks and compaction
+~~~~~~~~~~~~~~~~~~~~
+
+A walk starts from the ring head and reads one occupied row a cycle, each
+read issued while the row before it is being compared. The searcher compares
+each row as it arrives and loads it into the walk register with its hits and
+parity flags. A walked row with a candidate pauses the walk: the candidate is
+resolved, a read in flight is dropped, and the walk goes on after that row.
+The walk ends when no occupied row is left before the ring tail, and the
+request then resolves on the tail row. A full-list miss takes about one cycle
+per occupied row, 256 cycles at four lanes.
+
+Compaction starts when an append needs a new tail row, the tail row cannot be
+written because no SRAM row is free, and fewer than 1,024 entries are valid.
+It reads the occupied rows in ring order into the walk register, moves one
+entry a cycle into a four-entry word, and writes each full word from the
+word of the ring head onwards; the last word may be partial. An entry only
+ever moves to a lower position, so the fourth entry of a word comes from the
+second row of that word or a later one, and a word is written only after
+both of its rows have been read. With fewer than 1,024 entries at least one
+row is free afterwards. Compaction of a full list takes about two cycles per
+row and one per entry, about 1,800 cycles.
+
+Stalls
+~~~~~~
+
+The resolve stage holds its slot, and the compare and order stages hold
+theirs behind it, while:
+
+* the completion queue has no room for two more completions after those
+  already on their way;
+* a bad entry was removed and the request resolves again;
+* the post waits for the header of its slot;
+* a request waits for its next row to arrive from the SRAM;
+* a walk or a compaction runs (these are the long stalls of ordering rule 3);
+* an append waits for the tail row to be written out.
+
+Parity
+~~~~~~
+
+A key holds even parity over bits 31:0 (bit 62) and over bits 61:32
+(bit 63). Every row register keeps a parity flag per lane, computed from the
+key exactly as it is stored: for an append from the key built by the matcher
+(with bit 62 inverted when injection is armed for that list), for an SRAM row
+from the key as read. The flag moves with the row, and a walked row is checked
+as it arrives. Injection is armed by ``cfg_inject_prq`` or ``cfg_inject_umq``
+through an input register, and the flag clears with the next append to that
+list.
+
+Completion queue and credits
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The format registers take up to two completions a cycle and the queue holds
+four. The resolve stage acts only if the queue count, plus the completions in
+the format registers, plus two, is at most four. The output register takes
+the oldest completion (queue first, then the format registers) when a
+credit is left, and ``evt_overflow`` and ``evt_parity`` pulse with it. The
+credit counter starts at ``CPL_CREDITS`` and a pulse on ``cpl_credit`` is
+captured by an input register and can be spent in the same cycle.
+
+Clock gating
+~~~~~~~~~~~~
+
+.. table:: Clock gates of the matcher
+
+   ==============================  =============================================
+   registers                       enable
+   ==============================  =============================================
+   header and post input           ``hdr_valid``, ``post_valid``
+   registers
+   header, post and order FIFO     push
+   storage
+   compare stage request           slot popped
+   resolve stage request           slot accepted
+   completion format registers     a completion formatted
+   completion queue storage        a completion queued
+   head row keys and descriptors   head loaded from next or tail
+   next row keys and descriptors   next loaded from the SRAM or tail
+   each tail lane                  append into that lane
+   walk register                   walked or compacted row arriving
+   compaction word                 entry packed
+   SRAM row valid bits, in groups  a valid bit of the group set or cleared, or
+   of 16 words                     reset
+   each SRAM (in its wrapper)      the SRAM is accessed
+   ==============================  =============================================
+
+Pointers, counters and the valid bits of the row registers are plain flops.
+Because the functional flops reset synchronously, a gate whose registers
+reset has reset in its enable. Every gate takes
+``scan_en`` as its test enable. The scan outputs are tied to 0 in RTL and the
+chains are stitched in layout.
+
+Rates
+~~~~~
+
+.. table:: Matcher rates
+
+   ========================================  ===================================
+   case                                      rate
+   ========================================  ===================================
+   matched pairs resolving in the head and   one slot per cycle
+   next rows
+   a header and a post both hit              one completion per cycle, so one
+                                             slot per two cycles
+   every head row holds one valid entry      four slots in five cycles: one row
+   while receives are appended               read per slot and one tail write per
+                                             four appends share the port
+   a long-lived entry holds the head row     four slots in five cycles at four
+   and hits are taken from the next row      lanes: each next row is read when the
+                                             last entry of the one before is taken
+   walk                                      one occupied SRAM row per cycle
+   ========================================  ===================================
+
+Lanes
+~~~~~
+
+``LANES`` is 4 by default, and 2 is supported. With two lanes a row is half
+an SRAM word and the ring has 512 rows. The descriptor SRAM has no write
+mask, so a tail row written into the second half of a word rewrites the
+first half from the previous write, which always went to that word while the
+first half is in use; a write into the first half needs both rows of the
+word free. Compaction writes whole words in both cases. Any other value of
+``LANES`` stops elaboration, because only two and four divide the four key
+SRAMs.
