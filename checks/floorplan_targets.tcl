@@ -1,0 +1,557 @@
+# Floorplan and scan targets of a placed level, checked on its DEF
+# (CHECK_LEVEL, CHECK_DEF and, for the top, CHECK_BLOCKS with the blocks' LEF)
+
+set level $::env(CHECK_LEVEL)
+set root [file normalize [file join [file dirname [info script]] ..]]
+set platform_dir [expr {[info exists ::env(PLATFORM_DIR)] ? $::env(PLATFORM_DIR) : "$::env(FLOW_HOME)/platforms/asap7"}]
+set misses {}
+
+proc miss {text} {
+  lappend ::misses $text
+  puts "MISS $text"
+}
+
+proc note {text} {
+  puts "     $text"
+}
+
+# Targets of each level
+switch $level {
+  tme_matcher {
+    set utilization_band {46.0 54.0}
+    set aspect_band {}
+    set chain_groups {{clk {0 1}}}
+    set hold_buffers_per_input 5
+    set hold_fill 0.7
+    set halo 1.0
+    set pin_layers {M5}
+    set south_ports {
+      clk rst scan_en scan_in scan_out hdr_valid hdr_data hdr_credit
+      post_valid post_data post_credit cpl_valid cpl_data cpl_credit
+      cfg_inject_prq cfg_inject_umq evt_overflow evt_parity occ_prq occ_umq
+    }
+    set north_ports {}
+    set groups {}
+  }
+  tme_top {
+    set utilization_band {0.0 100.0}
+    set aspect_band {1.5 1.7}
+    set chain_groups {{clk {16 17 18}} {ring_clk {19}}}
+    set pin_layers {M5 M7}
+    set south_ports {}
+    set north_ports {clk rst_n ring_clk ring_rst_n ring_in_valid ring_in_data ring_out_valid ring_out_data}
+    set groups {
+      {nh_valid nh_ready nh_data} {sh_valid sh_ready sh_data}
+      {hp_valid hp_ready hp_data} {cpl_valid cpl_ready cpl_data}
+      {scan_en scan_in scan_out}
+    }
+  }
+  default {
+    error "unknown level $level"
+  }
+}
+
+# Layout
+read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+  read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach sram {fakeram_256x64 fakeram_256x128} {
+  read_lef $platform_dir/lef/$sram.lef
+}
+if {[info exists ::env(CHECK_BLOCKS)]} {
+  foreach lef [split $::env(CHECK_BLOCKS)] {
+    if {$lef ne ""} {
+      read_lef $lef
+    }
+  }
+}
+read_def $::env(CHECK_DEF)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+proc um {value} {
+  expr {double($value) / $::dbu}
+}
+set die [$block getDieArea]
+set core [$block getCoreArea]
+
+# Routing layers: the flow's settings against the specification's limits
+set limits [open $root/signoff/$level.limits.toml]
+set limit_text [read $limits]
+close $limits
+if {![regexp -line {^\s*top_layer\s*=\s*"(M\d)"} $limit_text -> top_layer]} {
+  error "no top_layer in the limits of $level"
+}
+regexp -line {^\s*top_supply_layer\s*=\s*"(M\d)"} $limit_text -> top_supply_layer
+set settings [open $root/flow/$level/setup.tcl]
+set setting_text [read $settings]
+close $settings
+foreach name {min_routing_layer max_routing_layer} {
+  if {![regexp -line "^set $name (M\\d)" $setting_text -> value]} {
+    miss "the flow of $level sets no $name"
+    continue
+  }
+  set $name $value
+}
+proc layer_number {name} {
+  string range $name 1 end
+}
+if {[info exists max_routing_layer]} {
+  if {[layer_number $max_routing_layer] > [layer_number $top_layer]} {
+    miss "the flow routes up to $max_routing_layer, above the limit $top_layer"
+  } else {
+    note "routing layers $min_routing_layer to $max_routing_layer, limit $top_layer"
+  }
+}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} continue
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      set layer [$box getTechLayer]
+      if {$layer ne "NULL" && [$layer getType] eq "ROUTING" && [layer_number [$layer getName]] > [layer_number $top_supply_layer]} {
+        miss "supply net [$net getName] has wires on [$layer getName], above $top_supply_layer"
+        break
+      }
+    }
+  }
+}
+
+# Utilization: cells, taps and macros over the core
+set cell_area 0.0
+set macro_area 0.0
+set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } elseif {[$master getType] ni {CORE_SPACER}} {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
+lassign $utilization_band low high
+note [format "outline %.2f x %.2f um, cells %.0f um2, macros %.0f um2, utilization %.1f%%" \
+  [um [$die dx]] [um [$die dy]] $cell_area $macro_area $utilization]
+if {$utilization < $low || $utilization > $high} {
+  miss [format "utilization %.1f%% outside %.0f to %.0f%%" $utilization $low $high]
+}
+if {[llength $aspect_band]} {
+  set aspect [expr {double([$die dx]) / [$die dy]}]
+  lassign $aspect_band low high
+  if {$aspect < $low || $aspect > $high} {
+    miss [format "outline %.2f:1, outside %.1f to %.1f with the long edge south" $aspect $low $high]
+  } else {
+    note [format "outline %.2f:1, long edge south" $aspect]
+  }
+}
+
+# Pins: side, layer and order
+proc port_base {name} {
+  regsub {\[\d+\]$} $name {} base
+  return $base
+}
+proc port_bit {name} {
+  if {[regexp {\[(\d+)\]$} $name -> bit]} {
+    return $bit
+  }
+  return 0
+}
+set pins {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  set name [$bterm getName]
+  set box [$bterm getBBox]
+  set pin_layer ""
+  foreach bpin [$bterm getBPins] {
+    foreach shape [$bpin getBoxes] {
+      set pin_layer [[$shape getTechLayer] getName]
+    }
+  }
+  if {$pin_layer ni $pin_layers} {
+    miss "pin $name is on $pin_layer, not on [join $pin_layers { or }]"
+  }
+  if {[$box yMin] == [$die yMin]} {
+    set side south
+  } elseif {[$box yMax] == [$die yMax]} {
+    set side north
+  } elseif {[$box xMin] == [$die xMin]} {
+    set side west
+  } else {
+    set side east
+  }
+  dict set pins $name [list $side [expr {([$box xMin] + [$box xMax]) / 2}]]
+}
+proc expect_side {names side} {
+  foreach pin [dict keys $::pins] {
+    if {[port_base $pin] in $names && [lindex [dict get $::pins $pin] 0] ne $side} {
+      miss "pin $pin is on the [lindex [dict get $::pins $pin] 0] edge, not the $side"
+    }
+  }
+}
+# Pins of one group in the given port order, each bus in bit order, west to east
+proc expect_order {names} {
+  set expected {}
+  foreach name $names {
+    set bits {}
+    foreach pin [dict keys $::pins] {
+      if {[port_base $pin] eq $name} {
+        lappend bits [list [port_bit $pin] $pin]
+      }
+    }
+    if {![llength $bits]} {
+      miss "no port $name"
+    }
+    lappend expected {*}[lmap pair [lsort -integer -index 0 $bits] { lindex $pair 1 }]
+  }
+  set placed [lsort -integer -index 1 [lmap pin $expected { list $pin [lindex [dict get $::pins $pin] 1] }]]
+  set order [lmap pair $placed { lindex $pair 0 }]
+  if {$order ne $expected} {
+    foreach want $expected have $order {
+      if {$want ne $have} {
+        miss "pin order of [lindex $names 0] group: $have stands where $want belongs"
+        break
+      }
+    }
+  }
+  return [list [lindex $placed 0 1] [lindex $placed end 1]]
+}
+if {[llength $south_ports]} {
+  set other {}
+  foreach pin [dict keys $pins] {
+    if {[port_base $pin] ni $south_ports} {
+      lappend other $pin
+    }
+  }
+  if {[llength $other]} {
+    miss "ports outside the order: [lrange $other 0 9]"
+  }
+  expect_side $south_ports south
+  expect_order $south_ports
+  note "[dict size $pins] signal pins on the south edge in contract order"
+}
+if {[llength $north_ports]} {
+  expect_side $north_ports north
+}
+if {[llength $groups]} {
+  set spans {}
+  foreach group $groups {
+    expect_side $group south
+    lappend spans [list {*}[expect_order $group] [lindex $group 0]]
+  }
+  set spans [lsort -integer -index 0 $spans]
+  for {set index 1} {$index < [llength $spans]} {incr index} {
+    if {[lindex $spans $index 0] < [lindex $spans $index-1 1]} {
+      miss "pin groups [lindex $spans $index-1 2] and [lindex $spans $index 2] interleave"
+    }
+  }
+  note "groups west to east: [lmap span $spans { lindex $span 2 }]"
+}
+
+# SRAMs (matcher): upright or mirrored, flush with the die or a neighbour on
+# the side without pins, the pin edge facing a channel, a halo free of cells,
+# and a hold room beside the pins that placement left nearly empty
+set srams {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [string match fakeram* [[$inst getMaster] getName]]} {
+    lappend srams $inst
+  }
+}
+set blockages [lmap blockage [$block getBlockages] { $blockage getBBox }]
+set hold_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+set hold_buffer_area [expr {[um [$hold_master getWidth]] * [um [$hold_master getHeight]]}]
+proc overlap {a_x0 a_y0 a_x1 a_y1 b_x0 b_y0 b_x1 b_y1} {
+  expr {max(0, min($a_x1, $b_x1) - max($a_x0, $b_x0)) * max(0, min($a_y1, $b_y1) - max($a_y0, $b_y0))}
+}
+foreach sram $srams {
+  set name [$sram getName]
+  set orient [$sram getOrient]
+  set box [$sram getBBox]
+  lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+  if {$orient ni {R0 MY}} {
+    miss "SRAM $name is in $orient, not upright or mirrored"
+    continue
+  }
+  set pin_x {}
+  set inputs 0
+  foreach iterm [$sram getITerms] {
+    if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
+    set pin_box [$iterm getBBox]
+    lappend pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "clk"} {
+      incr inputs
+    }
+  }
+  set west_pins [expr {abs([tcl::mathfunc::min {*}$pin_x] - $x0) < abs($x1 - [tcl::mathfunc::max {*}$pin_x])}]
+  set pin_side [expr {$west_pins ? "west" : "east"}]
+  # The pin edge faces a channel: no macro and no die edge within 20 um
+  set reach [expr {20 * $dbu}]
+  set facing [expr {$west_pins ? [list [expr {$x0 - $reach}] $y0 $x0 $y1] : [list $x1 $y0 [expr {$x1 + $reach}] $y1]}]
+  if {[lindex $facing 0] < [$core xMin] || [lindex $facing 2] > [$core xMax]} {
+    miss "SRAM $name has its pins on the $pin_side edge, which faces the die edge"
+  }
+  foreach other $srams {
+    if {$other eq $sram} continue
+    set other_box [$other getBBox]
+    if {[overlap {*}$facing [$other_box xMin] [$other_box yMin] [$other_box xMax] [$other_box yMax]] > 0} {
+      miss "SRAM $name has its pins on the $pin_side edge, facing [$other getName]"
+    }
+  }
+  # The back edge lies on the core's edge or against another SRAM
+  set back [expr {$west_pins ? $x1 : $x0}]
+  set backed [expr {$back == [$core xMin] || $back == [$core xMax]}]
+  foreach other $srams {
+    set other_box [$other getBBox]
+    if {$other ne $sram && ([$other_box xMin] == $back || [$other_box xMax] == $back)} {
+      set backed 1
+    }
+  }
+  if {!$backed} {
+    miss "SRAM $name stands free on its $pin_side side's back, so a row piece without taps is left"
+  }
+  # Halo
+  set margin [expr {round($halo * $dbu) - 1}]
+  set ring [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]]
+  set intruders 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP"} continue
+    set cell [$inst getBBox]
+    if {[overlap {*}$ring [$cell xMin] [$cell yMin] [$cell xMax] [$cell yMax]] > 0} {
+      incr intruders
+    }
+  }
+  if {$intruders} {
+    miss "$intruders cells inside the halo of SRAM $name"
+  }
+  # Hold room beside the pins
+  set needed [expr {$inputs * $hold_buffers_per_input * $hold_buffer_area / ([um [expr {$y1 - $y0}]] * $hold_fill)}]
+  set room 0.0
+  set room_box {}
+  foreach blockage $blockages {
+    set covered [expr {$west_pins ? [$blockage xMax] <= $x0 && [$blockage xMax] >= $x0 - $margin - 1 : [$blockage xMin] >= $x1 && [$blockage xMin] <= $x1 + $margin + 1}]
+    if {$covered && [$blockage yMin] <= $y0 && [$blockage yMax] >= $y1} {
+      set room [um [expr {[$blockage xMax] - [$blockage xMin]}]]
+      set room_box [list [$blockage xMin] [$blockage yMin] [$blockage xMax] [$blockage yMax]]
+    }
+  }
+  if {$room + 1e-3 < $needed} {
+    miss [format "SRAM %s has %.2f um of hold room beside its pins, %.2f needed" $name $room $needed]
+    continue
+  }
+  set used 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP"} continue
+    set cell [$inst getBBox]
+    set used [expr {$used + [overlap {*}$room_box [$cell xMin] [$cell yMin] [$cell xMax] [$cell yMax]]}]
+  }
+  lassign $room_box rx0 ry0 rx1 ry1
+  set fill [expr {100.0 * $used / (($rx1 - $rx0) * double($ry1 - $ry0))}]
+  if {$fill > 100.0 * (1 - $hold_fill)} {
+    miss [format "hold room of SRAM %s is %.0f%% full" $name $fill]
+  }
+  note [format "SRAM %s %s, pins %s, hold room %.2f um, %.0f%% full" $name $orient $pin_side $room $fill]
+}
+
+# Scan chains: traced from each scan_in through SI and QN to scan_out. Repair
+# may have put buffers or pairs of inverters on the way, which the trace
+# follows while the polarity stays the same.
+proc loads_of {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend found $iterm
+    }
+  }
+  return $found
+}
+proc repeater_output {iterm} {
+  set inst [$iterm getInst]
+  set master [[$inst getMaster] getName]
+  if {[regexp {^(BUF|HB)} $master]} {
+    return [list [[$inst findITerm Y] getNet] 0]
+  }
+  if {[regexp {^INV} $master]} {
+    return [list [[$inst findITerm Y] getNet] 1]
+  }
+  return {}
+}
+proc next_scan_input {net {depth 0} {inverted 0}} {
+  if {!$inverted} {
+    foreach iterm [loads_of $net] {
+      if {[[$iterm getMTerm] getName] eq "SI"} {
+        return $iterm
+      }
+    }
+  }
+  if {$depth > 64} {
+    return ""
+  }
+  foreach iterm [loads_of $net] {
+    set step [repeater_output $iterm]
+    if {[llength $step] && [lindex $step 0] ne "NULL"} {
+      set found [next_scan_input [lindex $step 0] [expr {$depth + 1}] [expr {$inverted ^ [lindex $step 1]}]]
+      if {$found ne ""} {
+        return $found
+      }
+    }
+  }
+  return ""
+}
+proc reaches_port {net port {depth 0} {inverted 0}} {
+  if {!$inverted} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] eq $port} {
+        return 1
+      }
+    }
+  }
+  if {$depth > 64} {
+    return 0
+  }
+  foreach iterm [loads_of $net] {
+    set step [repeater_output $iterm]
+    if {[llength $step] && [lindex $step 0] ne "NULL" && [reaches_port [lindex $step 0] $port [expr {$depth + 1}] [expr {$inverted ^ [lindex $step 1]}]]} {
+      return 1
+    }
+  }
+  return 0
+}
+proc clock_port {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} break
+    set input [$driver findITerm CLK]
+    if {$input eq "NULL"} {
+      set input [$driver findITerm A]
+    }
+    if {$input eq "NULL"} break
+    set net [$input getNet]
+  }
+  return ""
+}
+set on_chain {}
+foreach group $chain_groups {
+  lassign $group clock indexes
+  set lengths {}
+  foreach index $indexes {
+    set scan_in [$block findBTerm scan_in\[$index\]]
+    if {$scan_in eq "NULL"} {
+      miss "no port scan_in\[$index\]"
+      continue
+    }
+    set net [$scan_in getNet]
+    set length 0
+    set last ""
+    while {1} {
+      set input [next_scan_input $net]
+      if {$input eq ""} break
+      set flop [$input getInst]
+      if {[dict exists $on_chain [$flop getName]]} {
+        miss "chain $index meets [$flop getName] twice"
+        break
+      }
+      dict set on_chain [$flop getName] $index
+      if {[clock_port $flop] ne $clock} {
+        miss "chain $index ($clock) holds [$flop getName] of clock [clock_port $flop]"
+      }
+      set last $flop
+      set net [[$flop findITerm QN] getNet]
+      incr length
+      if {$net eq "NULL"} break
+    }
+    if {!$length} {
+      miss "chain $index is not stitched"
+      continue
+    }
+    if {![reaches_port $net scan_out\[$index\]]} {
+      miss "chain $index does not end at scan_out\[$index\]"
+    }
+    if {[string match *first_stage* [$last getName]]} {
+      miss "chain $index ends on the synchronizer stage [$last getName]"
+    }
+    lappend lengths $length
+    note "chain $index ($clock): $length flops"
+  }
+  if {[llength $lengths] && [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] > 1} {
+    miss "chains [join $indexes {, }] are unbalanced: [join $lengths {, }]"
+  }
+}
+# Scan enable: a buffer tree from the port to every scan flop and clock gate
+proc driven_from_port {net port {depth 0} {inverted 0}} {
+  foreach bterm [$net getBTerms] {
+    return [expr {[$bterm getName] eq $port && !$inverted}]
+  }
+  if {$depth > 64} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(BUF|HB|INV)} $master]} {
+      return [driven_from_port [[$inst findITerm A] getNet] $port [expr {$depth + 1}] [expr {$inverted ^ [string match INV* $master]}]]
+    }
+  }
+  return 0
+}
+set enable [$block findBTerm scan_en]
+if {$enable eq "NULL"} {
+  miss "no port scan_en"
+} else {
+  set direct [llength [[$enable getNet] getITerms]]
+  if {$direct > 32} {
+    miss "scan_en drives $direct pins without a buffer tree"
+  }
+  set loose 0
+  set enables 0
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(SDF|ICG)} $master]} continue
+    incr enables
+    set pin [$inst findITerm SE]
+    if {[$pin getNet] eq "NULL" || ![driven_from_port [$pin getNet] scan_en]} {
+      if {$loose < 5} {
+        miss "the scan enable of [$inst getName] does not come from scan_en"
+      }
+      incr loose
+    }
+  }
+  if {$loose} {
+    miss "$loose scan flops and clock gates in all are not enabled by scan_en"
+  }
+  note "scan_en reaches $enables scan flops and clock gates, $direct pins on the port's own net"
+}
+
+set flops 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[regexp {^(DFF|SDF)} $master]} {
+    incr flops
+    if {![dict exists $on_chain [$inst getName]]} {
+      if {[string match DFF* $master]} {
+        miss "[$inst getName] is no scan flop"
+      } else {
+        miss "[$inst getName] is on no chain"
+      }
+    }
+  }
+}
+note "$flops flops, [dict size $on_chain] on chains"
+
+if {[llength $misses]} {
+  puts "floorplan targets of $level: [llength $misses] missed"
+  exit 1
+}
+puts "floorplan targets of $level: all met"
+exit 0

@@ -1,0 +1,4 @@
+# Matcher clock tree
+source [file join [file dirname [info script]] setup.tcl]
+
+stage_not_built clock

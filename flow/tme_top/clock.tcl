@@ -1,0 +1,4 @@
+# Top clock tree
+source [file join [file dirname [info script]] setup.tcl]
+
+stage_not_built clock

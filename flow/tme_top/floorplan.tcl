@@ -1,0 +1,235 @@
+# Top floorplan: matchers in two rows of four, strips, pins, regions and scan flops
+source [file join [file dirname [info script]] setup.tcl]
+
+read_physical $block_lefs
+read_timing SS $block_libs
+read_verilog $netlist
+link_design $design
+read_constraints $sdc_file
+set_wire_values
+restrict_cells
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# Matchers by their master, numbered by the digits of their names
+set matchers {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $block_master} {
+    if {![regexp {(\d+)\D*$} [$inst getName] -> number]} {
+      error "matcher [$inst getName] has no number"
+    }
+    dict set matchers $number $inst
+  }
+}
+if {[lsort -integer [dict keys $matchers]] ne {0 1 2 3 4 5 6 7}} {
+  error "expected matchers 0 to 7, found [lsort -integer [dict keys $matchers]]"
+}
+set block_width [microns [[$db findMaster $block_master] getWidth]]
+set block_height [microns [[$db findMaster $block_master] getHeight]]
+
+# Outline from the matcher: two rows of four with 12 um channels between
+# them, a south strip of 50 um for the port registers, send engine,
+# dispatcher, collector and status, and a north strip of 14 um for the clock
+# entry and the ring node. The core sits one row inside the die, and the
+# strips are rounded to whole rows.
+set row_height [microns [[find_site $site] getHeight]]
+set site_width [microns [[find_site $site] getWidth]]
+set margin $row_height
+set channel 12.0
+set south_strip [expr {$row_height * ceil(50.0 / $row_height)}]
+set north_strip [expr {$row_height * ceil(14.0 / $row_height)}]
+set row_channel [expr {$row_height * ceil(($channel + $block_height) / $row_height) - $block_height}]
+set core_width [expr {4 * $block_width + 3 * $channel}]
+set core_width [expr {$site_width * ceil($core_width / $site_width)}]
+set core_height [expr {$south_strip + 2 * $block_height + $row_channel + $north_strip}]
+set die_width [expr {$core_width + 2 * $margin}]
+set die_height [expr {$core_height + 2 * $margin}]
+puts [format "outline: %.3f x %.3f um (%.2f:1), matcher %.3f x %.3f um, strips %.2f and %.2f um, row channel %.2f um" \
+  $die_width $die_height [expr {$die_width / $die_height}] $block_width $block_height $south_strip $north_strip $row_channel]
+
+initialize_floorplan -site $site -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+source $platform_dir/openRoad/make_tracks.tcl
+
+# Matchers 0 to 3 in the south row and 4 to 7 above them, west to east,
+# upright so that every matcher's pins face the strip or channel below it.
+# The origins fall on the M5 track pitch, so that the matchers' pins stay on
+# the top's tracks.
+set pitch 0.048
+set south_row [expr {$margin + $south_strip}]
+set north_row [expr {$south_row + $block_height + $row_channel}]
+set columns {}
+for {set column 0} {$column < 4} {incr column} {
+  set x [expr {$margin + $column * ($block_width + $channel)}]
+  set x [expr {$pitch * round($x / $pitch)}]
+  lappend columns $x
+  foreach number [list $column [expr {$column + 4}]] y [list $south_row $north_row] {
+    set y [expr {$pitch * round($y / $pitch)}]
+    place_macro -macro_name [[dict get $matchers $number] getName] -location [list $x $y] -orientation R0 -exact
+    [dict get $matchers $number] setPlacementStatus FIRM
+  }
+}
+
+# Channels between matchers hold repeaters only: soft blockages keep the
+# placer's logic out of them, and repair may still use them
+for {set column 1} {$column < 4} {incr column} {
+  set west [expr {[lindex $columns $column-1] + $block_width}]
+  set east [lindex $columns $column]
+  create_blockage -soft -region [list $west $south_row $east [expr {$north_row + $block_height}]]
+}
+create_blockage -soft -region [list $margin [expr {$south_row + $block_height}] [expr {$margin + $core_width}] $north_row]
+
+tapcell -distance 20 -tapcell_master $tap_cell -endcap_master $tap_cell -halo_width_x 1.0 -halo_width_y 1.0
+
+# Pins. The four wide groups and the scan ports share the south edge in the
+# order of the interface specification, each group given a stretch in
+# proportion to its pins; the ring ports run west of the north edge's centre
+# and the core clock and reset east of it.
+set grouped {}
+foreach group $south_groups {
+  set ports {}
+  foreach name $group {
+    lappend ports {*}[bus_bits $name]
+  }
+  lappend grouped $ports
+}
+set pin_count [tcl::mathop::+ {*}[lmap ports $grouped { llength $ports }]]
+set start [expr {$margin + 1.0}]
+foreach ports $grouped {
+  set stretch [expr {($core_width - 2.0) * [llength $ports] / $pin_count}]
+  place_pins_in_order $ports bottom $signal_pin_layer $start [expr {$start + $stretch - 1.0}]
+  set start [expr {$start + $stretch}]
+}
+set centre [expr {$die_width / 2}]
+set ring_ports {}
+foreach name $north_ring_ports {
+  lappend ring_ports {*}[bus_bits $name]
+}
+place_pins_in_order $ring_ports top $signal_pin_layer [expr {$centre - 40.0}] [expr {$centre - 4.0}]
+place_pins_in_order $north_core_ports top $signal_pin_layer $centre [expr {$centre + 4.0}]
+
+# Scan flops in place of the plain ones, ahead of the regions, which take
+# the new instances
+swap_scan_flops scan_en
+
+# Request bus registers. The flops that drive a matcher's inputs, found
+# through the netlist, are placed in the strip below the matcher's column,
+# next to the column's pins. The completion buffers that take the matchers'
+# outputs stay free, near the collector's output multiplexer.
+proc flops_driving {inst} {
+  set found {}
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
+    if {[regexp {^(clk|scan_in|scan_en)} [[$iterm getMTerm] getName]]} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    foreach flop [net_drivers $net] {
+      dict set found [$flop getName] $flop
+    }
+  }
+  dict values $found
+}
+proc is_repeater {inst} {
+  regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]
+}
+proc is_flop {inst} {
+  regexp {^(DFF|SDF)} [[$inst getMaster] getName]
+}
+proc net_drivers {net {depth 0}} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {[is_flop $inst]} {
+      lappend found $inst
+    } elseif {[is_repeater $inst] && $depth < 8} {
+      lappend found {*}[net_drivers [[$inst findITerm A] getNet] [expr {$depth + 1}]]
+    }
+  }
+  return $found
+}
+set claims {}
+for {set column 0} {$column < 4} {incr column} {
+  foreach number [list $column [expr {$column + 4}]] {
+    foreach flop [flops_driving [dict get $matchers $number]] {
+      dict set claims [$flop getName] $column [list $flop]
+    }
+  }
+}
+set bus_depth 20.0
+set groups {}
+for {set column 0} {$column < 4} {incr column} {
+  set x [lindex $columns $column]
+  set region [odb::dbRegion_create $block bus_column_$column]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region [expr {round($x * 1000)}] [expr {round(($south_row - $bus_depth) * 1000)}] \
+    [expr {round(($x + $block_width) * 1000)}] [expr {round(($south_row - 1.0) * 1000)}]
+  lappend groups [odb::dbGroup_create $region bus_column_$column]
+}
+# A flop that serves several columns, such as a broadcast, stays free
+set shared 0
+set members [lrepeat 4 0]
+dict for {name columns_of} $claims {
+  if {[dict size $columns_of] > 1} {
+    incr shared
+    continue
+  }
+  set column [lindex [dict keys $columns_of] 0]
+  [lindex $groups $column] addInst [lindex [dict get $columns_of $column] 0]
+  lset members $column [expr {[lindex $members $column] + 1}]
+}
+puts "request bus registers by column: [join $members {, }] flops; $shared shared flops left free"
+
+# Ring node in the north strip: the ring clock's flops, and the first stages
+# of the core clock's synchronizers that take the ring's handshakes. The
+# core's copies of ring registers and its status for the ring stay with their
+# logic in the south strip, and their crossings keep the one-period bound.
+proc flops_fed_by {iterm {depth 0}} {
+  set found {}
+  set net [$iterm getNet]
+  if {$net eq "NULL" || $depth > 3} {
+    return $found
+  }
+  foreach load [$net getITerms] {
+    if {![$load isInputSignal]} continue
+    set inst [$load getInst]
+    if {[[$inst getMaster] isBlock]} continue
+    if {[is_flop $inst]} {
+      lappend found $inst
+      continue
+    }
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal]} {
+        lappend found {*}[flops_fed_by $output [expr {$depth + 1}]]
+      }
+    }
+  }
+  return $found
+}
+set ring_region [odb::dbRegion_create $block ring_node]
+$ring_region setRegionType INCLUSIVE
+odb::dbBox_create $ring_region [expr {round($margin * 1000)}] [expr {round(($margin + $core_height - $north_strip) * 1000)}] \
+  [expr {round(($margin + $core_width) * 1000)}] [expr {round(($margin + $core_height) * 1000)}]
+set ring_group [odb::dbGroup_create $ring_region ring_node]
+set ring_flops {}
+foreach inst [$block getInsts] {
+  if {[is_flop $inst] && [clock_root $inst] eq "ring_clk"} {
+    dict set ring_flops [$inst getName] $inst
+  }
+}
+set crossing {}
+dict for {name flop} $ring_flops {
+  foreach taker [flops_fed_by [$flop findITerm QN]] {
+    if {[string match *first_stage* [$taker getName]] && ![dict exists $ring_flops [$taker getName]] && [$taker getGroup] eq "NULL"} {
+      dict set crossing [$taker getName] $taker
+    }
+  }
+}
+foreach inst [concat [dict values $ring_flops] [dict values $crossing]] {
+  $ring_group addInst $inst
+}
+puts "ring node: [dict size $ring_flops] ring flops and [dict size $crossing] synchronizer stages in the north strip"
+
+check_macros
+save_stage 2_1_floorplan
