@@ -47,7 +47,8 @@
       "+test=compact",
       "+test=sparse",
       "+test=drain",
-      "+test=random +seed=1"
+      "+test=random +seed=1",
+      "+test=random +seed=2"
     ]
   },
   "spec": "doc/plan.rst",
