@@ -112,7 +112,7 @@ module tme_collector
     end
 
     // A matcher never sends without a credit
-    no_push_when_full : assert property (@(posedge clk) disable iff (rst)
+    no_push_when_full : assert property (@(posedge clk) disable iff (rst !== 1'b0)
       !(bus_valid[part] && occupancy_q[ENTRIES-1]));
   end
 
