@@ -22,7 +22,28 @@ endef
 
 FORCE:
 
+include $(wildcard flow/*.mk)
 include $(wildcard tools/*.mk)
+
+# Early constraint checks, on the placed matcher and the synthesized top
+.PHONY: early-matcher early-top
+early-matcher: $(BUILD)/tme_matcher/3_place.def
+	mkdir -p $(BUILD)/ci
+	signoff run signoff/tme_matcher.toml --early $< --out $(BUILD)/signoff/tme_matcher.early -j $(THREADS) | tee $(BUILD)/ci/matcher_early.log
+	grep -qx 'SIGNOFF PARTIAL' <(tail -n 1 $(BUILD)/ci/matcher_early.log)
+
+early-top: $(BUILD)/tme_top/1_synth.v
+	mkdir -p $(BUILD)/ci
+	signoff run signoff/tme_top.toml --early $< --out $(BUILD)/signoff/tme_top.early -j $(THREADS) | tee $(BUILD)/ci/top_early.log
+	grep -qx 'SIGNOFF PARTIAL' <(tail -n 1 $(BUILD)/ci/top_early.log)
+
+# Protocol models, outside CI
+model:
+	model/murphi/run.sh
+
+# CI's test command
+test:
+	THREADS=$(THREADS) bash checks/ci.sh
 
 clean:
 	rm -rf $(BUILD)/*

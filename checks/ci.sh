@@ -1,0 +1,59 @@
+#!/usr/bin/env bash
+# The test command: sign-off's function checks at both levels, the matcher's
+# flow through global placement with equivalence, the early constraint checks
+# of both levels, and the project's own floorplan and cell-list checks.
+# Every step runs; the script fails if any step failed.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+threads="${THREADS:-8}"
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name="$1"
+  shift
+  echo "=== $name: $*"
+  local start=$SECONDS
+  if "$@"; then
+    passed=$((passed + 1))
+    echo "=== $name: passed in $((SECONDS - start)) s"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "=== $name: FAILED in $((SECONDS - start)) s"
+  fi
+}
+
+signoff_only() {
+  local config="$1" only="$2" out="$3"
+  signoff run "$config" --only "$only" --out "$out" -j "$threads" | tee "$out.log"
+  local verdict
+  verdict="$(tail -n 1 "$out.log")"
+  [[ "$verdict" == "SIGNOFF PARTIAL" || "$verdict" == "SIGNOFF PASS" || "$verdict" == "SIGNOFF OPEN" ]]
+}
+
+mkdir -p build/ci
+
+# Function checks on the RTL
+step matcher-function signoff_only signoff/tme_matcher.toml lock,design,bench,mutants build/ci/matcher_function
+step top-function signoff_only signoff/tme_top.toml lock,design,bench,mutants build/ci/top_function
+
+# Restricted library and its audit check
+step library make lib
+step audit-selftest make check-audit-selftest
+
+# Matcher through global placement, and equivalence of its netlist
+step matcher-place make place-matcher THREADS="$threads"
+step matcher-equivalence make equivalence-matcher THREADS="$threads"
+step floorplan-targets make check-floorplan
+step floorplan-selftest make check-floorplan-selftest
+
+# Early constraint checks on every level
+step matcher-early make early-matcher
+step top-early make early-top
+
+echo "${failures[*]:+failed steps: ${failures[*]}}"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
