@@ -41,3 +41,7 @@ $(EQ_MATCHER_PASS): $(BUILD)/hash/eqcheck_matcher.sha $(EQ_MATCHER_NETLIST) $(MA
 	@echo "RTL = $(MATCHER_SYNTH)$(if $(EQ_LAYOUT_STEP), = $(EQ_MATCHER_NETLIST))" | tee $@
 
 eqcheck-matcher: $(EQ_MATCHER_PASS)
+
+# Tool-neutral name for the equivalence step
+.PHONY: equivalence-matcher
+equivalence-matcher: eqcheck-matcher
