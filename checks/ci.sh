@@ -50,9 +50,11 @@ step matcher-equivalence make equivalence-matcher THREADS="$threads"
 step floorplan-targets make check-floorplan
 step floorplan-selftest make check-floorplan-selftest
 
-# Early constraint checks on every level
+# Early constraint checks on every level; the top is synthesized against
+# the placed matcher's timing views
 step matcher-early make early-matcher
-step top-early make early-top
+step matcher-views make views-matcher THREADS="$threads"
+step top-early make early-top THREADS="$threads"
 
 echo "${failures[*]:+failed steps: ${failures[*]}}"
 echo "$passed passed, $failed failed"
