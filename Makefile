@@ -30,12 +30,12 @@ include $(wildcard tools/*.mk)
 early-matcher: $(BUILD)/tme_matcher/3_place.def
 	mkdir -p $(BUILD)/ci
 	signoff run signoff/tme_matcher.toml --early $< --out $(BUILD)/signoff/tme_matcher.early -j $(THREADS) | tee $(BUILD)/ci/matcher_early.log
-	grep -qx 'SIGNOFF PARTIAL' <(tail -n 1 $(BUILD)/ci/matcher_early.log)
+	tail -n 1 $(BUILD)/ci/matcher_early.log | grep -q '^SIGNOFF PARTIAL'
 
 early-top: $(BUILD)/tme_top/1_synth.v
 	mkdir -p $(BUILD)/ci
 	signoff run signoff/tme_top.toml --early $< --out $(BUILD)/signoff/tme_top.early -j $(THREADS) | tee $(BUILD)/ci/top_early.log
-	grep -qx 'SIGNOFF PARTIAL' <(tail -n 1 $(BUILD)/ci/top_early.log)
+	tail -n 1 $(BUILD)/ci/top_early.log | grep -q '^SIGNOFF PARTIAL'
 
 # Protocol models, outside CI
 model:

@@ -31,7 +31,7 @@ signoff_only() {
   signoff run "$config" --only "$only" --out "$out" -j "$threads" | tee "$out.log"
   local verdict
   verdict="$(tail -n 1 "$out.log")"
-  [[ "$verdict" == "SIGNOFF PARTIAL" || "$verdict" == "SIGNOFF PASS" || "$verdict" == "SIGNOFF OPEN" ]]
+  [[ "$verdict" =~ ^SIGNOFF\ (PARTIAL|PASS|OPEN) ]]
 }
 
 mkdir -p build/ci
