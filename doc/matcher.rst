@@ -68,7 +68,9 @@ four descriptors of a word), with their valid bits in flops, four per word.
                        if it is free
    SRAM from tail      an append meets a full tail row otherwise; the row's
                        valid bits go to the SRAM row the tail row was written to
-   tail lane           every append fills the next free lane of the tail row
+   tail lane           every append fills the next free lane of the tail row;
+                       a tail row whose entries have all been taken and which
+                       has no SRAM row yet starts again at lane 0
    ==================  ==========================================================
 
 The SRAM rows form a ring of 256 rows (512 with two lanes) between a head
@@ -85,10 +87,51 @@ The OR of each SRAM row's valid bits gives its occupancy. The resolve stage
 uses a registered summary (is any ring row occupied), which takes in the rows
 written at an edge at once but may read one for a cycle after the last row
 empties; a request that sees it then walks no rows and resolves a cycle or
-two later. One search
-(``tme_list_find``) returns the first occupied row in ring order within a
-range, in groups of sixteen rows, so prefetches, walks and compaction skip
-empty rows without spending cycles on them.
+two later. One search (``tme_list_find``) returns the first occupied row in
+ring order within a range, so prefetches, walks and compaction skip empty
+rows without spending cycles on them.
+
+Row search
+~~~~~~~~~~
+
+The search runs every cycle on the current valid bits, but its range comes
+from flops. At every edge the list works out which range the next cycle will
+search and registers it: its start, whether the start row itself is
+excluded, its stop and whether it wraps past the last row.
+
+.. table:: Search range of the next cycle
+
+   ====================  =======================  =============================  ===============
+   state after the edge  start                    start row                      stop
+   ====================  =======================  =============================  ===============
+   compaction            compaction read pointer  excluded after the first read  compaction stop
+   walk                  walk pointer             excluded after the first read  ring tail
+   read in flight        row being read           excluded                       ring tail
+   otherwise             ring head                included                       ring tail
+   ====================  =======================  =============================  ===============
+
+The wrap flag is the expensive part, since the next start is often the row
+found in this cycle. A range that starts after the row just found keeps its
+stop, so it wraps exactly when the current range wraps and the row was found
+before the wrap; no comparison of pointers is needed there. The other starts
+come from flops or from a few known candidates (the ring head moves to the
+row after a landed prefetch, to the word of the ring head when a compaction
+starts, or to the ring tail when the ring empties), and each candidate is
+compared in parallel before the late choice between them. An assertion
+checks every cycle that the registered range equals the one built from the
+pointers.
+
+Within the search the range is resolved per group of sixteen rows. Only the
+start group and the stop group need a row mask, and a group counts as a
+candidate of the upper part (from the start to the end of the ring, or to
+the stop) or of the lower part (from row 0 to the stop, when the range
+wraps). While the first candidate group is chosen, the first row of every
+group under its mask is already encoded, so the chosen group only selects a
+four-bit index. For example, with the ring head at row 0x35, the ring tail
+at row 0x32 on the next lap and rows 0x20 and 0x41 occupied, group 3 offers
+nothing at or above row 5, group 4 is the first upper group and row 0x41 is
+returned, unwrapped; if row 0x41 empties, the upper part is empty and row
+0x20 of the lower part is returned with the wrap set.
 
 Prefetch
 ~~~~~~~~
@@ -110,6 +153,14 @@ not held after a cycle without an access.
 The SRAM port serves, in order: compaction, a walk, a prefetch of a free next
 row, the write of a full tail row, and then early and chained reads, which
 give way to a tail row that waits to be written.
+
+The enable of an SRAM clock gate is due about a quarter of a cycle before a
+flop's input, so it never waits for the search. The gates open on the wish to
+read (a compaction that needs its next row, a walk that is not paused, a
+prefetch that is due while some ring row is occupied), on a full compaction
+word and on a tail write. A wish without an occupied row in range reads a row
+that nobody uses, for example in the last cycle of a walk. On a read all four
+key SRAMs run, with two lanes as well.
 
 Compare and the searcher's hits
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -188,9 +239,12 @@ its taken bit.
 Within one slot the post takes its header directly: when both miss and the
 header would be stored, the header is not appended and the post completes
 with it. When UMQ parity injection is armed the header is appended instead,
-with bad parity, and the post resolves one cycle later, finds it in the tail
-row as a bad entry and removes it with a parity-error completion, as the
-sequential rules require.
+with bad parity, and the post resolves one cycle later, whether it matches
+the header or not. It then finds the header in the tail row as a bad entry
+and removes it with a parity-error completion, as the sequential rules
+require: a stored entry with bad parity is removed by the first younger
+search that reaches it. Between slots the same holds without a wait, because
+a tail lane with bad parity is a candidate whatever its hit.
 
 Walks and compaction
 ~~~~~~~~~~~~~~~~~~~~
@@ -206,6 +260,8 @@ per occupied row, 256 cycles at four lanes.
 
 Compaction starts when an append needs a new tail row, the tail row cannot be
 written because no SRAM row is free, and fewer than 1,024 entries are valid.
+It waits while the read of a free next row is due, because that row's landing
+would move the ring head past the first word that the compaction writes.
 It reads the occupied rows in ring order into the walk register, moves one
 entry a cycle into a four-entry word, and writes each full word from the
 word of the ring head onwards; the last word may be partial. An entry only
@@ -236,7 +292,8 @@ A key holds even parity over bits 31:0 (bit 62) and over bits 61:32
 (bit 63). Every row register keeps a parity flag per lane, computed from the
 key exactly as it is stored: for an append from the key built by the matcher
 (with bit 62 inverted when injection is armed for that list), for an SRAM row
-from the key as read. The flag moves with the row, and a walked row is checked
+from the key as read. The two parity bits of a request's own key are computed
+when it enters the resolve stage, so an append only inverts bit 62. The flag moves with the row, and a walked row is checked
 as it arrives. Injection is armed by ``cfg_inject_prq`` or ``cfg_inject_umq``
 through an input register, and the flag clears with the next append to that
 list.
@@ -273,9 +330,11 @@ Clock gating
    each tail lane                  append into that lane
    walk register                   walked or compacted row arriving
    compaction word                 entry packed
-   SRAM row valid bits, in groups  a valid bit of the group set or cleared, or
-   of 16 words                     reset
-   each SRAM (in its wrapper)      the SRAM is accessed
+   SRAM row valid bits, in groups  a row of the group may be set (a full tail row
+   of 16 words                     or a compaction) or cleared (a read landing or
+                                   a walked row held), or reset
+   each SRAM (in its wrapper)      a read is wished for (see Prefetch) or a
+                                   write is due
    ==============================  =============================================
 
 Pointers, counters and the valid bits of the row registers are plain flops.
@@ -283,6 +342,36 @@ Because the functional flops reset synchronously, a gate whose registers
 reset has reset in its enable. Every gate takes
 ``scan_en`` as its test enable. The scan outputs are tied to 0 in RTL and the
 chains are stitched in layout.
+
+Timing
+~~~~~~
+
+The clock is 1.1428 ns at the slow corner, and a few structures set it. We
+keep each of them to logic that starts at flops and ends at flops, macro pins
+or clock gate enables, with the late decisions applied last.
+
+* The resolve loop. The searcher's hits, the row valid bits and the parity
+  flags are flops, so a cycle starts with the valid mask, the oldest-first
+  select and the removal. Its late results (removal, append, accept) only
+  select between values that were formed beside them: the hits in the
+  coordinates of the next cycle, the entry count plus or minus one, the
+  next row's hits from the SRAM compare. The loop also enables the clock
+  gates of the row registers and of the compare and resolve stage registers,
+  and these are its tightest ends, because a gate enable is due earlier than
+  a flop's input.
+* The row search. Its range is registered, as in the row search section,
+  and it feeds the SRAM address and the read pointers but never an SRAM
+  clock gate.
+* The SRAM valid bits. The word and lanes of a set come from the tail and
+  compaction pointers, those of a clear from the read and walk pointers, so
+  the late set and clear decisions only enable the bits. A group's clock gate
+  opens on any set or clear that may come, from flops only.
+* Reset. The input register of ``rst`` is kept once per list, once for the
+  completion queue and once for the rest, to keep each copy's fan-out to one
+  buffer tree.
+
+No extra pipeline stage was needed, so the first-row hit keeps the five
+cycles of the pipeline table.
 
 Rates
 ~~~~~
@@ -304,6 +393,13 @@ Rates
                                              last entry of the one before is taken
    walk                                      one occupied SRAM row per cycle
    ========================================  ===================================
+
+The long-lived case assumes that the long-lived entries sit in the head row
+only. Because an emptied tail row starts again at lane 0, entries posted
+into an empty list begin a row. If long-lived entries reach into the next
+row as well (more of them than a row holds, or a tail row that still held an
+entry when they came), that row never retires, every later entry is found by
+a walk, and a slot takes about four cycles.
 
 Lanes
 ~~~~~

@@ -59,7 +59,7 @@ module tme_fifo #(
   assign full  = (count == COUNT_BITS'(DEPTH));
 
   // Protocol
-  no_push_when_full : assert property (@(posedge clk) disable iff (rst) !(push && full));
-  no_pop_when_empty : assert property (@(posedge clk) disable iff (rst) !(pop && empty));
+  no_push_when_full : assert property (@(posedge clk) disable iff (rst !== 1'b0) !(push && full));
+  no_pop_when_empty : assert property (@(posedge clk) disable iff (rst !== 1'b0) !(pop && empty));
 
 endmodule

@@ -76,6 +76,8 @@ module tme_list #(
   logic [FILL_BITS-1:0]   tail_fill;
   logic                   tail_written;
   logic [PTR_BITS-1:0]    tail_row_pointer;
+  logic                   tail_full;
+  logic                   tail_restart;
 
   // SRAM ring and valid bits, one group of four per SRAM word
   logic [255:0][3:0]      word_valid;
@@ -322,33 +324,14 @@ module tme_list #(
   logic                find_wrapped;
 
   logic                find_after;
-
-  always_comb begin
-    if (compact_active) begin
-      find_start = compact_read_pointer;
-      find_after = compact_after;
-      find_stop  = compact_stop_pointer;
-    end else if (walk_active) begin
-      find_start = walk_pointer;
-      find_after = walk_after;
-      find_stop  = ring_tail;
-    end else if (read_pending) begin
-      find_start = read_pointer;
-      find_after = 1'b1;
-      find_stop  = ring_tail;
-    end else begin
-      find_start = ring_head;
-      find_after = 1'b0;
-      find_stop  = ring_tail;
-    end
-  end
+  logic                find_wraps;
 
   tme_list_find #(.ROWS(ROWS)) u_find (
     .occupied   (row_occupied),
     .start      (find_start[ROW_BITS-1:0]),
     .after      (find_after),
     .stop       (find_stop[ROW_BITS-1:0]),
-    .range_full ((find_stop - find_start) == PTR_BITS'(ROWS)),
+    .wraps      (find_wraps),
     .found      (find_found),
     .wrapped    (find_wrapped),
     .row        (find_row)
@@ -359,20 +342,24 @@ module tme_list #(
 
   // Port users, in priority order: compaction, walk, prefetch, tail write
   logic walk_pause;
+  logic walk_want;
   logic walk_read;
   logic walk_end;
+  logic prefetch_want;
   logic prefetch_read;
   logic tail_wants_write;
   logic tail_write;
   logic compact_write_full;
   logic compact_need_read;
   logic compact_read;
+  logic read_want;
   logic compact_write_last;
   logic compact_write;
   logic compact_done;
 
   assign walk_pause = walk_loaded & (|walk_candidate);
-  assign walk_read  = walk_active & ~walk_pause & find_found;
+  assign walk_want  = walk_active & ~walk_pause;
+  assign walk_read  = walk_want & find_found;
   assign walk_end   = walk_active & ~walk_pause & ~find_found & ~read_pending;
 
   assign walk_start = search_active & search_enable & ~stop_next & ~walk_active & sram_pending & next_present
@@ -398,11 +385,12 @@ module tme_list #(
   logic prefetch_first;
 
   assign prefetch_first = ~compact_active & ~walk_active & ~walk_done & ~read_pending & ~next_present & any_occupied;
-  assign prefetch_read  = ~compact_active & ~walk_active & ~walk_done & find_found
+  assign prefetch_want  = ~compact_active & ~walk_active & ~walk_done & any_occupied
                         & ((~read_pending & (~next_present | ((head_will_empty | next_will_empty) & ~tail_wants_write)))
                          | (read_pending & (read_kind == READ_PREFETCH) & single(read_mask) & ~tail_wants_write));
+  assign prefetch_read  = prefetch_want & find_found;
 
-  assign tail_wants_write = (tail_fill == FILL_BITS'(LANES)) & ~tail_written & ~compact_active & ~walk_active & ring_space;
+  assign tail_wants_write = tail_full & ~tail_written & ~compact_active & ~walk_active & ring_space;
   assign tail_write       = tail_wants_write & ~prefetch_first;
 
   assign compact_write_full = compact_active & (pack_count == 3'd4);
@@ -414,33 +402,49 @@ module tme_list #(
 
   assign port_read = compact_read | walk_read | prefetch_read;
 
+  // The SRAM clock gates see only the wish to read, never the search result,
+  // because their enable is due well before a flop's input. A wish without an
+  // occupied row reads a row nobody uses.
+  assign read_want = compact_need_read | walk_want | prefetch_want;
+
   always_comb begin
-    if (port_read)
-      port_row = find_row;
-    else if (compact_write)
+    if (compact_write_full)
       port_row = compact_write_pointer[ROW_BITS-1:0];
-    else
+    else if (~read_want)
       port_row = ring_tail[ROW_BITS-1:0];
+    else if (find_found)
+      port_row = find_row;
+    else
+      port_row = compact_write_pointer[ROW_BITS-1:0];
   end
 
   assign port_address = 8'(port_row >> (HALVES - 1));
 
   // Tail row moves on an append into a full tail row
-  logic tail_full;
   logic move_to_head;
   logic move_to_next;
   logic move_to_sram;
   logic move_tail;
 
-  assign tail_full    = (tail_fill == FILL_BITS'(LANES));
+  // A tail row whose entries have all been taken, and which has no SRAM row
+  // yet, starts again at lane 0. A list that empties then puts its next
+  // entries at the start of a row, so a few long-lived entries stay in the
+  // head row and leave the next row to the traffic behind them.
+  assign tail_restart = (tail_valid == '0) & ~tail_written & (tail_fill != '0);
+  assign tail_full    = (tail_fill == FILL_BITS'(LANES)) & ~tail_restart;
   assign move_to_head = tail_full & ~head_present & ~next_present & ~any_occupied & ~read_pending;
   assign move_to_next = tail_full & head_present & ~next_present & ~any_occupied & ~read_pending;
   assign move_to_sram = tail_full & ~move_to_head & ~move_to_next & (tail_written | tail_write);
   assign move_tail    = append_valid & tail_full;
   assign append_ready = ~compact_active & (~tail_full | move_to_head | move_to_next | tail_written | tail_write);
 
+  // A compaction waits for the read of a free next row: that row's landing
+  // would move the ring head past the first word the compaction writes
   assign compact_start = append_request & ~append_ready & ~ring_space & ~full & ~compact_active
-                       & ~read_pending & ~walk_active;
+                       & ~read_pending & ~walk_active & ~prefetch_first;
+
+  no_landing_in_compaction : assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    compact_active |-> ~prefetch_load);
 
   // Row moves at this edge
   logic [LANES-1:0] head_valid_left;
@@ -474,7 +478,7 @@ module tme_list #(
   always_comb begin
     fill_lane = '0;
     for (int lane = 0; lane < LANES; lane++)
-      fill_lane[lane] = (tail_fill == FILL_BITS'(lane));
+      fill_lane[lane] = tail_restart ? (lane == 0) : (tail_fill == FILL_BITS'(lane));
   end
 
   always_ff @(posedge clk) begin
@@ -512,32 +516,50 @@ module tme_list #(
   end
 
   // Walk control
+  logic                walk_active_next;
+  logic                walk_done_next;
+  logic [PTR_BITS-1:0] walk_pointer_next;
+  logic                walk_after_next;
+
+  always_comb begin
+    walk_active_next  = walk_active;
+    walk_done_next    = walk_done;
+    walk_pointer_next = walk_pointer;
+    walk_after_next   = walk_after;
+    if (search_load | ~search_hold) begin
+      walk_active_next = 1'b0;
+      walk_done_next   = 1'b0;
+    end else begin
+      if (walk_start) begin
+        walk_active_next  = 1'b1;
+        walk_pointer_next = ring_head;
+        walk_after_next   = 1'b0;
+      end else if (walk_end) begin
+        walk_active_next = 1'b0;
+        walk_done_next   = 1'b1;
+      end else if (walk_read) begin
+        walk_pointer_next = find_pointer;
+        walk_after_next   = 1'b1;
+      end else if (walk_pause & read_pending & (read_kind == READ_WALK)) begin
+        walk_pointer_next = walk_row_pointer;
+        walk_after_next   = 1'b1;
+      end
+      if (append_valid & move_to_sram)
+        walk_done_next = 1'b0;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       walk_active  <= 1'b0;
       walk_done    <= 1'b0;
       walk_pointer <= '0;
       walk_after   <= 1'b0;
-    end else if (search_load | ~search_hold) begin
-      walk_active  <= 1'b0;
-      walk_done    <= 1'b0;
     end else begin
-      if (walk_start) begin
-        walk_active  <= 1'b1;
-        walk_pointer <= ring_head;
-        walk_after   <= 1'b0;
-      end else if (walk_end) begin
-        walk_active <= 1'b0;
-        walk_done   <= 1'b1;
-      end else if (walk_read) begin
-        walk_pointer <= find_pointer;
-        walk_after   <= 1'b1;
-      end else if (walk_pause & read_pending & (read_kind == READ_WALK)) begin
-        walk_pointer <= walk_row_pointer;
-        walk_after   <= 1'b1;
-      end
-      if (append_valid & move_to_sram)
-        walk_done <= 1'b0;
+      walk_active  <= walk_active_next;
+      walk_done    <= walk_done_next;
+      walk_pointer <= walk_pointer_next;
+      walk_after   <= walk_after_next;
     end
   end
 
@@ -697,7 +719,7 @@ module tme_list #(
       tail_written <= 1'b0;
     end else begin
       if (append_valid)
-        tail_fill <= tail_fill + 1'b1;
+        tail_fill <= tail_restart ? FILL_BITS'(1) : tail_fill + 1'b1;
       tail_valid <= tail_valid_left | (fill_lane & {LANES{append_valid}});
       if (tail_write) begin
         tail_written     <= 1'b1;
@@ -711,6 +733,10 @@ module tme_list #(
   assign read_word_valid = word_valid[8'(read_pointer[ROW_BITS-1:0] / ROW_BITS'(HALVES))];
   assign read_mask       = read_word_valid[LANES * (int'(read_pointer[ROW_BITS-1:0]) % HALVES) +: LANES];
 
+  logic [PTR_BITS-1:0] read_pointer_next;
+
+  assign read_pointer_next = port_read ? find_pointer : read_pointer;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       read_pending <= 1'b0;
@@ -722,7 +748,7 @@ module tme_list #(
       read_chained <= prefetch_read & read_pending;
       chain_landed <= prefetch_load;
       if (port_read) begin
-        read_pointer <= find_pointer;
+        read_pointer <= read_pointer_next;
         if (compact_read)
           read_kind <= READ_COMPACT;
         else if (walk_read)
@@ -757,6 +783,31 @@ module tme_list #(
 
   assign head_word = ring_head & ~PTR_BITS'(HALVES - 1);
 
+  logic                compact_active_next;
+  logic [PTR_BITS-1:0] compact_read_pointer_next;
+  logic                compact_after_next;
+  logic [PTR_BITS-1:0] compact_stop_pointer_next;
+
+  always_comb begin
+    compact_active_next       = compact_active;
+    compact_read_pointer_next = compact_read_pointer;
+    compact_after_next        = compact_after;
+    compact_stop_pointer_next = compact_stop_pointer;
+    if (compact_start) begin
+      compact_active_next       = 1'b1;
+      compact_read_pointer_next = ring_head;
+      compact_after_next        = 1'b0;
+      compact_stop_pointer_next = ring_tail;
+    end else if (compact_active) begin
+      if (compact_read) begin
+        compact_read_pointer_next = find_pointer;
+        compact_after_next        = 1'b1;
+      end
+      if (compact_done)
+        compact_active_next = 1'b0;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       compact_active        <= 1'b0;
@@ -765,47 +816,147 @@ module tme_list #(
       compact_after         <= 1'b0;
       compact_stop_pointer  <= '0;
       compact_write_pointer <= '0;
-    end else if (compact_start) begin
-      compact_active        <= 1'b1;
-      compact_read_pointer  <= ring_head;
-      compact_after         <= 1'b0;
-      compact_stop_pointer  <= ring_tail;
-      compact_write_pointer <= head_word;
-      pack_count            <= '0;
-    end else if (compact_active) begin
-      if (compact_write) begin
+    end else begin
+      compact_active       <= compact_active_next;
+      compact_read_pointer <= compact_read_pointer_next;
+      compact_after        <= compact_after_next;
+      compact_stop_pointer <= compact_stop_pointer_next;
+      if (compact_start) begin
+        compact_write_pointer <= head_word;
         pack_count            <= '0;
-        compact_write_pointer <= compact_write_pointer + PTR_BITS'(HALVES);
-      end else if (|pack_lane) begin
-        pack_count <= pack_count + 1'b1;
+      end else if (compact_active) begin
+        if (compact_write) begin
+          pack_count            <= '0;
+          compact_write_pointer <= compact_write_pointer + PTR_BITS'(HALVES);
+        end else if (|pack_lane) begin
+          pack_count <= pack_count + 1'b1;
+        end
       end
-      if (compact_read) begin
-        compact_read_pointer <= find_pointer;
-        compact_after        <= 1'b1;
-      end
-      if (compact_done)
-        compact_active <= 1'b0;
     end
   end
 
   // Ring pointers
+  logic [PTR_BITS-1:0] ring_head_next;
+  logic [PTR_BITS-1:0] ring_tail_next;
+
+  logic [PTR_BITS-1:0] ring_tail_written;
+
+  // No prefetch lands and no tail row is written while a compaction runs
+  always_comb begin
+    if (compact_start)
+      ring_head_next = head_word;
+    else if (prefetch_load)
+      ring_head_next = read_pointer + 1'b1;
+    else if (~any_occupied & ~read_pending & ~compact_active & ~walk_active)
+      ring_head_next = tail_written ? tail_row_pointer : ring_tail;
+    else
+      ring_head_next = ring_head;
+  end
+
+  assign ring_tail_written = tail_write ? ring_tail + 1'b1 : ring_tail;
+  assign ring_tail_next    = compact_done ? compact_write_pointer : ring_tail_written;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       ring_head <= '0;
       ring_tail <= '0;
-    end else if (compact_start) begin
-      ring_head <= head_word;
-    end else if (compact_done) begin
-      ring_tail <= compact_write_pointer;
     end else begin
-      if (tail_write)
-        ring_tail <= ring_tail + 1'b1;
-      if (prefetch_load)
-        ring_head <= read_pointer + 1'b1;
-      else if (~any_occupied & ~read_pending & ~compact_active & ~walk_active)
-        ring_head <= tail_written ? tail_row_pointer : ring_tail;
+      ring_head <= ring_head_next;
+      ring_tail <= ring_tail_next;
     end
   end
+
+  // Search range of the next cycle. The range is registered so that the
+  // search starts from flops: its result reaches the SRAM address pins, which
+  // want it well before the edge.
+  logic [PTR_BITS-1:0] find_start_next;
+  logic                find_after_next;
+  logic [PTR_BITS-1:0] find_stop_next;
+  logic                find_wraps_next;
+
+  always_comb begin
+    find_stop_next = ring_tail_next;
+    if (compact_active_next) begin
+      find_start_next = compact_read_pointer_next;
+      find_after_next = compact_after_next;
+      find_stop_next  = compact_stop_pointer_next;
+    end else if (walk_active_next) begin
+      find_start_next = walk_pointer_next;
+      find_after_next = walk_after_next;
+    end else if (port_read) begin
+      find_start_next = read_pointer_next;
+      find_after_next = 1'b1;
+    end else begin
+      find_start_next = ring_head_next;
+      find_after_next = 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      find_start <= '0;
+      find_after <= 1'b0;
+      find_stop  <= '0;
+      find_wraps <= 1'b0;
+    end else begin
+      find_start <= find_start_next;
+      find_after <= find_after_next;
+      find_stop  <= find_stop_next;
+      find_wraps <= find_wraps_next;
+    end
+  end
+
+  // Wrap flag of the next range. A range that starts after the row found now
+  // keeps its stop, so its flag follows from the search: it wraps only if the
+  // row was found before the wrap. The other ranges are compared from flops.
+  function automatic logic range_wraps(input logic [PTR_BITS-1:0] start_pointer, input logic [PTR_BITS-1:0] stop_pointer);
+    return (stop_pointer[ROW_BITS-1:0] < start_pointer[ROW_BITS-1:0])
+         | ((stop_pointer[ROW_BITS-1:0] == start_pointer[ROW_BITS-1:0]) & (stop_pointer[ROW_BITS] != start_pointer[ROW_BITS]));
+  endfunction
+
+  logic [PTR_BITS-1:0] walk_pointer_held;
+  logic                wraps_after_found;
+  logic                wraps_compact;
+  logic                wraps_walk;
+  logic                wraps_compacted;
+  logic                wraps_ring;
+
+  assign walk_pointer_held = walk_start ? ring_head
+                           : (walk_pause & read_pending & (read_kind == READ_WALK)) ? walk_row_pointer : walk_pointer;
+
+  assign wraps_after_found = find_wraps & ~find_wrapped;
+  assign wraps_compact     = compact_start ? range_wraps(ring_head, ring_tail) : range_wraps(compact_read_pointer, compact_stop_pointer);
+  assign wraps_walk        = range_wraps(walk_pointer_held, ring_tail_written);
+  assign wraps_compacted   = range_wraps(ring_head, compact_write_pointer);
+  // The ring head's candidates are compared in parallel, since the landing
+  // of a prefetch is known late
+  always_comb begin
+    if (compact_start)
+      wraps_ring = range_wraps(head_word, ring_tail_written);
+    else if (prefetch_load)
+      wraps_ring = range_wraps(read_pointer + 1'b1, ring_tail_written);
+    else if (~any_occupied & ~read_pending & ~compact_active & ~walk_active)
+      wraps_ring = range_wraps(tail_written ? tail_row_pointer : ring_tail, ring_tail_written);
+    else
+      wraps_ring = range_wraps(ring_head, ring_tail_written);
+  end
+
+  always_comb begin
+    if (compact_active_next)
+      find_wraps_next = (compact_active & compact_read) ? wraps_after_found : wraps_compact;
+    else if (walk_active_next)
+      find_wraps_next = walk_read ? wraps_after_found : wraps_walk;
+    else if (port_read)
+      find_wraps_next = wraps_after_found;
+    else
+      find_wraps_next = compact_done ? wraps_compacted : wraps_ring;
+  end
+
+  find_range_current : assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    (find_start == (compact_active ? compact_read_pointer : walk_active ? walk_pointer : read_pending ? read_pointer : ring_head))
+    && (find_after == (compact_active ? compact_after : walk_active ? walk_after : read_pending))
+    && (find_stop == (compact_active ? compact_stop_pointer : ring_tail))
+    && (find_wraps == range_wraps(find_start, find_stop)));
 
   // Valid bits of the SRAM rows: one port clears, one sets
   logic [7:0] clear_word;
@@ -818,29 +969,27 @@ module tme_list #(
   logic [LANES-1:0]    clear_row_lanes;
   logic [PTR_BITS-1:0] set_row;
 
-  always_comb begin
-    if (compact_load) begin
-      clear_row       = read_pointer;
-      clear_row_lanes = '1;
-    end else if (prefetch_load) begin
-      clear_row       = read_pointer;
-      clear_row_lanes = '1;
-    end else begin
-      clear_row       = walk_row_pointer;
-      clear_row_lanes = remove_walk;
-    end
-  end
+  // The rows and lanes come from flops wherever they can, so that the late
+  // removal and landing decisions only enable the bits. A walked row is never
+  // removed from while a prefetch or compaction read lands.
+  logic clear_from_read;
+  logic set_possible;
+  logic clear_possible;
+
+  assign clear_from_read = read_pending & (read_kind != READ_WALK);
+  assign clear_row       = clear_from_read ? read_pointer : walk_row_pointer;
+  assign clear_row_lanes = clear_from_read ? '1 : remove_walk;
 
   assign clear_enable = compact_load | prefetch_load | (remove & take_walk);
   assign clear_word   = 8'(clear_row[ROW_BITS-1:0] / ROW_BITS'(HALVES));
   assign clear_lanes  = 4'(clear_row_lanes) << (LANES * (int'(clear_row[ROW_BITS-1:0]) % HALVES));
 
-  assign set_row    = compact_write ? compact_write_pointer : (tail_written ? tail_row_pointer : ring_tail);
+  assign set_row    = compact_active ? compact_write_pointer : (tail_written ? tail_row_pointer : ring_tail);
   assign set_enable = compact_write | (append_valid & move_to_sram);
   assign set_word   = 8'(set_row[ROW_BITS-1:0] / ROW_BITS'(HALVES));
 
   always_comb begin
-    if (compact_write) begin
+    if (compact_active) begin
       set_lanes = 4'b1111;
       for (int lane = 0; lane < 4; lane++)
         set_value[lane] = (3'(lane) < pack_count);
@@ -850,13 +999,18 @@ module tme_list #(
     end
   end
 
-  // Groups of sixteen words, each behind a clock gate that runs in reset too
+  // Groups of sixteen words, each behind a clock gate that runs in reset too.
+  // The gate opens for any set or clear that may come in the cycle, since its
+  // enable is due early.
+  assign set_possible   = compact_active | tail_full;
+  assign clear_possible = read_pending | walk_loaded;
+
   for (genvar group = 0; group < 16; group++) begin : g_valid_group
     logic             group_clk;
     logic             group_enable;
     logic [15:0][3:0] group_valid;
 
-    assign group_enable = rst | (set_enable & (set_word[7:4] == 4'(group))) | (clear_enable & (clear_word[7:4] == 4'(group)));
+    assign group_enable = rst | (set_possible & (set_word[7:4] == 4'(group))) | (clear_possible & (clear_word[7:4] == 4'(group)));
 
     tme_clock_gate u_valid_gate (
       .clk         (clk),
@@ -883,12 +1037,28 @@ module tme_list #(
     assign word_valid[16 * group +: 16] = group_valid;
   end
 
-  // Entry count
+  // Entry count; the removal only selects a precomputed step, since it is
+  // known late in the cycle
+  logic [10:0] entry_count_up;
+  logic [10:0] entry_count_down;
+  logic [10:0] entry_count_next;
+
+  assign entry_count_up   = entry_count + 1'b1;
+  assign entry_count_down = entry_count - 1'b1;
+
+  always_comb begin
+    case ({append_valid, remove})
+      2'b10:   entry_count_next = entry_count_up;
+      2'b01:   entry_count_next = entry_count_down;
+      default: entry_count_next = entry_count;
+    endcase
+  end
+
   always_ff @(posedge clk) begin
     if (rst)
       entry_count <= '0;
     else
-      entry_count <= entry_count + 11'(append_valid) - 11'(remove);
+      entry_count <= entry_count_next;
   end
 
   assign count = entry_count;
@@ -918,24 +1088,26 @@ module tme_list #(
         end
       end
 
-      assign lower_half = (last_address == port_address) ? last_word[63:0] : 64'd0;
+      assign lower_half = (last_address == 8'(ring_tail[ROW_BITS-1:1])) ? last_word[63:0] : 64'd0;
       assign tail_word  = ring_tail[0] ? {tail_descriptor[1], tail_descriptor[0], lower_half}
                                        : {64'd0, tail_descriptor[1], tail_descriptor[0]};
     end
   endgenerate
 
+  // No tail row is written while a compaction runs, so the write data is
+  // chosen by the compaction's state rather than by its late write decision
   assign descriptor_write      = compact_write | tail_write;
-  assign descriptor_access     = port_read | descriptor_write;
-  assign descriptor_write_data = compact_write ? {pack_descriptor[3], pack_descriptor[2], pack_descriptor[1], pack_descriptor[0]}
+  assign descriptor_access     = read_want | compact_write_full | tail_write;
+  assign descriptor_write_data = compact_active ? {pack_descriptor[3], pack_descriptor[2], pack_descriptor[1], pack_descriptor[0]}
                                                : tail_word;
 
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
       logic in_half;
-      in_half                = (LANES == 4) | ((lane / LANES) == int'(port_row[0]));
+      in_half                = (LANES == 4) | ((lane / LANES) == int'(ring_tail[0]));
       key_write[lane]        = compact_write | (tail_write & in_half);
-      key_access[lane]       = (port_read & in_half) | key_write[lane];
-      key_write_data[lane]   = compact_write ? pack_key[lane] : tail_key[lane % LANES];
+      key_access[lane]       = read_want | compact_write_full | (tail_write & in_half);
+      key_write_data[lane]   = compact_active ? pack_key[lane] : tail_key[lane % LANES];
     end
   end
 

@@ -43,11 +43,18 @@ module tme_matcher
   // Scan chains are stitched in layout
   assign scan_out = 2'b00;
 
-  // Reset, registered at the pin like every other input
+  // Reset, registered at the pin like every other input. Each list and the
+  // completion queue get their own copy, to keep the fan-out of each small.
   logic reset;
+  logic prq_reset;
+  logic umq_reset;
+  logic completion_reset;
 
   always_ff @(posedge clk) begin
-    reset <= rst;
+    reset            <= rst;
+    prq_reset        <= rst;
+    umq_reset        <= rst;
+    completion_reset <= rst;
   end
 
   // Header: tag, source, context, message descriptor
@@ -236,6 +243,8 @@ module tme_matcher
   logic        resolve_post_wild_source;
   logic        resolve_post_wild_tag;
   logic [31:0] resolve_post_buffer;
+  logic [1:0]  resolve_header_parity;
+  logic [1:0]  resolve_post_parity;
 
   // In-flight matches of the compare slot against older requests
   logic header_takes_resolve_post;
@@ -299,7 +308,7 @@ module tme_matcher
 
   tme_list #(.LANES(LANES)) u_prq (
     .clk                 (clk),
-    .rst                 (reset),
+    .rst                 (prq_reset),
     .scan_en             (scan_en),
     .compare_tag         (compare_header_tag),
     .compare_source      (compare_header_source),
@@ -332,7 +341,7 @@ module tme_matcher
 
   tme_list #(.LANES(LANES)) u_umq (
     .clk                 (clk),
-    .rst                 (reset),
+    .rst                 (umq_reset),
     .scan_en             (scan_en),
     .compare_tag         (compare_post_tag),
     .compare_source      (compare_post_source),
@@ -377,10 +386,12 @@ module tme_matcher
   assign umq_append_valid   = umq_append_request & umq_append_ready;
   assign header_done        = header_enable & (header_hit | header_overflow | post_takes_header | umq_append_valid);
 
-  // Post part: waits for the header of its slot, and one cycle more when the
-  // header it matches is stored with injected parity, so that it finds it
+  // Post part: waits for the header of its slot, and one cycle more when that
+  // header is stored with injected parity. A bad entry is removed by every
+  // younger search that reaches it, matching or not, so the post must find it
+  // in the tail row.
   assign post_enable = resolve_valid & resolve_post_pending & room
-                     & (~resolve_header_pending | (header_done & ~(umq_append_valid & resolve_post_takes_header)));
+                     & (~resolve_header_pending | (header_done & ~(umq_append_valid & (resolve_post_takes_header | inject_umq))));
 
   assign post_hit          = umq_found & ~umq_bad;
   assign prq_full_for_post = prq_full & ~(header_enable & header_hit);
@@ -422,10 +433,11 @@ module tme_matcher
 
   assign prq_append_fields = {resolve_post_wild_tag, resolve_post_wild_source, resolve_post_context, resolve_post_source, resolve_post_tag};
   assign umq_append_fields = {2'b00, resolve_header_context, resolve_header_source, resolve_header_tag};
-  assign prq_append_key    = {^prq_append_fields[61:32], (^prq_append_fields[31:0]) ^ inject_prq, prq_append_fields};
-  assign umq_append_key    = {^umq_append_fields[61:32], (^umq_append_fields[31:0]) ^ inject_umq, umq_append_fields};
+  assign prq_append_key    = {resolve_post_parity[1], resolve_post_parity[0] ^ inject_prq, prq_append_fields};
+  assign umq_append_key    = {resolve_header_parity[1], resolve_header_parity[0] ^ inject_umq, umq_append_fields};
 
-  // Resolve stage update
+  // Resolve stage update; the parity of a key that may be appended is
+  // computed on the way in, away from the append path
   logic resolve_clk;
 
   tme_clock_gate u_resolve_gate (
@@ -446,6 +458,9 @@ module tme_matcher
     resolve_post_wild_source   <= compare_post_wild_source;
     resolve_post_wild_tag      <= compare_post_wild_tag;
     resolve_post_buffer        <= compare_post_buffer;
+    resolve_header_parity      <= {^{compare_header_context, compare_header_source}, ^compare_header_tag};
+    resolve_post_parity        <= {^{compare_post_wild_tag, compare_post_wild_source, compare_post_context, compare_post_source},
+                                   ^compare_post_tag};
   end
 
   always_ff @(posedge clk) begin
@@ -533,7 +548,7 @@ module tme_matcher
 
   tme_matcher_completion #(.DEPTH(4), .CREDITS(CPL_CREDITS)) u_completion (
     .clk           (clk),
-    .rst           (reset),
+    .rst           (completion_reset),
     .scan_en       (scan_en),
     .first_valid   (first_valid),
     .first_data    (first_data),

@@ -121,6 +121,6 @@ module tme_matcher_completion #(
     end
   end
 
-  no_overflow : assert property (@(posedge clk) disable iff (rst) (32'(count) + 32'(pushes) <= DEPTH));
+  no_overflow : assert property (@(posedge clk) disable iff (rst !== 1'b0) (32'(count) + 32'(pushes) <= DEPTH));
 
 endmodule
