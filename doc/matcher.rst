@@ -145,8 +145,9 @@ sparse rows moving:
   in the cycle in which that row lands.
 
 The data of an early or chained read is used only if the next row is free or
-empties in the cycle it arrives, and only if the read before a chained read
-was used; otherwise it is dropped and the row stays in the ring. A read
+empties in the cycle it arrives, only if the read before a chained read was
+used, and never while a compaction runs; otherwise it is dropped and the row
+stays in the ring. A read
 always uses its data in the cycle after the read, because the SRAM output is
 not held after a cycle without an access.
 
@@ -261,7 +262,10 @@ per occupied row, 256 cycles at four lanes.
 Compaction starts when an append needs a new tail row, the tail row cannot be
 written because no SRAM row is free, and fewer than 1,024 entries are valid.
 It waits while the read of a free next row is due, because that row's landing
-would move the ring head past the first word that the compaction writes.
+would move the ring head past the first word that the compaction writes. An
+early read can still be issued in the cycle in which the compaction starts,
+since the start is decided late; its data is dropped and the row is compacted
+with the others.
 It reads the occupied rows in ring order into the walk register, moves one
 entry a cycle into a four-entry word, and writes each full word from the
 word of the ring head onwards; the last word may be partial. An entry only
@@ -270,6 +274,13 @@ second row of that word or a later one, and a word is written only after
 both of its rows have been read. With fewer than 1,024 entries at least one
 row is free afterwards. Compaction of a full list takes about two cycles per
 row and one per entry, about 1,800 cycles.
+
+While a compaction runs, the entries in its walk and word registers belong to
+rows that no longer count as occupied. The list therefore treats the SRAM rows
+as pending until the compaction ends, so no search can miss the list or take
+the tail row in the meantime. For example, a post whose header waits for the
+UMQ to compact must not take that header while an older matching entry sits
+in the compaction word.
 
 Stalls
 ~~~~~~

@@ -35,7 +35,13 @@ module tme_fifo #(
     storage[write_pointer] <= push_data;
   end
 
-  assign pop_data = storage[read_pointer];
+  // An indexed read could pass the end of the storage when the depth is not a
+  // power of two, so the head entry is selected one-hot from those that exist
+  always_comb begin
+    pop_data = '0;
+    for (int entry = 0; entry < DEPTH; entry++)
+      pop_data = pop_data | ({WIDTH{read_pointer == POINTER_BITS'(entry)}} & storage[entry]);
+  end
 
   // Pointers and count
   always_ff @(posedge clk) begin

@@ -279,7 +279,9 @@ module tme_list #(
   assign next_candidate = next_valid & (next_bad | search_next_hit);
   assign walk_candidate = walk_mask & (walk_bad | walk_hit) & {LANES{walk_loaded}};
   assign tail_candidate = tail_valid & (tail_bad | search_tail_hit);
-  assign sram_pending   = ~walk_done & any_occupied;
+  // A compaction holds entries in its walk and word registers, whose rows no
+  // longer count as occupied, so no search may miss or take the tail meanwhile
+  assign sram_pending   = (~walk_done & any_occupied) | compact_active;
 
   assign take_head = |head_candidate;
   assign stop_head = take_head;
@@ -443,9 +445,6 @@ module tme_list #(
   assign compact_start = append_request & ~append_ready & ~ring_space & ~full & ~compact_active
                        & ~read_pending & ~walk_active & ~prefetch_first;
 
-  no_landing_in_compaction : assert property (@(posedge clk) disable iff (rst !== 1'b0)
-    compact_active |-> ~prefetch_load);
-
   // Row moves at this edge
   logic [LANES-1:0] head_valid_left;
   logic [LANES-1:0] next_valid_left;
@@ -460,7 +459,10 @@ module tme_list #(
   assign tail_valid_left  = tail_valid & ~remove_tail;
   assign head_empty_after = ~head_present | (head_valid_left == '0);
   assign retire           = next_present & head_empty_after;
-  assign prefetch_load    = read_pending & (read_kind == READ_PREFETCH) & (~read_chained | chain_landed)
+  // An early read can be issued in the cycle a compaction starts, since the
+  // start is known too late to stop it. Its row is dropped and left in the
+  // ring for the compaction, which starts from the old ring head.
+  assign prefetch_load    = read_pending & (read_kind == READ_PREFETCH) & (~read_chained | chain_landed) & ~compact_active
                           & (retire | (next_valid_left == '0));
   assign walk_load        = read_pending & (read_kind == READ_WALK) & ~(|walk_candidate);
   assign compact_load     = read_pending & (read_kind == READ_COMPACT);
