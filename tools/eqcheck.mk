@@ -10,7 +10,7 @@ EQ_THREADS         ?= 4
 EQ_MATCHER_PASS    := $(BUILD)/tme_matcher/eqcheck.pass
 
 # eqcheck refuses paths through a link, so the jobs run under the real build folder
-EQ_BUILD_REAL      := $(realpath $(BUILD))
+EQ_BUILD_REAL       = $(realpath $(BUILD))
 EQ_MATCHER_DIR      = $(EQ_BUILD_REAL)/tme_matcher/eqcheck
 EQ_KIT_SRAMS       := $(ASAP7_PLATFORM)/lib/NLDM/fakeram_256x64.lib $(ASAP7_PLATFORM)/lib/NLDM/fakeram_256x128.lib
 EQ_LAYOUT_STEP     := $(if $(filter $(MATCHER_SYNTH),$(EQ_MATCHER_NETLIST)),,yes)
@@ -19,8 +19,7 @@ $(eval $(call hash,eqcheck_matcher,$(sort $(EQ_MATCHER_NETLIST) $(MATCHER_SYNTH)
 
 # Two proofs in a chain: the RTL against the synthesized netlist, guided by
 # the synthesis stages, then that netlist against the layout's, register by
-# register. The RTL's FIFO reads can pass the end of the storage, where the
-# reference holds x, so an x of the reference may take any value there.
+# register.
 $(EQ_MATCHER_PASS): $(BUILD)/hash/eqcheck_matcher.sha $(EQ_MATCHER_NETLIST) $(MATCHER_SYNTH) $(LIB_ALLOWED)
 	@test -n "$(EQ_BUILD_REAL)" || { echo "eqcheck: $(BUILD) does not resolve to a folder"; exit 1; }
 	rm -f $@
@@ -31,7 +30,7 @@ $(EQ_MATCHER_PASS): $(BUILD)/hash/eqcheck_matcher.sha $(EQ_MATCHER_NETLIST) $(MA
 	  --remove-port scan_out --findings $(EQ_MATCHER_DIR)/rtl/in/ref.findings \
 	  -o $(EQ_MATCHER_DIR)/rtl/in/ref.v $(MATCHER_RTL) 2>&1 | tee $(EQ_MATCHER_DIR)/rtl/ref.log; \
 	tclsh tools/eqcheck.tcl job_dir $(EQ_MATCHER_DIR)/rtl top tme_matcher netlist $(MATCHER_SYNTH) \
-	  remove scan_out libraries "$$libraries" golden_x dont_care budget_s $(EQ_BUDGET_S) threads $(EQ_THREADS); \
+	  remove scan_out libraries "$$libraries" golden_x free budget_s $(EQ_BUDGET_S) threads $(EQ_THREADS); \
 	$(if $(EQ_LAYOUT_STEP),tclsh tools/eqcheck.tcl job_dir $(EQ_MATCHER_DIR)/layout top tme_matcher \
 	  netlist $(EQ_MATCHER_NETLIST) golden $(MATCHER_SYNTH) \
 	  remove scan_out libraries "$$libraries" budget_s $(EQ_BUDGET_S) threads $(EQ_THREADS),true)
