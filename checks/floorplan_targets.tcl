@@ -37,14 +37,16 @@ switch $level {
     set utilization_band {0.0 100.0}
     set aspect_band {1.5 1.7}
     set chain_groups {{clk {16 17 18}} {ring_clk {19}}}
-    set pin_layers {M5 M7}
+    set pin_layers {M4 M5 M7}
     set south_ports {}
     set north_ports {clk rst_n ring_clk ring_rst_n ring_in_valid ring_in_data ring_out_valid ring_out_data}
     set groups {
       {nh_valid nh_ready nh_data} {sh_valid sh_ready sh_data}
       {hp_valid hp_ready hp_data} {cpl_valid cpl_ready cpl_data}
-      {scan_en scan_in scan_out}
     }
+    # A wide group fills one column's width, so the nearest free spot on
+    # the edge lies at most half a column and a gap from a chain's end
+    set scan_reach 100.0
   }
   default {
     error "unknown level $level"
@@ -180,7 +182,7 @@ foreach bterm [$block getBTerms] {
   } else {
     set side east
   }
-  dict set pins $name [list $side [expr {([$box xMin] + [$box xMax]) / 2}]]
+  dict set pins $name [list $side [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 proc expect_side {names side} {
   foreach pin [dict keys $::pins] {
@@ -246,6 +248,17 @@ if {[llength $groups]} {
     }
   }
   note "groups west to east: [lmap span $spans { lindex $span 2 }]"
+  # Each group is contiguous: no other pin of the south edge stands inside it
+  foreach span $spans {
+    lassign $span west east first
+    set members [concat {*}[lmap group $groups { expr {[lindex $group 0] eq $first ? $group : {}} }]]
+    foreach pin [dict keys $pins] {
+      lassign [dict get $pins $pin] side x
+      if {$side eq "south" && $x > $west && $x < $east && [port_base $pin] ni $members} {
+        miss "pin $pin stands inside the $first group"
+      }
+    }
+  }
 }
 
 # SRAMs (matcher): upright or mirrored, flush with the die or a neighbour on
@@ -372,7 +385,7 @@ proc repeater_output {iterm} {
   if {[regexp {^(BUF|HB)} $master]} {
     return [list [[$inst findITerm Y] getNet] 0]
   }
-  if {[regexp {^INV} $master]} {
+  if {[regexp {^(INV|CKINV)} $master]} {
     return [list [[$inst findITerm Y] getNet] 1]
   }
   return {}
@@ -441,6 +454,7 @@ proc clock_port {inst} {
   return ""
 }
 set on_chain {}
+set chain_ends {}
 foreach group $chain_groups {
   lassign $group clock indexes
   set lengths {}
@@ -465,6 +479,9 @@ foreach group $chain_groups {
       if {[clock_port $flop] ne $clock} {
         miss "chain $index ($clock) holds [$flop getName] of clock [clock_port $flop]"
       }
+      if {!$length} {
+        set first $flop
+      }
       set last $flop
       set net [[$flop findITerm QN] getNet]
       incr length
@@ -481,12 +498,93 @@ foreach group $chain_groups {
       miss "chain $index ends on the synchronizer stage [$last getName]"
     }
     lappend lengths $length
+    dict set chain_ends $index [list $first $last]
     note "chain $index ($clock): $length flops"
   }
   if {[llength $lengths] && [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] > 1} {
     miss "chains [join $indexes {, }] are unbalanced: [join $lengths {, }]"
   }
 }
+# Scan ports beside their chains (top). A matcher's four scan ports stand
+# on the die edge nearest its scan pins that a buffered wire reaches without
+# crossing a matcher: the south edge below a south-row matcher and the north
+# edge above a north-row one, within the column and the channel west of it.
+# A north-row matcher in the west column has no such channel, and its ports
+# stand on the west edge in the row channel below it. A chain of the top's
+# own has its ports on the edge nearer its first and last flop, along that
+# edge at most scan_reach from the flop.
+proc centre_of {box} {
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+if {$level eq "tme_top"} {
+  set die_middle [expr {([$die yMin] + [$die yMax]) / 2}]
+  set channel [expr {round(12.0 * $dbu)}]
+  set matcher_boxes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "tme_matcher"} {
+      lappend matcher_boxes [$inst getBBox]
+    }
+  }
+  set matchers 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "tme_matcher"} continue
+    if {![regexp {(\d+)$} [$inst getName] -> number]} {
+      miss "matcher [$inst getName] has no number"
+      continue
+    }
+    incr matchers
+    set box [$inst getBBox]
+    set south_row [expr {[lindex [centre_of $box] 1] < $die_middle}]
+    # The top edge of the matcher below, for the row channel
+    set below [$core yMin]
+    foreach other $matcher_boxes {
+      if {[$other yMax] <= [$box yMin] && [$other xMin] < [$box xMax] && [$other xMax] > [$box xMin]} {
+        set below [expr {max($below, [$other yMax])}]
+      }
+    }
+    foreach port [list scan_in\[[expr {2 * $number}]\] scan_in\[[expr {2 * $number + 1}]\] \
+                       scan_out\[[expr {2 * $number}]\] scan_out\[[expr {2 * $number + 1}]\]] {
+      if {![dict exists $pins $port]} {
+        miss "no port $port"
+        continue
+      }
+      lassign [dict get $pins $port] port_side x y
+      if {$south_row} {
+        set wanted "south edge within the column"
+        set beside [expr {$port_side eq "south" && $x >= [$box xMin] && $x <= [$box xMax]}]
+      } elseif {[$box xMin] - [$core xMin] < $channel} {
+        set wanted "west edge in the row channel below it"
+        set beside [expr {$port_side eq "west" && $y >= $below && $y <= [$box yMin]}]
+      } else {
+        set wanted "north edge within the column or the channel west of it"
+        set beside [expr {$port_side eq "north" && $x >= [$box xMin] - $channel && $x <= [$box xMax]}]
+      }
+      if {!$beside} {
+        miss [format "pin %s is on the %s edge at %.2f %.2f um, not on the %s of [$inst getName]" \
+          $port $port_side [um $x] [um $y] $wanted]
+      }
+    }
+  }
+  if {$matchers != 8} {
+    miss "$matchers matchers, not 8"
+  }
+  note "scan ports of $matchers matchers checked beside their pins"
+  dict for {index ends} $chain_ends {
+    foreach port [list scan_in\[$index\] scan_out\[$index\]] flop $ends {
+      lassign [centre_of [$flop getBBox]] flop_x flop_y
+      set side [expr {$flop_y < $die_middle ? "south" : "north"}]
+      lassign [dict get $pins $port] port_side x
+      set distance [um [expr {abs($x - $flop_x)}]]
+      if {$port_side ne $side || $distance > $scan_reach} {
+        miss [format "pin %s is on the %s edge %.1f um along it from its flop %s, not on the %s edge within %.0f um" \
+          $port $port_side $distance [$flop getName] $side $scan_reach]
+      } else {
+        note [format "pin %s on the %s edge, %.1f um along it from its flop" $port $port_side $distance]
+      }
+    }
+  }
+}
+
 # Scan enable: a buffer tree from the port to every scan flop and clock gate
 proc driven_from_port {net port {depth 0} {inverted 0}} {
   foreach bterm [$net getBTerms] {
@@ -499,8 +597,8 @@ proc driven_from_port {net port {depth 0} {inverted 0}} {
     if {![$iterm isOutputSignal]} continue
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
-    if {[regexp {^(BUF|HB|INV)} $master]} {
-      return [driven_from_port [[$inst findITerm A] getNet] $port [expr {$depth + 1}] [expr {$inverted ^ [string match INV* $master]}]]
+    if {[regexp {^(BUF|HB|INV|CKINV)} $master]} {
+      return [driven_from_port [[$inst findITerm A] getNet] $port [expr {$depth + 1}] [expr {$inverted ^ [regexp {^(INV|CKINV)} $master]}]]
     }
   }
   return 0

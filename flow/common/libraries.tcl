@@ -24,23 +24,25 @@ proc read_physical {{blocks {}}} {
 
 # Liberty of one corner from the restricted library, and the hardened
 # blocks' models of that corner (CORNER in their names). The SRAMs have one
-# typical view only, which the constraints derate.
-proc read_timing {corner {blocks {}}} {
+# typical view only, which the constraints derate. In a session of several
+# corners, each corner's files are read under its name.
+proc read_timing {corner {blocks {}} {scene ""}} {
   global platform_dir lib_dir sram_masters
+  set options [expr {$scene eq "" ? {} : [list -corner $scene]}]
   set cells [lsort [glob -nocomplain -directory $lib_dir/$corner *.lib *.lib.gz]]
   if {![llength $cells]} {
     error "no restricted Liberty for corner $corner in $lib_dir/$corner"
   }
   foreach lib $cells {
-    read_liberty $lib
+    read_liberty {*}$options $lib
   }
   foreach sram $sram_masters {
     if {![llength [glob -nocomplain -directory $lib_dir/$corner $sram.lib*]]} {
-      read_liberty $platform_dir/lib/NLDM/$sram.lib
+      read_liberty {*}$options $platform_dir/lib/NLDM/$sram.lib
     }
   }
   foreach lib $blocks {
-    read_liberty [string map [list CORNER $corner] $lib]
+    read_liberty {*}$options [string map [list CORNER $corner] $lib]
   }
 }
 

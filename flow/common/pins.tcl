@@ -43,3 +43,108 @@ proc place_pins_in_order {ports edge layer start end} {
   }
   return [expr {$offset + ($first + ($index - 1) * $spacing) * $pitch}]
 }
+
+# Nearest track of a layer to a position in um across its direction (x on a
+# vertical layer, y on a horizontal one), or the track that many pitches on
+proc track_position {layer position {steps 0}} {
+  set block [ord::get_db_block]
+  set routing_layer [[ord::get_db_tech] findLayer $layer]
+  set grid [$block findTrackGrid $routing_layer]
+  if {[$routing_layer getDirection] eq "VERTICAL"} {
+    lassign [$grid getGridPatternX 0] origin count step
+  } else {
+    lassign [$grid getGridPatternY 0] origin count step
+  }
+  set offset [microns $origin]
+  set pitch [microns $step]
+  expr {$offset + (round(($position - $offset) / $pitch) + $steps) * $pitch}
+}
+
+# One port on a track at a position along an edge: x on the south (bottom)
+# and north (top) edges, y on the west (left) and east (right) ones
+proc place_pin_at {port edge layer position} {
+  set die [[ord::get_db_block] getDieArea]
+  set spot [track_position $layer $position]
+  switch $edge {
+    bottom { set location [list $spot [microns [$die yMin]]] }
+    top { set location [list $spot [microns [$die yMax]]] }
+    left { set location [list [microns [$die xMin]] $spot] }
+    right { set location [list [microns [$die xMax]] $spot] }
+  }
+  place_pin -pin_name $port -layer $layer -location $location -force_to_die_boundary
+}
+
+# Edge and position along it of a placed port
+proc pin_place {port} {
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set box [[$block findBTerm $port] getBBox]
+  set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+  set y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+  if {[$box yMin] == [$die yMin]} {
+    return [list $x bottom]
+  } elseif {[$box yMax] == [$die yMax]} {
+    return [list $x top]
+  } elseif {[$box xMin] == [$die xMin]} {
+    return [list $y left]
+  }
+  list $y right
+}
+
+# The free spot for a port on an edge nearest to x. Pins of a listed group
+# stay together, so the span from a group's first pin to its last is taken,
+# and any other pin keeps a clearance to its neighbours.
+proc free_spot {port edge layer x groups {clearance 0.336}} {
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set spans {}
+  set grouped {}
+  foreach group $groups {
+    set xs {}
+    foreach name $group {
+      foreach member [bus_bits $name] {
+        lassign [pin_place $member] px pedge
+        if {$pedge eq $edge} {
+          lappend xs $px
+        }
+        dict set grouped $member 1
+      }
+    }
+    if {[llength $xs]} {
+      lappend spans [list [expr {[tcl::mathfunc::min {*}$xs] - $clearance}] [expr {[tcl::mathfunc::max {*}$xs] + $clearance}]]
+    }
+  }
+  foreach bterm [$block getBTerms] {
+    set other [$bterm getName]
+    if {$other eq $port || [dict exists $grouped $other] || [$bterm getSigType] in {POWER GROUND} || ![llength [$bterm getBPins]]} continue
+    lassign [pin_place $other] px pedge
+    if {$pedge eq $edge} {
+      lappend spans [list [expr {$px - $clearance}] [expr {$px + $clearance}]]
+    }
+  }
+  set low [expr {[microns [$die xMin]] + 1.0}]
+  set high [expr {[microns [$die xMax]] - 1.0}]
+  set candidates [list [track_position $layer [expr {min($high, max($low, $x))}]]]
+  foreach span $spans {
+    lassign $span west east
+    lappend candidates [track_position $layer $west -1] [track_position $layer $east 1]
+  }
+  set best ""
+  foreach spot $candidates {
+    if {$spot < $low || $spot > $high} continue
+    set taken 0
+    foreach span $spans {
+      if {$spot >= [lindex $span 0] && $spot <= [lindex $span 1]} {
+        set taken 1
+        break
+      }
+    }
+    if {!$taken && ($best eq "" || abs($spot - $x) < abs($best - $x))} {
+      set best $spot
+    }
+  }
+  if {$best eq ""} {
+    error "no free spot on the $edge edge near $x um"
+  }
+  return $best
+}

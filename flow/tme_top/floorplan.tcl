@@ -82,25 +82,80 @@ create_blockage -soft -region [list $margin [expr {$south_row + $block_height}] 
 
 tapcell -distance 20 -tapcell_master $tap_cell -endcap_master $tap_cell -halo_width_x 1.0 -halo_width_y 1.0
 
-# Pins. The four wide groups and the scan ports share the south edge in the
-# order of the interface specification, each group given a stretch in
-# proportion to its pins; the ring ports run west of the north edge's centre
-# and the core clock and reset east of it.
-set grouped {}
-foreach group $south_groups {
+# Matcher scan ports. Each matcher's two chains come out on the die edge
+# nearest its scan pins, straight below a south-row matcher and straight
+# above a north-row one, at the x of the matcher's own pins. A matcher's
+# scan_out leaves it late in the cycle, so a run along the edge to a shared
+# scan group misses the 570 ps budget that the scan ports keep in mode func.
+# The wire to the north edge runs up the channel west of the column, where
+# its repeaters can stand. The west column has no such channel, and a run
+# round through the next one is 500 um long, so the scan ports of the
+# north-row matcher there stand on the west edge, in the row channel beside
+# its pins. The port that each matcher pin reaches is found through its net.
+proc port_on_net {net} {
+  foreach bterm [$net getBTerms] {
+    return [$bterm getName]
+  }
+  error "net [$net getName] reaches no port"
+}
+set horizontal_pin_layer M4
+set row_middle [expr {$south_row + $block_height + $row_channel / 2}]
+set scan_clusters {}
+dict for {number inst} $matchers {
+  set box [$inst getBBox]
+  set west_column [expr {[microns [$box xMin]] - $margin < $channel}]
+  set edge [expr {$number < 4 ? "bottom" : ($west_column ? "left" : "top")}]
+  set xs {}
+  foreach pin {scan_in[0] scan_in[1] scan_out[0] scan_out[1]} offset {0.504 0.168 -0.168 -0.504} {
+    set iterm [$inst findITerm $pin]
+    set pin_box [$iterm getBBox]
+    set x [microns [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
+    set port [port_on_net [$iterm getNet]]
+    if {$edge eq "left"} {
+      place_pin_at $port left $horizontal_pin_layer [expr {$row_middle + $offset}]
+    } else {
+      place_pin_at $port $edge $signal_pin_layer $x
+    }
+    lappend xs $x
+  }
+  if {$edge eq "bottom"} {
+    lappend scan_clusters [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::max {*}$xs]]
+  }
+}
+set scan_clusters [lsort -real -index 0 $scan_clusters]
+
+# Wide groups. The four groups keep the order of the interface
+# specification west to east, each in bit order, one below each column
+# between the south-row matchers' scan ports. A gap of 4 um beside each
+# cluster of scan ports leaves room for scan_en and the ports of the top's
+# own chains.
+set gap 4.0
+set ends [concat [lrange [lmap cluster $scan_clusters { lindex $cluster 0 }] 1 end] [expr {$margin + $core_width}]]
+foreach group $south_groups cluster $scan_clusters end $ends {
   set ports {}
   foreach name $group {
     lappend ports {*}[bus_bits $name]
   }
-  lappend grouped $ports
+  place_pins_in_order $ports bottom $signal_pin_layer [expr {[lindex $cluster 1] + $gap}] [expr {$end - $gap}]
 }
-set pin_count [tcl::mathop::+ {*}[lmap ports $grouped { llength $ports }]]
-set start [expr {$margin + 1.0}]
-foreach ports $grouped {
-  set stretch [expr {($core_width - 2.0) * [llength $ports] / $pin_count}]
-  place_pins_in_order $ports bottom $signal_pin_layer $start [expr {$start + $stretch - 1.0}]
-  set start [expr {$start + $stretch}]
+
+# The scan enable reaches every scan flop of the top and each matcher's
+# scan_en pin at the west end of its column, so its tree starts at the
+# middle of the south edge, beside the third column's scan ports
+place_pin_at scan_en bottom $signal_pin_layer [expr {[lindex $scan_clusters 2 0] - $gap / 2}]
+
+# The top's own chains are ordered on the first placement, which moves
+# their ports next to their ends. Until then they wait in the east gap.
+set waiting [expr {$margin + $core_width - $gap + 0.5}]
+foreach index {16 17 18 19} {
+  foreach port [list scan_in\[$index\] scan_out\[$index\]] {
+    place_pin_at $port bottom $signal_pin_layer $waiting
+    set waiting [expr {$waiting + 0.336}]
+  }
 }
+
+# Ring, clocks and resets on the north edge: the ring ports west of the
+# centre and the core clock and reset east of it
 set centre [expr {$die_width / 2}]
 set ring_ports {}
 foreach name $north_ring_ports {
@@ -230,6 +285,47 @@ foreach inst [concat [dict values $ring_flops] [dict values $crossing]] {
   $ring_group addInst $inst
 }
 puts "ring node: [dict size $ring_flops] ring flops and [dict size $crossing] synchronizer stages in the north strip"
+
+# The core reset synchronizer joins them beside the rst_n pin, so that the
+# asynchronous wire stays short and the synchronized reset crosses the die
+# as a register path. Left to the placer it went to the south strip, and
+# the 400 um from the pin missed the one-period bound by 34 ps.
+set reset_flops 0
+foreach inst [$block getInsts] {
+  if {[string match u_core_reset_sync.* [$inst getName]] && [is_flop $inst] && [$inst getGroup] eq "NULL"} {
+    $ring_group addInst $inst
+    incr reset_flops
+  }
+}
+puts "ring node: $reset_flops core reset synchronizer flops beside rst_n"
+
+# Status counters and occupancy sums in the middle of the south strip,
+# below the bus registers. Their values cross to the ring node in the north
+# strip, and the placer drew the upper bits of the event counters up the
+# channel towards it, 200 um from the adders that feed them, which missed
+# the period by 300 ps. Regions are closed to other cells, so this one is
+# sized for its flops alone at 60%, and their logic gathers round it.
+set status_flops {}
+set status_area 0.0
+foreach inst [$block getInsts] {
+  if {[string match u_status.* [$inst getName]] && [is_flop $inst] && [$inst getGroup] eq "NULL"} {
+    lappend status_flops $inst
+    set master [$inst getMaster]
+    set status_area [expr {$status_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+  }
+}
+set status_height [expr {$south_strip - $bus_depth - 1.0}]
+set status_width [expr {$site_width * ceil($status_area / 0.6 / $status_height / $site_width)}]
+set status_west [expr {$site_width * round(($die_width - $status_width) / 2 / $site_width)}]
+set status_region [odb::dbRegion_create $block status]
+$status_region setRegionType INCLUSIVE
+odb::dbBox_create $status_region [expr {round($status_west * 1000)}] [expr {round($margin * 1000)}] \
+  [expr {round(($status_west + $status_width) * 1000)}] [expr {round(($margin + $status_height) * 1000)}]
+set status_group [odb::dbGroup_create $status_region status]
+foreach inst $status_flops {
+  $status_group addInst $inst
+}
+puts [format "status: %d flops in %.2f x %.2f um of the south strip" [llength $status_flops] $status_width $status_height]
 
 check_macros
 save_stage 2_1_floorplan

@@ -4,18 +4,46 @@ source [file join [file dirname [info script]] setup.tcl]
 load_stage 2_2_pdn
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
 
+# Delay cells are kept for hold repair. As repeaters they made a chain of
+# 16 small stages, 870 ps on the 400 um from a north-row matcher's
+# completion bus to the collector.
+set_dont_use [get_lib_cells */HB*]
+
+# Ports of the top's own chains take the free spot nearest to the chain's
+# first and last flop, on the edge nearer to the flop
+proc move_chain_ports {index chain} {
+  global kept_groups signal_pin_layer
+  set die [[ord::get_db_block] getDieArea]
+  set middle [microns [expr {([$die yMin] + [$die yMax]) / 2}]]
+  foreach port [list scan_in\[$index\] scan_out\[$index\]] flop [list [lindex $chain 0] [lindex $chain end]] {
+    lassign [centre $flop] x y
+    set edge [expr {$y < $middle ? "bottom" : "top"}]
+    set spot [free_spot $port $edge $signal_pin_layer $x $kept_groups]
+    place_pin_at $port $edge $signal_pin_layer $spot
+    puts [format "scan: %s on the %s edge at %.2f um, %.1f um along it from its flop" $port $edge $spot [expr {abs($spot - $x)}]]
+  }
+}
+
 # Chains 16 to 18 share the core clock's flops west to east, chain 19 holds
-# the ring clock's; they are stitched on a first placement by wire length
+# the ring clock's; they are stitched on a first placement by wire length.
+# Their ports move once the chains are known, and again once the timing
+# driven placement has settled the flops.
 global_placement -skip_io -density 0.6
 set core_chains [chains_by_location [scan_flops clk] 3]
-foreach index {16 17 18} chain $core_chains {
-  stitch_chain scan_in\[$index\] scan_out\[$index\] [keep_synchronizers_inside $chain]
-}
 set ring_chain [lindex [chains_by_location [scan_flops ring_clk] 1] 0]
-stitch_chain scan_in\[19\] scan_out\[19\] [keep_synchronizers_inside $ring_chain]
+set top_chains {}
+foreach index {16 17 18 19} chain [concat $core_chains [list $ring_chain]] {
+  set chain [keep_synchronizers_inside $chain]
+  dict set top_chains $index $chain
+  move_chain_ports $index $chain
+  stitch_chain scan_in\[$index\] scan_out\[$index\] $chain
+}
 connect_supplies
 
 global_placement -timing_driven -density 0.6
+dict for {index chain} $top_chains {
+  move_chain_ports $index $chain
+}
 
 # Repair builds the buffer trees of scan_en and the resets, and buffers
 # the long wires to the north row and across the strip
@@ -26,9 +54,12 @@ detailed_placement
 improve_placement
 
 # Annealing moves repaired cells, so slew and load are repaired once more on
-# the final places
+# the final places. That repair buffers with the smallest cells that meet
+# the slew limit, which took 40 ps from a ring crossing at the top, so
+# timing is repaired after it.
 estimate_parasitics -placement
 repair_design -case_ports
+repair_timing -setup
 detailed_placement
 check_placement
 

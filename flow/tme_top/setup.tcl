@@ -23,14 +23,14 @@ set max_routing_layer M7
 set supply_pin_layer M9
 set signal_pin_layer M5
 
-# Pin groups of the south edge, west to east, each in bit order, and the
-# ports of the north edge
+# The wide groups of the south edge, west to east, each in bit order, and
+# the ports of the north edge. Scan ports stand beside their chains.
 set south_groups {
   {nh_valid nh_ready nh_data}
   {sh_valid sh_ready sh_data}
   {hp_valid hp_ready hp_data}
   {cpl_valid cpl_ready cpl_data}
-  {scan_en scan_in scan_out}
 }
 set north_ring_ports {ring_clk ring_rst_n ring_in_valid ring_in_data ring_out_valid ring_out_data}
 set north_core_ports {clk rst_n}
+set kept_groups [concat $south_groups [list $north_ring_ports $north_core_ports]]
