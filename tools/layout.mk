@@ -125,3 +125,12 @@ runs/tme_top_place.png: $(TOP_DIR)/3_place.def $(MATCHER_DIR)/views/tme_matcher.
 	$(call picture_run,$<,$(MATCHER_DIR)/views/tme_matcher.lef,4800,M1 M2 M3 M4 M5 M6 M7 M8 V1 V2 V3 V4 V5 V6 V7 V8)
 
 pictures: runs/tme_matcher_place.png runs/tme_top_place.png
+
+# Routing of the matcher with its clock tree, timed at SS and FF on extracted wires
+.PHONY: route-matcher
+$(eval $(call hash,matcher_route,$(LAYOUT_COMMON) $(MATCHER_FLOW)/setup.tcl $(MATCHER_FLOW)/route.tcl $(MATCHER_DIR)/4_cts.odb $(MATCHER_SDC)))
+$(MATCHER_DIR)/5_route.odb: $(BUILD)/hash/matcher_route.sha
+	$(call layout_run,$(MATCHER_FLOW)/route.tcl,$(MATCHER_NETLIST),$(MATCHER_SDC))
+$(MATCHER_DIR)/5_route.def $(MATCHER_DIR)/5_route.v: $(MATCHER_DIR)/5_route.odb ;
+
+route-matcher: $(MATCHER_DIR)/5_route.def $(MATCHER_DIR)/5_route.v
