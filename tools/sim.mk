@@ -74,3 +74,130 @@ check-fourstate-selftest:
 	echo "four-state self-test: the planted fault failed the check at both levels"
 
 endif
+
+# Scan shift check with Poppy on the placed netlists: build/scan/
+ifndef SCAN_SIM_MK
+SCAN_SIM_MK := 1
+
+.PHONY: check-scan check-scan-selftest
+
+ASAP7_PLATFORM ?= $(FLOW_HOME)/platforms/asap7
+SCAN_DIR       := $(BUILD)/scan
+SCAN_STAGE     ?= 3_place
+SCAN_THREADS   ?= 4
+SCAN_TIMEOUT   ?= 900
+SCAN_MATCHER   := $(BUILD)/tme_matcher/$(SCAN_STAGE).v
+SCAN_TOP       := $(BUILD)/tme_top/$(SCAN_STAGE).v
+SCAN_KIT_CELLS := $(ASAP7_PLATFORM)/verilog/stdcell
+SCAN_CELLS     := $(SCAN_DIR)/cells/cells.f
+
+# The kit's cell models name the RVT cells only. The LVT and SLVT cells
+# behave alike, so they get renamed copies. dff.v is left out because it
+# redefines the kit's flops without scan.
+$(SCAN_CELLS): $(wildcard $(SCAN_KIT_CELLS)/*.v)
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	for file in $(SCAN_KIT_CELLS)/asap7sc7p5t_*.v $(SCAN_KIT_CELLS)/empty.v; do \
+	  name=$$(basename $$file .v); \
+	  cp $$file $(@D)/$$name.v; \
+	  for vt in L SL; do sed -e "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" $$file > $(@D)/$${name}_$$vt.v; done; \
+	done
+	ls $(@D)/*.v > $@.new
+	[ $$(wc -l < $@.new) -eq 18 ] || { echo "scan: expected 18 cell model files in $(@D)"; exit 1; }
+	mv $@.new $@
+
+# $(call scan_trace,NETLIST,CHAINS,PLUSARGS,BLOCK_PLUSARGS,LOG)
+scan_trace = tclsh checks/scan_chains.tcl $(1) $(2) $(3) $(4) > $(5) 2>&1
+
+# $(call scan_sim,LEVEL,NETLISTS,PLUSARGS,LOG) runs the level's shift bench
+# from x on the given netlists, with the matcher's netlist for the top
+scan_sim = timeout $(SCAN_TIMEOUT) poppy sim \
+	--threads $(SCAN_THREADS) --build-threads $(SCAN_THREADS) --timescale 1ns/1ps -nospecify --seed 1 \
+	-f $(SCAN_CELLS) tb/models/fakeram_256x64.sv tb/models/fakeram_256x128.sv $(2) \
+	tb/tme_matcher_scan.sv $$([ $(1) = tme_top ] && echo tb/tme_top_scan.sv) \
+	--top $(1)_scan $$(cat $(3)) > $(4) 2>&1
+
+# A level passes when its chains trace, cover every scan flop, and the bench
+# shifts both patterns through every chain without a wrong or unknown bit
+check-scan: $(SCAN_CELLS) $(SCAN_MATCHER) $(SCAN_TOP)
+	@mkdir -p $(SCAN_DIR)
+	@failed=""; \
+	for level in tme_matcher tme_top; do \
+	  start=$$SECONDS; \
+	  if [ $$level = tme_top ]; then \
+	    netlists="$(SCAN_MATCHER) $(SCAN_TOP)"; chains=20; block=$(SCAN_DIR)/tme_matcher.plusargs; \
+	  else \
+	    netlists="$(SCAN_MATCHER)"; chains=2; block=""; \
+	  fi; \
+	  rm -f $(SCAN_DIR)/$$level.plusargs; \
+	  if ! $(call scan_trace,$${netlists##* },$$chains,$(SCAN_DIR)/$$level.plusargs,$$block,$(SCAN_DIR)/$$level.trace); then \
+	    echo "$$level: chain trace FAILED (log $(SCAN_DIR)/$$level.trace)"; \
+	    grep '^scan:' $(SCAN_DIR)/$$level.trace | head -n 20; \
+	    failed="$$failed $$level"; \
+	    continue; \
+	  fi; \
+	  grep '^scan:' $(SCAN_DIR)/$$level.trace; \
+	  status=0; \
+	  $(call scan_sim,$${level},$$netlists,$(SCAN_DIR)/$$level.plusargs,$(SCAN_DIR)/$$level.log) || status=$$?; \
+	  verdict="$$(tail -n 1 $(SCAN_DIR)/$$level.log)"; \
+	  grep '^SCAN chain' $(SCAN_DIR)/$$level.log | sort -k3,3n || true; \
+	  if [ $$status -eq 0 ] && [[ "$$verdict" == "SCAN PASS $$level:"* ]]; then \
+	    echo "$$level: passed in $$((SECONDS - start)) s: $$verdict"; \
+	  else \
+	    echo "$$level: FAILED in $$((SECONDS - start)) s, exit $$status (log $(SCAN_DIR)/$$level.log)"; \
+	    grep -E 'SCAN FAIL|^(ERROR|FATAL)' $(SCAN_DIR)/$$level.log | head -n 20 || true; \
+	    failed="$$failed $$level"; \
+	  fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "scan shift check failed:$$failed"; exit 1; fi; \
+	echo "scan shift check passed at both levels"
+
+# Each planted fault must fail both the trace and the bench, the bench for
+# the fault's own reason: level, kind, scan flop index, bench message
+SCAN_SELFTEST := $(SCAN_DIR)/selftest
+SCAN_FAULTS   := tme_matcher:constant:2000:SCAN.FAIL.chain.[0-9]*:.marker.never.arrived \
+                 tme_matcher:skip:3000:SCAN.FAIL.chain.[0-9]*:.length.[0-9]*,.the.netlist.gives \
+                 tme_top:open:5000:SCAN.FAIL.chain.[0-9]*:.scan_out.unknown
+
+check-scan-selftest: $(SCAN_CELLS) $(SCAN_MATCHER) $(SCAN_TOP)
+	@rm -rf $(SCAN_SELFTEST)
+	@mkdir -p $(SCAN_SELFTEST)
+	@$(call scan_trace,$(SCAN_MATCHER),2,$(SCAN_SELFTEST)/tme_matcher.plusargs,,$(SCAN_SELFTEST)/tme_matcher.trace) || \
+	  { echo "scan self-test: the matcher's own netlist does not trace"; exit 1; }
+	@$(call scan_trace,$(SCAN_TOP),20,$(SCAN_SELFTEST)/tme_top.plusargs,$(SCAN_SELFTEST)/tme_matcher.plusargs,$(SCAN_SELFTEST)/tme_top.trace) || \
+	  { echo "scan self-test: the top's own netlist does not trace"; exit 1; }
+	@failed=""; \
+	for fault in $(SCAN_FAULTS); do \
+	  IFS=: read -r level kind index message <<< "$$fault"; \
+	  message="$${message//./ }"; \
+	  case=$(SCAN_SELFTEST)/$${level}_$$kind; \
+	  start=$$SECONDS; \
+	  if [ $$level = tme_top ]; then \
+	    original=$(SCAN_TOP); netlists="$(SCAN_MATCHER) $$case.v"; chains=20; block=$(SCAN_SELFTEST)/tme_matcher.plusargs; \
+	  else \
+	    original=$(SCAN_MATCHER); netlists="$$case.v"; chains=2; block=""; \
+	  fi; \
+	  if ! tclsh checks/scan_fault.tcl $$original $$case.v $$kind $$index > $$case.fault 2>&1; then \
+	    echo "$$level $$kind: fault not planted: $$(cat $$case.fault)"; failed="$$failed $$level/$$kind"; continue; \
+	  fi; \
+	  if $(call scan_trace,$$case.v,$$chains,$$case.plusargs,$$block,$$case.trace); then \
+	    echo "$$level $$kind: the trace passed the planted fault (log $$case.trace)"; failed="$$failed $$level/$$kind"; \
+	  fi; \
+	  status=0; \
+	  $(call scan_sim,$${level},$$netlists,$(SCAN_SELFTEST)/$$level.plusargs,$$case.log) || status=$$?; \
+	  if [ $$status -eq 0 ]; then \
+	    echo "$$level $$kind: the bench passed the planted fault (log $$case.log)"; failed="$$failed $$level/$$kind"; \
+	  elif ! grep -Eq "^$$message" $$case.log; then \
+	    echo "$$level $$kind: the bench failed for another reason, exit $$status (log $$case.log)"; \
+	    grep -E 'SCAN FAIL|^(ERROR|FATAL)' $$case.log | head -n 10 || true; \
+	    failed="$$failed $$level/$$kind"; \
+	  else \
+	    echo "$$level $$kind: caught in $$((SECONDS - start)) s: $$(cat $$case.fault)"; \
+	    echo "   trace: $$(grep -m 1 -E 'chain [0-9]+ (net|ends|reaches|passes|is)|on no chain' $$case.trace)"; \
+	    echo "   bench: $$(grep -m 1 -E "^$$message" $$case.log)"; \
+	  fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "scan self-test failed:$$failed"; exit 1; fi; \
+	echo "scan self-test: every planted fault failed the check"
+
+endif
