@@ -25,6 +25,10 @@ switch $level {
     set hold_fill 0.7
     set halo 1.0
     set pin_layers {M5}
+    set stack_gap 0.48
+    set passage 2.4
+    set routing_channel 10.0
+    set shared_group shared_stages
     set south_ports {
       clk rst scan_en scan_in scan_out hdr_valid hdr_data hdr_credit
       post_valid post_data post_credit cpl_valid cpl_data cpl_credit
@@ -38,6 +42,10 @@ switch $level {
     set aspect_band {1.5 1.7}
     set chain_groups {{clk {16 17 18}} {ring_clk {19}}}
     set pin_layers {M4 M5 M7}
+    set stack_gap {}
+    set passage {}
+    set routing_channel {}
+    set shared_group {}
     set south_ports {}
     set north_ports {clk rst_n ring_clk ring_rst_n ring_in_valid ring_in_data ring_out_valid ring_out_data}
     set groups {
@@ -365,6 +373,78 @@ foreach sram $srams {
     miss [format "hold room of SRAM %s is %.0f%% full" $name $fill]
   }
   note [format "SRAM %s %s, pins %s, hold room %.2f um, %.0f%% full" $name $orient $pin_side $room $fill]
+}
+
+# SRAM columns (matcher): stacked SRAMs stand the gap apart in the edge
+# columns, and the passage apart in the inner ones, whose joints line up.
+# The columns end below a routing channel at the north edge of the die that
+# holds no cell, and the shared stages lie in the south strip below them.
+# The channel has no rows, so it is measured to the die edge.
+if {$stack_gap ne ""} {
+  if {![llength $srams]} {
+    miss "no SRAMs in $level"
+  } else {
+    set joints 0
+    set passages {}
+    foreach upper $srams {
+      set a [$upper getBBox]
+      set below ""
+      foreach lower $srams {
+        set b [$lower getBBox]
+        if {$lower eq $upper || [$b xMin] >= [$a xMax] || [$b xMax] <= [$a xMin] || [$b yMax] > [$a yMin]} continue
+        if {$below eq "" || [$b yMax] > [[$below getBBox] yMax]} {
+          set below $lower
+        }
+      }
+      if {$below eq ""} continue
+      incr joints
+      set edge_column [expr {[$a xMin] == [$core xMin] || [$a xMax] == [$core xMax]}]
+      set wanted [expr {$edge_column ? $stack_gap : $passage}]
+      set gap [expr {[$a yMin] - [[$below getBBox] yMax]}]
+      if {$gap != round($wanted * $dbu)} {
+        miss [format "SRAM %s stands %.3f um above %s, not %.3f um" [$upper getName] [um $gap] [$below getName] $wanted]
+      }
+      if {!$edge_column} {
+        lappend passages [$a yMin]
+      }
+    }
+    if {[llength $passages] != 2 || [llength [lsort -unique $passages]] != 1} {
+      miss "the inner columns' joints do not line up into one passage: [lmap y $passages { um $y }]"
+    }
+    note [format "%d stacked SRAM joints checked, gaps of %.3f um and a passage of %.3f um" $joints $stack_gap $passage]
+    set columns_top [tcl::mathfunc::max {*}[lmap sram $srams { [$sram getBBox] yMax }]]
+    set columns_bottom [tcl::mathfunc::min {*}[lmap sram $srams { [$sram getBBox] yMin }]]
+    set channel [um [expr {[$die yMax] - $columns_top}]]
+    if {$channel + 1e-3 < $routing_channel} {
+      miss [format "routing channel above the SRAM columns is %.2f um, under %.2f" $channel $routing_channel]
+    }
+    set occupants 0
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] isBlock]} continue
+      if {[[$inst getBBox] yMax] > $columns_top} {
+        incr occupants
+      }
+    }
+    if {$occupants} {
+      miss "$occupants cells in the routing channel above the SRAM columns"
+    }
+    note [format "routing channel %.2f um above the SRAM columns, %d cells in it" $channel $occupants]
+  }
+  set group [$block findGroup $shared_group]
+  if {$group eq "NULL" || ![llength [$group getInsts]]} {
+    miss "no cells in the group $shared_group"
+  } else {
+    set strays 0
+    foreach inst [$group getInsts] {
+      if {[[$inst getBBox] yMax] > $columns_bottom - round($halo * $dbu)} {
+        incr strays
+      }
+    }
+    if {$strays} {
+      miss "$strays cells of $shared_group stand above the south strip"
+    }
+    note "[llength [$group getInsts]] cells of $shared_group in the south strip"
+  }
 }
 
 # Scan chains: traced from each scan_in through SI and QN to scan_out. Repair

@@ -14,9 +14,9 @@ foreach lef [split $::env(PICTURE_BLOCKS)] {
 }
 read_def $::env(PICTURE_DEF)
 
-# Cells, macros, pins and the upper straps; rails and lower layers would
-# hide the cells
-set options {}
+# Cells, macros, pins and the upper straps; rails, lower layers and the
+# shaded placement regions would hide the cells
+set options [list -display_option {Misc/Regions false}]
 foreach layer $::env(PICTURE_HIDE) {
   lappend options -display_option [list Layers/$layer false]
 }

@@ -27,8 +27,25 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_
 # were clocked 300 ps after the registers at SS (90 ps with the gates sized
 # up to ICGx4), where with the pins on they fall within the registers'
 # spread.
+#
+# Sink clusters stay narrower than the inner SRAM columns. A cluster with
+# flops in both list channels has a leaf net that must cross the columns,
+# and the first route found such leaves in the congested margin above them.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set inner {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  if {[$box xMin] > [$core xMin] && [$box xMax] < [$core xMax]} {
+    lappend inner [microns [$box xMin]] [microns [$box xMax]]
+  }
+}
+set wall [expr {[tcl::mathfunc::max {*}$inner] - [tcl::mathfunc::min {*}$inner]}]
+puts [format "clock: sink clusters under %.1f um, the width of the inner columns" $wall]
 set tree_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
-clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list $tree_buffers -max_skew 30
+clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list $tree_buffers -max_skew 30 \
+  -sink_clustering_max_diameter [expr {floor($wall)}]
 connect_supplies
 
 # Port budgets now count from the tree's mean arrival, so the constraints

@@ -47,7 +47,35 @@ foreach owner {prq umq} {
 set key_master [$db findMaster fakeram_256x64]
 set column_width [microns [$key_master getWidth]]
 set key_height [microns [$key_master getHeight]]
-set column_height [expr {3 * $key_height}]
+
+# Stacked SRAMs keep a gap of ten M4 tracks. Abutted, the router left M4
+# spacing violations at the pin edge of every joint, where the lowest pin of
+# the upper SRAM stands 0.36 um from the highest pin of the lower one.
+set m4_pitch [microns [[[$db getTech] findLayer M4] getPitch]]
+set stack_gap [expr {10 * $m4_pitch}]
+
+# The inner columns' joints lie at one height, so their gaps line up into a
+# passage across the wall. As wide as the pin gap, it drew crossing nets and
+# overflowed, so it is widened to fifty M4 tracks.
+set passage [expr {50 * $m4_pitch}]
+set descriptor_height [microns [[$db findMaster fakeram_256x128] getHeight]]
+set column_height [expr {max(3 * $key_height + 2 * $stack_gap, $key_height + $descriptor_height + $passage)}]
+
+# Routing channel above the columns. The two inner columns stand back to
+# back and block M1 to M4 over 33 um, so a net with pins in both list
+# channels crosses them above or in the south strip. The first global route
+# had 370 such nets and only the 0.27 um die margin above the columns, and
+# overflowed there. The channel takes that many nets on the horizontal
+# layers at the router's 25% capacity cut, and holds no cells.
+set crossing_nets 370
+set horizontal_tracks 0.0
+foreach name {M2 M3 M4 M5} {
+  set layer [[$db getTech] findLayer $name]
+  if {[$layer getDirection] eq "HORIZONTAL"} {
+    set horizontal_tracks [expr {$horizontal_tracks + 0.75 / [microns [$layer getPitch]]}]
+  }
+}
+set north_channel [expr {$m4_pitch * ceil($crossing_nets / $horizontal_tracks / $m4_pitch)}]
 
 # Outline from the placed cell area. The netlist's cells grow by the scan
 # swap, by five hold buffers on each SRAM data, address and control input,
@@ -89,28 +117,30 @@ set top_aspect 1.6
 set slope [expr {$top_aspect / 2}]
 set offset [expr {(76 * $top_aspect - 36) / 4}]
 
-# The SRAM columns stand on the north edge of the core above the south strip
-# that holds the FIFOs, the order stage and the pins. The core sits one row
-# inside the die, so that rails and straps end within it, and has 16k - 1
-# rows, so that the columns' lower edges fall on M4 tracks.
+# The SRAM columns stand below the routing channel at the north edge of the
+# core, above the south strip that holds the FIFOs, the order stage and the
+# pins. The core sits one row inside the die, so that rails and straps end
+# within it, and has 16k - 1 rows, so that its upper edge, and with the
+# channel and gaps on the M4 pitch every SRAM's lower edge, fall on M4 tracks.
 set row_height [microns [[find_site $site] getHeight]]
 set site_width [microns [[find_site $site] getWidth]]
 set margin $row_height
+# The routing channel comes on top of the core that the utilization asks for.
 set core_area [expr {($placed_area + $sram_area) / $utilization}]
-set linear [expr {$offset - 2 * $margin - 2 * $margin * $slope}]
-set constant [expr {-2 * $margin * ($offset - 2 * $margin) - $core_area}]
+set linear [expr {$offset - 2 * $margin - (2 * $margin + $north_channel) * $slope}]
+set constant [expr {-(2 * $margin + $north_channel) * ($offset - 2 * $margin) - $core_area}]
 set die_height [expr {(-$linear + sqrt($linear * $linear - 4 * $slope * $constant)) / (2 * $slope)}]
 set rows [expr {16 * int(round(($die_height - 2 * $margin + $row_height) / (16 * $row_height))) - 1}]
 set core_height [expr {$rows * $row_height}]
-set core_width [expr {$site_width * ceil($core_area / $core_height / $site_width)}]
+set core_width [expr {$site_width * ceil($core_area / ($core_height - $north_channel) / $site_width)}]
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
 set channel [expr {($core_width - 4 * $column_width) / 2}]
-set south_strip [expr {$core_height - $column_height}]
+set south_strip [expr {$core_height - $north_channel - $column_height}]
 puts [format "outline: %.3f x %.3f um, core %.3f x %.3f um, cells %.0f um2 (scan %.0f, hold %.0f, repair %.0f%%), SRAMs %.0f um2" \
   $die_width $die_height $core_width $core_height $cell_area $scan_area $hold_area [expr {100 * $repair_share}] $sram_area]
-puts [format "outline: channels %.2f um, south strip %.2f um, top %.0f x %.0f um" \
-  $channel $south_strip [expr {4 * $die_width + 36}] [expr {2 * $die_height + 76}]]
+puts [format "outline: channels %.2f um, south strip %.2f um, routing channel %.2f um for %d nets, stack gap %.3f um, top %.0f x %.0f um" \
+  $channel $south_strip $north_channel $crossing_nets $stack_gap [expr {4 * $die_width + 36}] [expr {2 * $die_height + 76}]]
 if {$channel < 30.0 || $south_strip < 30.0} {
   error "channels or south strip under 30 um"
 }
@@ -123,25 +153,25 @@ source $platform_dir/openRoad/make_tracks.tcl
 # descriptors (pins west), UMQ key 3 and descriptors (mirrored, pins east),
 # UMQ keys (pins west). Each pair faces its list's channel, and the
 # descriptors sit lowest, next to the completion logic in the south strip.
-proc place_column {x orient srams top} {
-  set y $top
+proc place_column {x orient srams top gap} {
+  set y [expr {$top + $gap}]
   foreach sram $srams {
-    set y [expr {$y - [microns [[$sram getMaster] getHeight]]}]
+    set y [expr {$y - $gap - [microns [[$sram getMaster] getHeight]]}]
     place_macro -macro_name [$sram getName] -location [list $x $y] -orientation $orient -exact
     $sram setPlacementStatus FIRM
   }
 }
 set prq_keys [dict get $lists prq keys]
 set umq_keys [dict get $lists umq keys]
-set top [expr {$margin + $core_height}]
+set top [expr {$margin + $core_height - $north_channel}]
 set west_edge $margin
 set inner_left [expr {$margin + $site_width * round(($column_width + $channel) / $site_width)}]
 set inner_right [expr {$inner_left + $column_width}]
 set east_edge [expr {$margin + $core_width - $column_width}]
-place_column $west_edge MY [lrange $prq_keys 0 2] $top
-place_column $inner_left R0 [list [lindex $prq_keys 3] [dict get $lists prq descriptor]] $top
-place_column $inner_right MY [list [lindex $umq_keys 3] [dict get $lists umq descriptor]] $top
-place_column $east_edge R0 [lrange $umq_keys 0 2] $top
+place_column $west_edge MY [lrange $prq_keys 0 2] $top $stack_gap
+place_column $inner_left R0 [list [lindex $prq_keys 3] [dict get $lists prq descriptor]] $top $passage
+place_column $inner_right MY [list [lindex $umq_keys 3] [dict get $lists umq descriptor]] $top $passage
+place_column $east_edge R0 [lrange $umq_keys 0 2] $top $stack_gap
 
 # Keep-outs. Rows stop a micron short of every SRAM. Beside the pin edge a
 # soft blockage keeps placement out of the room that the hold buffers of the
@@ -174,6 +204,14 @@ foreach inst [$block getInsts] {
   puts [format "keep-out: %s %s, %d inputs, hold room %.2f um beside a %.1f um halo" [$inst getName] [$inst getOrient] $inputs $depth $halo]
 }
 
+# Routing channel: its rows are taken out, so that it holds neither cells
+# nor taps, and has no M1 and M2 rails
+foreach row [$block getRows] {
+  if {[microns [[$row getBBox] yMax]] > $top} {
+    odb::dbRow_destroy $row
+  }
+}
+
 tapcell -distance 20 -tapcell_master $tap_cell -endcap_master $tap_cell -halo_width_x $halo -halo_width_y $halo
 
 # Pins in contract order along the south edge
@@ -188,6 +226,104 @@ place_pins_in_order $ports bottom $signal_pin_layer 1.0 [expr {$die_width - 1.0}
 
 # Scan flops in place of the plain ones
 swap_scan_flops scan_en
+
+# Shared stages in the south strip. Placed freely, most compare and resolve
+# registers went up one list channel and drove the other list across the
+# inner columns, and the gates that merge both lists' tail lanes went into
+# the UMQ channel, so that a PRQ path crossed the columns twice. A cell
+# outside the lists is held in the strip where its outputs reach, or its
+# inputs come from, registers or SRAMs of both lists within a few gates.
+# Note that holding every cell outside the lists there pushed the list
+# logic out of the strip, and the strip's upper edge overflowed.
+proc list_of {inst} {
+  if {[regexp {^u_(prq|umq)[.]} [$inst getName] -> owner]} {
+    return $owner
+  }
+  return ""
+}
+proc is_gate {inst} {
+  regexp {^_\d+_$} [$inst getName]
+}
+proc neighbours {inst forward} {
+  set found {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    if {$forward && [$iterm isOutputSignal]} {
+      foreach load [$net getITerms] {
+        if {[$load isInputSignal]} {
+          lappend found [$load getInst]
+        }
+      }
+    } elseif {!$forward && [$iterm isInputSignal]} {
+      foreach driver [$net getITerms] {
+        if {[$driver isOutputSignal]} {
+          lappend found [$driver getInst]
+        }
+      }
+    }
+  }
+  return $found
+}
+proc lists_reached {inst depth forward} {
+  set reached {}
+  set front [list $inst]
+  for {set level 0} {$level < $depth && [llength $front]} {incr level} {
+    set next {}
+    foreach cell $front {
+      foreach other [neighbours $cell $forward] {
+        set owner [list_of $other]
+        if {$owner ne ""} {
+          dict set reached $owner 1
+        } elseif {[is_gate $other]} {
+          lappend next $other
+        }
+      }
+    }
+    set front [lsort -unique $next]
+  }
+  dict keys $reached
+}
+set lowest [tcl::mathfunc::min {*}[lmap inst [$block getInsts] {
+  expr {[[$inst getMaster] isBlock] ? [microns [[$inst getBBox] yMin]] : "inf"}
+}]]
+set strip_top [expr {$lowest - $halo}]
+set dbu [$block getDbUnitsPerMicron]
+
+# Foot of the inner columns. The strip's nets from one list channel to the
+# other pass under the columns, and the descriptors' lowest pins are reached
+# there too. With cells up to the halo, the gcells at the columns' lower
+# corners were over capacity, so global placement leaves a band below them
+# free. The blockage is soft, as taps stand in it.
+set foot_band 4.0
+set foot_reach 8.0
+set foot [list [expr {$inner_left - $foot_reach}] [expr {$strip_top - $foot_band}] \
+  [expr {$inner_right + $column_width + $foot_reach}] $strip_top]
+create_blockage -soft -region $foot
+
+# The shared stages' region is the strip without the foot band, since
+# the legalizer and repair heed a region but not a soft blockage
+lassign $foot foot_west foot_south foot_east
+set strip [odb::dbRegion_create $block south_strip]
+foreach box [list \
+    [list $margin $margin [expr {$margin + $core_width}] $foot_south] \
+    [list $margin $foot_south $foot_west $strip_top] \
+    [list $foot_east $foot_south [expr {$margin + $core_width}] $strip_top]] {
+  odb::dbBox_create $strip {*}[lmap value $box { expr {round($value * $dbu)} }]
+}
+set shared [odb::dbGroup_create $strip shared_stages]
+set register_levels 8
+set gate_levels 3
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set name [$inst getName]
+  if {[$master isBlock] || [$master getType] ne "CORE" || [list_of $inst] ne ""} continue
+  set levels [expr {[is_gate $inst] ? $gate_levels : $register_levels}]
+  if {[llength [lists_reached $inst $levels 1]] == 2 || [llength [lists_reached $inst $levels 0]] == 2} {
+    $shared addInst $inst
+  }
+}
+puts [format "south strip: %d cells of the shared stages held below %.2f um" [llength [$shared getInsts]] $strip_top]
 
 check_macros
 save_stage 2_1_floorplan
