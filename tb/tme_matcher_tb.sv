@@ -1074,6 +1074,9 @@ package tme_matcher_tb_pkg;
         parity_probe(side[0], 1, 14, "head register, lane 1", first_seen);
         parity_probe(side[0], 7, 3, "next register, lane 3", first_seen);
         parity_probe(side[0], 600, 100, "SRAM row", first_seen);
+        parity_probe(side[0], 602, 100, "SRAM row, lane 2", first_seen);
+        for (int lane = 0; lane < 3; lane++)
+          parity_probe(side[0], 8 + lane, 12, $sformatf("walked row, lane %0d", lane), first_seen);
       end
 
       // Requests in flight with an injected key, both orders, offsets 0 to 3
@@ -1172,6 +1175,13 @@ package tme_matcher_tb_pkg;
         empty_lists();
       end
 
+      deep_backpressure(1'b0);
+      deep_backpressure(1'b1);
+      walk_pause_full_queue(1'b0);
+      walk_pause_full_queue(1'b1);
+      walk_holes(1'b0);
+      walk_holes(1'b1);
+
       // Reset in the middle of a whole-list walk, then an empty matcher
       fill(1'b0, 1024, FILL_CONTEXT, 0);
       drain();
@@ -1179,6 +1189,113 @@ package tme_matcher_tb_pkg;
       idle(60);
       reset_matcher();
       run_case("matcher_lists.txt");
+    endtask
+
+    // Hit on the youngest entry, found after walking every occupied row
+    task walk_to_end(bit umq_side, ref int cycles);
+      if (umq_side)
+        issue_post(post_for(model.umq[model.occupancy_umq() - 1], 32'hBF30_0000 + model.occupancy_umq()));
+      else
+        issue_header(header_for(model.prq[model.occupancy_prq() - 1], 32'hAF30_0000 + model.occupancy_prq()));
+      drain();
+      cycles = bus.last_latency;
+    endtask
+
+    // A walk skips empty rows without spending cycles on them, wherever they
+    // sit in the ring. Entries are first cycled through the empty list from
+    // reset, so that a full list then wraps past the last row of the ring,
+    // and seven whole rows just after the wrap are emptied by deep hits. A
+    // list filled from empty starts a row at every fourth entry from entry 8,
+    // so entries 976 to 1003 fill seven rows. A hit at the end of the list
+    // must then come exactly seven cycles sooner.
+    task walk_holes(bit umq_side);
+      localparam int CYCLED     = 48;
+      localparam int WRAP_ENTRY = 976;
+      localparam int EMPTIED    = 7;
+      int full_walk;
+      int holed_walk;
+      reset_matcher();
+      fill(umq_side, CYCLED, FILL_CONTEXT, 32'h0B00);
+      drain();
+      empty_lists();
+      fill(umq_side, 1024, FILL_CONTEXT, 32'h1000);
+      drain();
+      walk_to_end(umq_side, full_walk);
+
+      for (int i = 0; i < 4 * EMPTIED; i++)
+        if (umq_side)
+          issue_post(post_for(model.umq[WRAP_ENTRY], 32'hBF31_0000 + i));
+        else
+          issue_header(header_for(model.prq[WRAP_ENTRY], 32'hAF31_0000 + i));
+      drain();
+      walk_to_end(umq_side, holed_walk);
+      $display("FIGURE %s %0d", umq_side ? "walk_umq_holes_saved_cycles" : "walk_prq_holes_saved_cycles",
+               full_walk - holed_walk);
+      if (full_walk - holed_walk != EMPTIED)
+        fail($sformatf("a walk over %0d fewer rows took %0d cycles instead of %0d, %0d cycles less", EMPTIED,
+                       holed_walk, full_walk, full_walk - holed_walk));
+      empty_lists();
+    endtask
+
+    // Deep hits while the collector holds the completions back, so that each
+    // walk starts as room comes back
+    task deep_backpressure(bit umq_side);
+      fill(umq_side, 200, FILL_CONTEXT, 32'h0900);
+      drain();
+      bus.cpl_pop_pct = 10;
+      for (int i = 0; i < 60; i++) begin
+        int index;
+        index = 8 + pick((umq_side ? model.occupancy_umq() : model.occupancy_prq()) - 8);
+        if (umq_side)
+          issue_post(post_for(model.umq[index], 32'hBF10_0000 + i));
+        else
+          issue_header(header_for(model.prq[index], 32'hAF10_0000 + i));
+      end
+      drain();
+      bus.cpl_pop_pct = 100;
+      empty_lists();
+    endtask
+
+    // A walk that removes a bad entry fills the completion queue and then
+    // pauses on its match with no room left; the match must still be taken
+    // from the walked row once the collector takes completions again. The
+    // collector is held with a few completions outstanding, made by hits in
+    // the head row of the other list, so that room runs out at different
+    // points of the walk.
+    task walk_pause_full_queue(bit umq_side);
+      logic [127:0] probe;
+      for (int lane = 0; lane < 4; lane++)
+        for (int waiting = 6; waiting < 10; waiting++) begin
+          for (int i = 0; i < waiting; i++)
+            if (umq_side)
+              issue_post(post_word(OTHER_TRAFFIC, 16'h0063, 32'h63 + i, 32'hBF22_0000 + i, 0, 0));
+            else
+              issue_header(header_word(OTHER_TRAFFIC, 16'h0063, 32'h63 + i, 32'hAF22_0000 + i));
+          fill(umq_side, 12, FILL_CONTEXT, 32'h0A00);
+          inject(!umq_side, umq_side);
+          fill(umq_side, 8 + lane, FILL_CONTEXT, 32'h0A10);
+          if (umq_side)
+            issue_header(header_word(TRAFFIC, 16'h0062, 32'h62, 32'hAF21_0000 + 4 * waiting + lane));
+          else
+            issue_post(post_word(TRAFFIC, 16'h0062, 32'h62, 32'hBF21_0000 + 4 * waiting + lane, 0, 0));
+          fill(umq_side, 11 - lane, FILL_CONTEXT, 32'h0A20);
+          drain();
+
+          bus.cpl_pop_pct = 0;
+          for (int i = 0; i < waiting; i++)
+            if (umq_side)
+              issue_header(header_word(OTHER_TRAFFIC, 16'h0063, 32'h63 + i, 32'hAF23_0000 + i));
+            else
+              issue_post(post_word(OTHER_TRAFFIC, 16'h0063, 32'h63 + i, 32'hBF23_0000 + i, 0, 0));
+          idle(12);
+          probe = umq_side ? post_word(TRAFFIC, 16'h0062, 32'h62, 32'hBF20_0000 + 4 * waiting + lane, 0, 0)
+                           : header_word(TRAFFIC, 16'h0062, 32'h62, 32'hAF20_0000 + 4 * waiting + lane);
+          issue(!umq_side, probe, umq_side, probe);
+          idle(40);
+          bus.cpl_pop_pct = 100;
+          drain();
+          empty_lists();
+        end
     endtask
 
     // Compaction with holes in every lane, order kept across it
@@ -1242,6 +1359,66 @@ package tme_matcher_tb_pkg;
       empty_lists();
     endtask
 
+    // Compaction of a ring whose rows are all in use but nearly all empty.
+    // The head row is pinned, the next row keeps a single entry, one old
+    // entry sits in the first SRAM row, and every later row is written out
+    // and then emptied, until no row is free and a full tail row must
+    // compact. In the UMQ the append that compacts is a header whose post
+    // matches both the old entry and that header: the post must take the old
+    // entry, and the header is stored. In the PRQ the header of the slot that
+    // compacts takes the last entry of the next row, so the packed row is
+    // read at once, and a header for the old entry follows.
+    task compact_sparse(bit umq_side);
+      reset_matcher();
+      fill(umq_side, 4, PIN_CONTEXT, 32'h0C00);
+      for (int lane = 0; lane < 4; lane++)
+        if (umq_side)
+          issue_header(header_word(TRAFFIC, 16'h0068, 32'h68 + lane, 32'hA98F_0000 + lane));
+        else
+          issue_post(post_word(TRAFFIC, 16'h0068, 32'h68 + lane, 32'hB98F_0000 + lane, 0, 0));
+      if (umq_side)
+        issue_header(header_word(TRAFFIC, 16'h0065, 32'h65, 32'hA990_0000));
+      else
+        issue_post(post_word(TRAFFIC, 16'h0065, 32'h65, 32'hB990_0000, 0, 0));
+      for (int lane = 1; lane < 4; lane++)
+        if (umq_side)
+          issue_post(post_word(TRAFFIC, 16'h0068, 32'h68 + lane, 32'hB98F_0000 + lane, 0, 0));
+        else
+          issue_header(header_word(TRAFFIC, 16'h0068, 32'h68 + lane, 32'hA98F_0000 + lane));
+      for (int row = 0; row < ROWS + 4; row++) begin
+        for (int lane = row == 0 ? 1 : 0; lane < 4; lane++)
+          if (umq_side)
+            issue_header(header_word(FILL_CONTEXT, 16'h0066, 32'h6600 + 4 * row + lane, 32'hA991_0000 + 4 * row + lane));
+          else
+            issue_post(post_word(FILL_CONTEXT, 16'h0066, 32'h6600 + 4 * row + lane, 32'hB991_0000 + 4 * row + lane, 0, 0));
+        idle(2);
+        for (int lane = row == 0 ? 1 : 0; lane < 4; lane++)
+          if (umq_side)
+            issue_post(post_word(FILL_CONTEXT, 16'h0066, 32'h6600 + 4 * row + lane, 32'hB992_0000 + 4 * row + lane, 0, 0));
+          else
+            issue_header(header_word(FILL_CONTEXT, 16'h0066, 32'h6600 + 4 * row + lane, 32'hA992_0000 + 4 * row + lane));
+      end
+      drain();
+
+      // A full tail row that cannot be written, then the append that compacts
+      fill(umq_side, 4, FILL_CONTEXT, 32'h6700);
+      drain();
+      if (umq_side) begin
+        issue(1'b1, header_word(TRAFFIC, 16'h0065, 32'h65, 32'hA993_0000),
+              1'b1, post_word(TRAFFIC, 16'h0065, 32'h65, 32'hB993_0000, 0, 0));
+        issue_post(post_word(TRAFFIC, 16'h0065, 32'h65, 32'hB993_0001, 0, 0));
+      end else begin
+        issue(1'b1, header_word(TRAFFIC, 16'h0068, 32'h68, 32'hA993_0000),
+              1'b1, post_word(FILL_CONTEXT, 16'h0067, 32'h6710, 32'hB993_0000, 0, 0));
+        issue_header(header_word(TRAFFIC, 16'h0065, 32'h65, 32'hA993_0001));
+      end
+
+      // The list must go on as before: more rows, then every entry in order
+      fill(umq_side, 40, FILL_CONTEXT, 32'h6800);
+      drain();
+      empty_lists();
+    endtask
+
     // A nearly full list under head-row hits must never compact
     task nearly_full(bit umq_side);
       longint start;
@@ -1298,6 +1475,50 @@ package tme_matcher_tb_pkg;
       compact_reset();
       nearly_full(1'b0);
       nearly_full(1'b1);
+      compact_sparse(1'b0);
+      compact_sparse(1'b1);
+    endtask
+
+    // Rows that keep one entry each, lane 0 kept and lanes 1 to 3 taken
+    task sparse_rows(bit umq_side, int rows, logic [31:0] first_tag);
+      for (int row = 0; row < rows; row++) begin
+        if (umq_side)
+          issue_header(header_word(TRAFFIC, 16'h0083, first_tag + row, 32'hA983_0000 + row));
+        else
+          issue_post(post_word(TRAFFIC, 16'h0083, first_tag + row, 32'hB983_0000 + row, 0, 0));
+        for (int lane = 1; lane < 4; lane++)
+          if (umq_side)
+            issue_header(header_word(OTHER_TRAFFIC, 16'h0084, first_tag + 4 * row + lane, 32'hA984_0000 + 4 * row + lane));
+          else
+            issue_post(post_word(OTHER_TRAFFIC, 16'h0084, first_tag + 4 * row + lane, 32'hB984_0000 + 4 * row + lane, 0, 0));
+        for (int lane = 1; lane < 4; lane++)
+          if (umq_side)
+            issue_post(post_word(OTHER_TRAFFIC, 16'h0084, first_tag + 4 * row + lane, 32'hB984_8000 + 4 * row + lane, 0, 0));
+          else
+            issue_header(header_word(OTHER_TRAFFIC, 16'h0084, first_tag + 4 * row + lane, 32'hA984_8000 + 4 * row + lane));
+      end
+      drain();
+    endtask
+
+    // Single-entry rows taken oldest first while the collector holds the
+    // completions back, so the searcher waits for room with an early or a
+    // chained read of the next row on its way. A read whose row cannot be
+    // used must leave that row in the list.
+    task sparse_backpressure(bit umq_side);
+      for (int pass = 0; pass < 3; pass++) begin
+        sparse_rows(umq_side, 40, 32'h0840_0000 + 32'h1000 * pass);
+        bus.cpl_pop_pct = 15 + 20 * pass;
+        while (model.occupancy_prq() + model.occupancy_umq() > 0) begin
+          if (umq_side)
+            issue_post(post_for(model.umq[0], 32'hB985_0000 + model.occupancy_umq()));
+          else
+            issue_header(header_for(model.prq[0], 32'hA985_0000 + model.occupancy_prq()));
+          if (pick(4) == 0)
+            idle(1 + pick(3));
+        end
+        drain();
+        bus.cpl_pop_pct = 100;
+      end
     endtask
 
     // Head rows with one valid entry each, one append per cycle
@@ -1324,6 +1545,9 @@ package tme_matcher_tb_pkg;
       check_rate("sparse_rate_pct", rate_pct(requests_sent - sent, 2, bus.cycle - start), FOUR_FIFTHS_RATE_PCT);
       drain();
       empty_lists();
+
+      sparse_backpressure(1'b0);
+      sparse_backpressure(1'b1);
     endtask
 
     // Both lists drained at once: two completions due per slot

@@ -21,7 +21,7 @@ module tme_top_tb;
   localparam logic [31:0] THRESHOLD_RESET   = 32'h0000_1000;
 
   // Reset lengths and ring timeout
-  localparam int CORE_RESET_CYCLES = 16;
+  localparam int CORE_RESET_CYCLES = 48;
   localparam int RING_RESET_CYCLES = 8;
   localparam int RING_TIMEOUT      = 64;
   localparam real RING_PERIOD_NS   = 10.0;
@@ -29,6 +29,10 @@ module tme_top_tb;
   // A walk of a full list takes about 256 cycles and a compaction about two
   // per occupied row
   localparam int STATUS_SETTLE_CYCLES = 800;
+
+  // First-row hit, from the transfer at nh or hp to the transfer at cpl,
+  // with every stage of the specification's pipeline table and no contention
+  localparam int HIT_LATENCY_CYCLES = 9;
 
   // Edges counted from the first edge that sees a reset input change. The
   // synchronizer takes two, so the third edge is the first that resets (or
@@ -420,6 +424,8 @@ module tme_top_tb;
       model[part].post(word, produced);
       foreach (produced[index])
         expected_cpl[part].push_back(overflow_fields(produced[index], word, 0));
+      if (probe_active)
+        probe_header_cycle = cycle;
     end
   endfunction
 
@@ -1284,7 +1290,26 @@ module tme_top_tb;
       if (probe_latency > latency_max)
         latency_max = probe_latency;
     end
+
+    // The same with the message stored and the receive searching
+    for (int index = 0; index < 8; index++) begin
+      key = fresh_key(index, contexts[index]);
+      nh_queue.push_back(header_word(key.ctx, key.source, key.tag, random_word()));
+      drain();
+      probe_active = 1;
+      probe_latency = -1;
+      hp_queue.push_back(receive_word(key.ctx, key.source, key.tag, 0, 0, random_word()));
+      drain();
+      probe_active = 0;
+      if (probe_latency < 0)
+        fail("no completion for an isolated hit");
+      if (probe_latency > latency_max)
+        latency_max = probe_latency;
+    end
     hit_latency = latency_max;
+    if (hit_latency > HIT_LATENCY_CYCLES)
+      fail($sformatf("an isolated first-row hit took %0d cycles, the pipeline gives %0d", hit_latency,
+                     HIT_LATENCY_CYCLES));
 
     // Several contexts: four partitions keep receives, four keep messages
     for (int index = 0; index < 4; index++) begin
@@ -1430,6 +1455,26 @@ module tme_top_tb;
       fail($sformatf("one matcher took %0d%% of the full rate %s, %0d%% before", later, what, earlier));
   endtask
 
+  // A STAT_* read inside a core reset of the minimum length is not taken
+  task automatic status_read_in_short_reset(logic [7:0] address, int ring_cycles);
+    realtime fall;
+    fork
+      core_reset_with_first_send(CORE_RESET_CYCLES, 0);
+      begin
+        wait (!rst_n);
+        fall = $realtime;
+        @(negedge ring_clk);
+        while ($realtime < fall + ring_cycles * RING_PERIOD_NS)
+          @(negedge ring_clk);
+        ring_task_time = $realtime;
+        ring_expect(0, address, 16'h0, 0,
+                    $sformatf("STAT read %0d ring cycles into a core reset of %0d cycles", ring_cycles,
+                              CORE_RESET_CYCLES));
+      end
+    join
+    drain();
+  endtask
+
   task automatic test_reset_core();
     logic [15:0] value;
     int rate_before;
@@ -1458,6 +1503,11 @@ module tme_top_tb;
     end
     full_rate_probe("after_core_reset", probe_part, rate_after);
     compare_rates(rate_before, rate_after, "after core resets");
+
+    // Status reads in core resets of the minimum length, with the header at
+    // the node three or four ring cycles after rst_n falls
+    for (int round = 0; round < 8; round++)
+      status_read_in_short_reset(REG_STAT_OVERFLOW + 8'(round % 4), 3 + round / 4);
 
     // Long core reset: the ring serves its own registers, refuses the core's
     start_traffic();
@@ -1763,6 +1813,58 @@ module tme_top_tb;
       nh_queue.push_back(header_word(keys[part].ctx, keys[part].source, keys[part].tag, random_word()));
     drain();
 
+    // A damaged entry and a match side by side in an SRAM row that a walk
+    // reads, in lanes 0 to 2 and on both lists of every matcher
+    for (int lane = 0; lane < 3; lane++)
+      for (int side = 0; side < 2; side++) begin
+        key_t fillers [8][$];
+        for (int count = 0; count < 8 + lane; count++)
+          for (int part = 0; part < 8; part++) begin
+            key = fresh_key(part, contexts[part]);
+            fillers[part].push_back(key);
+            if (side == 0)
+              hp_queue.push_back(receive_word(key.ctx, key.source, key.tag, 0, 0, random_word()));
+            else
+              nh_queue.push_back(header_word(key.ctx, key.source, key.tag, random_word()));
+          end
+        drain();
+        inject(side == 0, side == 1);
+        for (int part = 0; part < 8; part++) begin
+          keys[part] = fresh_key(part, contexts[part]);
+          for (int copy = 0; copy < 2; copy++)
+            if (side == 0)
+              hp_queue.push_back(receive_word(keys[part].ctx, keys[part].source, keys[part].tag, 0, 0, random_word()));
+            else
+              nh_queue.push_back(header_word(keys[part].ctx, keys[part].source, keys[part].tag, random_word()));
+        end
+        for (int count = 0; count < 12; count++)
+          for (int part = 0; part < 8; part++) begin
+            key = fresh_key(part, contexts[part]);
+            fillers[part].push_back(key);
+            if (side == 0)
+              hp_queue.push_back(receive_word(key.ctx, key.source, key.tag, 0, 0, random_word()));
+            else
+              nh_queue.push_back(header_word(key.ctx, key.source, key.tag, random_word()));
+          end
+        drain();
+        for (int part = 0; part < 8; part++)
+          if (side == 0)
+            nh_queue.push_back(header_word(keys[part].ctx, keys[part].source, keys[part].tag, random_word()));
+          else
+            hp_queue.push_back(receive_word(keys[part].ctx, keys[part].source, keys[part].tag, 0, 0, random_word()));
+        drain();
+        for (int part = 0; part < 8; part++)
+          foreach (fillers[part][index])
+            if (side == 0)
+              nh_queue.push_back(header_word(fillers[part][index].ctx, fillers[part][index].source,
+                                             fillers[part][index].tag, random_word()));
+            else
+              hp_queue.push_back(receive_word(fillers[part][index].ctx, fillers[part][index].source,
+                                              fillers[part][index].tag, 0, 0, random_word()));
+        drain();
+      end
+    check_status();
+
     // Long lists: the damaged entry sits behind 30 good ones
     for (int count = 0; count < 30; count++) begin
       key = fresh_key(4, contexts[4]);
@@ -1817,6 +1919,151 @@ module tme_top_tb;
     check_status();
   endtask
 
+  // One list of one matcher taken through its whole life: filled to 1,024
+  // entries, an overflow, a hit and an append in one slot at the limit,
+  // two laps of the SRAM rows at full rate with the list full, holes made
+  // by hits deep in the list and the compaction that the appends behind
+  // them need, then drained oldest first. The UMQ side stores headers and
+  // searches with receives, the PRQ side the other way round.
+  task automatic list_life(int part, bit umq_side, bit keep_full);
+    logic [11:0] single_context [$];
+    key_t stored [$];
+    key_t key;
+    single_context.push_back(context_of_partition(part));
+
+    // To the limit, and one more that overflows
+    for (int count = 0; count < 1025; count++) begin
+      key = fresh_key(part, single_context);
+      if (count < 1024)
+        stored.push_back(key);
+      if (umq_side)
+        nh_queue.push_back(header_word(key.ctx, key.source, key.tag, random_word()));
+      else
+        hp_queue.push_back(receive_word(key.ctx, key.source, key.tag, 0, 0, random_word()));
+    end
+    drain();
+
+    // Take the oldest and append, in one slot, for two laps of the rows
+    for (int count = 0; count < 2 * 1024; count++) begin
+      key = stored.pop_front();
+      if (umq_side)
+        hp_queue.push_back(receive_word(key.ctx, key.source, key.tag, 0, 0, random_word()));
+      else
+        nh_queue.push_back(header_word(key.ctx, key.source, key.tag, random_word()));
+      key = fresh_key(part, single_context);
+      stored.push_back(key);
+      if (umq_side)
+        nh_queue.push_back(header_word(key.ctx, key.source, key.tag, random_word()));
+      else
+        hp_queue.push_back(receive_word(key.ctx, key.source, key.tag, 0, 0, random_word()));
+    end
+    drain();
+
+    // Holes in the oldest SRAM rows, then appends up to the limit
+    for (int count = 0; count < 48; count++) begin
+      key = stored[8 + 2 * count];
+      stored.delete(8 + 2 * count);
+      if (umq_side)
+        hp_queue.push_back(receive_word(key.ctx, key.source, key.tag, 0, 0, random_word()));
+      else
+        nh_queue.push_back(header_word(key.ctx, key.source, key.tag, random_word()));
+    end
+    drain();
+    while (stored.size() < 1024) begin
+      key = fresh_key(part, single_context);
+      stored.push_back(key);
+      if (umq_side)
+        nh_queue.push_back(header_word(key.ctx, key.source, key.tag, random_word()));
+      else
+        hp_queue.push_back(receive_word(key.ctx, key.source, key.tag, 0, 0, random_word()));
+    end
+    drain();
+    if (keep_full)
+      return;
+
+    while (stored.size() != 0) begin
+      key = stored.pop_front();
+      if (umq_side)
+        hp_queue.push_back(receive_word(key.ctx, key.source, key.tag, 0, 0, random_word()));
+      else
+        nh_queue.push_back(header_word(key.ctx, key.source, key.tag, random_word()));
+    end
+    drain();
+  endtask
+
+  // A walk skips emptied rows at no cost. Each list of every matcher is
+  // filled from reset with 548 entries, so that a list begins a row at every
+  // fourth entry from entry 8 and rows 0 to 134 of its ring are written, and
+  // an isolated hit on the youngest entry is timed. Rows 120 to 131 are then
+  // emptied by hits deep in the list, and the same hit must come exactly
+  // twelve cycles sooner. One list at a time, so that the requests that fill
+  // a list never walk the other.
+  task automatic walk_over_holes();
+    localparam int FILLED     = 548;
+    localparam int FIRST_HOLE = 488;
+    localparam int HOLE_ROWS  = 12;
+    logic [11:0] contexts [8][$];
+    key_t stored [8][$];
+    int timed [2][8];
+    key_t key;
+    set_pressure(0, 0);
+    for (int part = 0; part < 8; part++)
+      contexts[part].push_back(context_of_partition(part));
+    for (int side = 0; side < 2; side++) begin
+      for (int count = 0; count < FILLED; count++)
+        for (int part = 0; part < 8; part++) begin
+          key = fresh_key(part, contexts[part]);
+          stored[part].push_back(key);
+          if (side == 0)
+            hp_queue.push_back(receive_word(key.ctx, key.source, key.tag, 0, 0, random_word()));
+          else
+            nh_queue.push_back(header_word(key.ctx, key.source, key.tag, random_word()));
+        end
+      drain();
+
+      for (int pass = 0; pass < 2; pass++) begin
+        if (pass == 1) begin
+          for (int count = 0; count < 4 * HOLE_ROWS; count++)
+            for (int part = 0; part < 8; part++) begin
+              key = stored[part][FIRST_HOLE];
+              stored[part].delete(FIRST_HOLE);
+              if (side == 0)
+                nh_queue.push_back(header_word(key.ctx, key.source, key.tag, random_word()));
+              else
+                hp_queue.push_back(receive_word(key.ctx, key.source, key.tag, 0, 0, random_word()));
+            end
+          drain(40000);
+        end
+        for (int part = 0; part < 8; part++) begin
+          key = stored[part].pop_back();
+          probe_active = 1;
+          probe_latency = -1;
+          if (side == 0)
+            nh_queue.push_back(header_word(key.ctx, key.source, key.tag, random_word()));
+          else
+            hp_queue.push_back(receive_word(key.ctx, key.source, key.tag, 0, 0, random_word()));
+          drain();
+          probe_active = 0;
+          timed[pass][part] = probe_latency;
+        end
+      end
+      for (int part = 0; part < 8; part++)
+        if (timed[0][part] - timed[1][part] != HOLE_ROWS)
+          fail($sformatf("partition %0d, %s: a hit behind %0d emptied rows took %0d cycles, %0d before", part,
+                         side == 0 ? "PRQ" : "UMQ", HOLE_ROWS, timed[1][part], timed[0][part]));
+
+      for (int part = 0; part < 8; part++)
+        while (stored[part].size() != 0) begin
+          key = stored[part].pop_front();
+          if (side == 0)
+            nh_queue.push_back(header_word(key.ctx, key.source, key.tag, random_word()));
+          else
+            hp_queue.push_back(receive_word(key.ctx, key.source, key.tag, 0, 0, random_word()));
+        end
+      drain();
+    end
+  endtask
+
   task automatic test_overflow();
     logic [11:0] contexts [$];
     key_t receives [$];
@@ -1826,6 +2073,19 @@ module tme_top_tb;
     make_pools(8, 6, 3);
     send_percent = 10;
     set_pressure(0, 0);
+
+    walk_over_holes();
+
+    // From reset again, so that every ring starts at its first row
+    core_reset_with_first_send(CORE_RESET_CYCLES, 0);
+    drain();
+
+    // Both lists of every matcher through their whole life
+    for (int index = 0; index < 8; index++) begin
+      list_life(index, 0, 0);
+      list_life(index, 1, 0);
+    end
+    check_status();
 
     // PRQ of one matcher to 1,023, then 1,024, then overflow
     part = random_below(8);
