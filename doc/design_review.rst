@@ -130,8 +130,11 @@ completion pool, and with it the fix of finding 12.
      - Frames carry an acknowledge, set only when the node and, for a
        core-side register, the core are out of reset. The master retries a
        frame without it, and the specification gives the earliest access.
+       A core reset lasts at least 48 ``clk`` cycles, more than four ring
+       periods, so that the node sees every core reset.
      - top testbench, runs test=reset_ring (a frame in the first ring cycle
-       after reset) and test=reset_core (a status read during a core reset)
+       after reset) and test=reset_core (status reads three and four ring
+       cycles into a core reset of the minimum length)
    * - 11
      - About 6,800 scan flops at 0.3645 um2 leave about 0.067 um2 for each
        of about 15,000 other cells. Hold on the 768 data and 20 control

@@ -343,7 +343,10 @@ bits       header beat
 =========  ==================================================
 
 The node registers every beat and forwards it one ``ring_clk`` cycle later,
-from flops. A frame with another node id passes unchanged. For its own id
+from flops. After a ring reset the node forwards nothing: every beat is
+dropped, with ``ring_out_valid`` low, until the node has seen one cycle with
+``ring_in_valid`` low, and a frame whose header beat was dropped is dropped
+whole. A frame with another node id passes unchanged. For its own id
 the node sets bit 14 of the header when it takes the frame, and for a read
 it replaces the data beat with the register value (the data of a read frame
 as sent is ignored). A frame that is not taken passes unchanged with the
@@ -358,7 +361,9 @@ synchronized to frames, and also:
 * for any access to a ``STAT_*`` register, only when the core is out of
   reset;
 * for every other access (``ID``, an unknown address, a read of
-  ``THRESH_LO``, ``THRESH_HI``, ``INJECT`` or ``SNAPSHOT``), always.
+  ``THRESH_LO``, ``THRESH_HI``, ``INJECT`` or ``SNAPSHOT``), always. These
+  reads return the node's own copies, so they need neither the core nor the
+  channel, also while the core is in reset.
 
 An unknown address reads 0. A write to an unknown address or a read-only
 register is ignored.
@@ -427,10 +432,14 @@ write landed, or until the node sees a core reset. A testbench polls ``SNAPSHOT`
 reads the ``STAT_*`` registers.
 
 The counts are of completions emitted by the matchers, so a completion still
-in a collector buffer may be counted. With no traffic in flight from the
-snapshot write until the poll ends, the four values are exact: the overflow
-and parity completions since the core reset (modulo 65,536) and the present
-occupancy sums.
+in a collector buffer may be counted. The four values are exact when every
+completion due has been taken at ``cpl``, no request is accepted at ``nh``
+or ``hp`` during the 800 ``clk`` cycles before the snapshot write or until
+the poll ends, and none of the last requests started a compaction: they are
+then the overflow and parity completions since the core reset (modulo
+65,536) and the present occupancy sums. The 800 cycles cover an append that
+waits behind a walk of a full list. An append behind a compaction can land
+up to about 1,800 cycles later.
 
 The core raises ``config_request``, a level seen by the ring through a
 synchronizer, when its reset ends and holds it until a message with
@@ -504,7 +513,9 @@ a test.
                                           carries the write's header beat with the acknowledge set, and
                                           L = A + 3 ``ring_clk`` periods. A send accepted at ``hp`` before A
                                           is classified with the old value, and one accepted after L with
-                                          the new value. A send in between may use either. Once a send has
+                                          the new value. A send is accepted at the ``clk`` edge of its
+                                          transfer at ``hp``, and that edge is compared in time with A and
+                                          L. A send in between may use either. Once a send has
                                           used the new value, no later send uses the old one
    two ring writes in a row               they land in the order of their acknowledges. A second core-side
                                           write is not taken until the first message has finished, and the
@@ -563,7 +574,7 @@ first edge after the pin changes.
    =====================================  ==================================================================
    event                                  behaviour
    =====================================  ==================================================================
-   ``rst_n`` length                       at least 16 ``clk`` cycles with ``clk`` running
+   ``rst_n`` length                       at least 48 ``clk`` cycles (54.9 ns) with ``clk`` running
    ``ring_rst_n`` length                  at least 8 ``ring_clk`` cycles with ``ring_clk`` running
    ``rst_n`` falls                        a transfer at ``nh`` or ``hp`` may complete up to the third
                                           ``clk`` edge and is then discarded with everything in flight.
@@ -571,7 +582,10 @@ first edge after the pin changes.
                                           A send header or completion may still transfer at the fourth
                                           edge, and ``sh_valid`` and ``cpl_valid`` are low from then on
    core in reset                          the ring does not acknowledge core-side writes or ``STAT_*``
-                                          reads and keeps forwarding every other frame. The lists, FIFOs,
+                                          reads and keeps forwarding every other frame. A ``STAT_*`` read
+                                          whose header reaches the node three or more ``ring_clk`` cycles
+                                          after ``rst_n`` falls, and before the configuration has landed
+                                          after the reset, is not acknowledged. The lists, FIFOs,
                                           buffers, credits, counters and armed injections are cleared and
                                           the core's threshold is 0x0000_1000
    ``rst_n`` rises                        ``nh_ready`` and ``hp_ready`` stay low until the configuration

@@ -173,9 +173,12 @@ Matcher
 Each list is one ``tme_list`` with five single-port SRAMs: four
 ``fakeram_256x64`` hold the keys, one lane each, and one ``fakeram_256x128``
 holds the four 32-bit descriptors of a row. SRAM row ``r`` holds four
-entries. The valid bits are flops, 1,024 for the SRAM rows and four with each
-row register, and the OR of a row's valid bits lets the head and every walk
-skip an empty row at no cost.
+entries. The architecture allows rows of two or four lanes (``LANES`` = 2
+gives half-word rows and a ring of 512 rows). The chosen value is
+``LANES`` = 4, and every figure in this specification is for four lanes.
+The valid bits are flops, 1,024 for the SRAM rows and four with each row
+register, and the OR of a row's valid bits lets the head and every walk skip
+an empty row at no cost.
 
 Three row registers hold keys, descriptors and valid bits: head, next and
 tail. When a row is loaded into the head or next register, its SRAM address
@@ -380,17 +383,25 @@ length is counted with the clock running. The time from the pin to the
 reset itself (three ``clk`` edges for the core, two ``ring_clk`` edges for
 the ring) is latency and does not add to the length.
 
-.. table:: Core reset, ``rst_n`` low for at least 16 ``clk`` cycles
+.. table:: Core reset, ``rst_n`` low for at least 48 ``clk`` cycles
 
    ===========================================================================  ======
    what it must cover                                                           cycles
    ===========================================================================  ======
    every reset flop of the core cleared, top and matchers on the same edge      1
    core-side synchronizers of the ring handshakes flushed                       2
-   the core's running flag, low for the length of the reset, sampled by the     9
-   ring's synchronizer: one ``ring_clk`` period (10 ns) and its setup window
-   minimum: 18.3 ns, one ``ring_clk`` edge inside the reset with 8 ns to spare  16
+   the core's running flag, low for the length of the reset, passed by the      45
+   ring's two-flop synchronizer and then seen on two more ``ring_clk`` edges,
+   so that the node refuses a ``STAT_*`` read whose header arrives three ring
+   cycles into the reset: more than four ``ring_clk`` periods (40 ns), with
+   the synchronizer's setup window and a margin
+   minimum: 54.9 ns                                                             48
    ===========================================================================  ======
+
+With 16 cycles (18.3 ns), shorter than two ``ring_clk`` periods, the node may
+never see the core reset at all, and a status read during that reset would be
+acknowledged. The rule for such reads is given in the interface
+specification, section Resets.
 
 Because both ends of every credit loop are reset on the same edge, and every
 valid and credit flop on the buses is reset, nothing in flight on a bus
@@ -462,15 +473,16 @@ clock domain. No chain ends on a synchronizer's first stage. Shift runs at
    ==========  =========================  ===================================
    chains      domain                     length
    ==========  =========================  ===================================
-   0 to 15     ``clk``, matcher ``m``     about 3,400 (6,800 flops per
+   0 to 15     ``clk``, matcher ``m``     4,447 and 4,448 (8,895 flops per
                has chains 2m and 2m+1     matcher)
-   16 to 18    ``clk``, top               about 3,200 (9,600 flops)
-   19          ``ring_clk``, top          the ring node's flops
+   16 to 18    ``clk``, top               3,217 each (9,651 flops)
+   19          ``ring_clk``, top          177, the ring node's flops
    ==========  =========================  ===================================
 
 The chains are stitched in layout by location, so in RTL the top chains'
 ``scan_out`` bits are tied 0 and the matcher chains pass through the
-matcher's ports. At 100 MHz a load of the longest chain takes about 34 us.
+matcher's ports. At 100 MHz a load of the longest chain takes about 45 us.
+The lengths are those of the placed netlists (run r05).
 
 ``tme_clock_gate`` (an RVT or LVT integrated clock gate, test enable on
 ``scan_en``) gates the row registers, the valid-bit row groups, the FIFOs and
@@ -563,8 +575,9 @@ So every matcher input arrives 550 ps after the clock edge and every matcher
 output must be stable 550 ps before it. The matcher side has no long wire,
 since its pins sit on the south edge next to the south strip's flops, and
 it needs only a flop at each pin. The 40 ps between the estimate and the
-budget covers OCV and detours. The flat timing script checks the two levels
-together after routing, since sign-off times each level alone. In mode
+budget covers OCV and detours. The two levels must also be timed together
+after routing, since sign-off times each level alone, and no script does
+this yet. In mode
 ``shift`` the matcher's ports have 4 ns, as at the top.
 
 
@@ -590,58 +603,86 @@ matcher testbench (``murphi_inflight_parity``, ``murphi_freed_row``,
 
 .. table:: Matcher testbench runs
 
-   ======================  ===================================================================
-   run                     checks
-   ======================  ===================================================================
-   ``+test=basic``         hits and misses on both lists, wildcards, every completion kind
-   ``+test=collide``       a header and a post of one key at offsets 0 to 3 cycles, three
-                           requests in flight, with the append list empty and full
-   ``+test=full``          overflow at exactly 1,024 valid entries and none at 1,023, on
-                           both lists
-   ``+test=longlived``     one old receive with thousands of matched receives behind it: no
-                           overflow, no compaction storm, rate reported against four fifths
-   ``+test=wrap``          both lists wrapped so that every SRAM row is rewritten
-   ``+test=parity``        injection on both lists at short and long lengths, errors in every
-                           compare source, order of parity and match completions
-   ``+test=walk``          misses that walk the whole list, hits deep in the list
-   ``+test=compact``       compaction with holes in every row position, and the nearly full
-                           stream of one hit and one append per cycle, which must not compact
-   ``+test=sparse``        single-entry head rows with one append per cycle, rate reported
-                           against four fifths
-   ``+test=drain``         both lists drained at once, rate reported against one per cycle
-   ``+test=random``        random keys, wildcards, offsets and credit returns against the
-                           model
-   ======================  ===================================================================
+   ==============================  ===========================================================
+   run                             checks
+   ==============================  ===========================================================
+   ``+test=basic``                 hits and misses on both lists, wildcards, every completion
+                                   kind, a reset with requests in flight, the first-row hit
+                                   latency, full rate with lists that span several rows
+   ``+test=collide``               a header and a post of one key at offsets 0 to 3 cycles,
+                                   three requests in flight, with the append list empty and
+                                   full, and the four Murphi counterexample cases
+   ``+test=full``                  overflow at exactly 1,024 valid entries and none at 1,023,
+                                   on both lists
+   ``+test=longlived``             one old receive with thousands of matched receives behind
+                                   it: no overflow, no compaction storm, rate reported against
+                                   four fifths
+   ``+test=wrap``                  both lists wrapped so that every SRAM row is rewritten
+   ``+test=parity``                injection on both lists at short and long lengths, errors in
+                                   every compare source and in every lane of a walked row,
+                                   order of parity and match completions
+   ``+test=walk``                  misses that walk the whole list, hits deep in the list, a
+                                   walk that pauses on its match with the completion queue
+                                   full, and a walk over emptied rows past the wrap of the
+                                   ring, which must take exactly one cycle less per emptied row
+   ``+test=compact``               compaction with holes in every row position, the nearly
+                                   full stream of one hit and one append per cycle, which must
+                                   not compact, and compaction of a ring whose rows are in use
+                                   but nearly all empty
+   ``+test=sparse``                single-entry head rows with one append per cycle, rate
+                                   reported against four fifths, and single-entry rows taken
+                                   while the collector holds completions back
+   ``+test=drain``                 both lists drained at once, rate reported against one per
+                                   cycle
+   ``+test=random +seed=1``,       random keys, wildcards, offsets and credit returns against
+   ``+test=random +seed=2``        the model, with resets in the second seed
+   ==============================  ===========================================================
 
 .. table:: Top testbench runs
 
-   ========================  =================================================================
-   run                       checks
-   ========================  =================================================================
-   ``+test=workload``        2,000 steady cycles of matched pairs and sends in one and in
-                             several contexts, prints ``hit_rate_pct`` and
-                             ``hit_latency_cycles``, gives the activity for power
-   ``+test=reset_core``      core reset at its minimum length in mid-traffic from a random
-                             state, first transfer and first send after it
-   ``+test=reset_ring``      ring reset at its minimum length in mid-frame and in each cycle of
-                             a handshake, first frame after it, the resent threshold
-   ``+test=reset_both``      both resets together and overlapping, first access after each
-   ``+test=threshold``       threshold writes through the ring in mid-traffic: old before the
-                             acknowledge, new after landing, never old after new
-   ``+test=parity``          injection through the ring, ``STAT_PARITY``
-   ``+test=overflow``        overflow in one matcher, ``STAT_OVERFLOW`` and occupancy sums
-   ``+test=drain``           two completions due per cycle, rate reported
-   ``+test=ring_cut``        frames cut by a ring reset, master timeout and retry, frames for
-                             other nodes
-   ``+test=random``          random traffic over all partitions with random back-pressure on
-                             ``sh`` and ``cpl``
-   ========================  =================================================================
+   ==============================  ===========================================================
+   run                             checks
+   ==============================  ===========================================================
+   ``+test=workload``              2,000 steady cycles of matched pairs and sends in one and in
+                                   several contexts, prints ``hit_rate_pct`` and
+                                   ``hit_latency_cycles``, which must be at most 9 for an
+                                   isolated hit on either list of every matcher, and gives the
+                                   activity for power
+   ``+test=reset_core``            core resets of 48 cycles in mid-traffic from a random state,
+                                   first transfer and first send after each, ``STAT_*`` reads
+                                   three and four ring cycles into such a reset, which must not
+                                   be acknowledged, and every register access in a long core
+                                   reset
+   ``+test=reset_ring``            ring reset at its minimum length in mid-frame and in each
+                                   cycle of a handshake, first frame after it, the resent
+                                   threshold
+   ``+test=reset_both``            both resets together and overlapping, first access after
+                                   each
+   ``+test=threshold``             threshold writes through the ring in mid-traffic: old before
+                                   the acknowledge, new after landing, never old after new
+   ``+test=parity``                injection through the ring, damaged entries beside a match in
+                                   walked rows of every matcher, ``STAT_PARITY``
+   ``+test=overflow``              a hit behind twelve emptied rows of every list, which must
+                                   come exactly twelve cycles sooner, both lists of every
+                                   matcher filled to 1,024, an overflow, a hit and an append in
+                                   one slot at the limit, two laps of the SRAM rows with the
+                                   list full, holes and the compaction behind them,
+                                   ``STAT_OVERFLOW`` and occupancy sums
+   ``+test=drain``                 two completions due per cycle, rate reported
+   ``+test=ring_cut``              frames cut by a ring reset, master timeout and retry, frames
+                                   for other nodes
+   ``+test=random +seed=1``,       random traffic over all partitions with random back-pressure
+   ``+seed=2``, ``+seed=3``        on ``sh`` and ``cpl``
+   ==============================  ===========================================================
 
-Sign-off runs both benches on the RTL and on the netlists, with coverage of
-at least 90% of lines and branches and the mutant bars (26 of 30 over all
-modules, 14 of 20 in control logic). The project's own scripts add a scan
-shift simulation through every chain of the scan-inserted netlists, a short
-four-state simulation in which no control output is unknown after reset,
-the flat timing of the whole die, the cell-list audit, and the floorplan
+Sign-off runs both benches on the RTL (check ``bench``) and on the netlists
+(``gatesim``), with ``coverage`` of at least 90% of lines and branches and
+the ``mutants`` bars (26 of 30 over all modules, 14 of 20 in control logic).
+The project's own checks add a short four-state simulation of each level
+from X, in which no control output is unknown after reset (``make
+check-fourstate``), the cell-list audit of both netlists and the floorplan
 check of utilization, keep-outs, pin sides, macro orientation, chains and
-routing layers.
+routing layers, and a scan shift simulation that flushes zeros, a marker
+and two patterns through every chain of both placed netlists (``make
+check-scan``). The flat timing of the whole die is planned and not written
+yet.
