@@ -1,0 +1,56 @@
+Sign-off report excerpts
+========================
+
+Lines from the sign-off command's reports in a clean-checkout run of the
+test command (``make test``, 11 steps passed, 0 failed, about 20 minutes
+on 8 threads) on commit 45c90cc. Only the
+function checks and the early constraint checks have been run; no whole
+sign-off run has been made at either level yet.
+
+Matcher, function checks::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  design       14 of 14 items passed, 6 s
+    PASS  bench        15 of 15 items passed, 24 s
+    PASS  mutants      2 of 2 items passed, 189 s
+            note: survivor 18 (all): rtl/tme_list.sv:916: '(stop_pointer[ROW_BITS-1:0] == start_pointer[ROW_BITS-1:0]) & (stop_pointer[ROW_BITS] != start_pointer[RO
+            note: survivor 95 (control): rtl/tme_list.sv:290: u_prq.walk_active stuck at 1 in '~stop_next & walk_active', in the logic of u_prq.take_walk
+            note: survivor 106 (control): rtl/tme_list.sv:368: '~compact_active' stuck at 1, in the logic of u_umq.walk_start
+
+Top, function checks::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  design       14 of 14 items passed, 4 s
+    PASS  bench        16 of 16 items passed, 113 s
+    PASS  mutants      2 of 2 items passed, 644 s
+            note: survivor 10 (all): rtl/tme_clock_gate.sv:9: ...test_enable stuck at 1 at pin SE of ...u_clock_gate.u_icg
+            note: survivor 14 (all): rtl/tme_sram_256x64.sv:21: ...address[4] inverted at pin addr_in of ...u_ram
+            note: survivor 17 (all): rtl/tme_sram_256x128.sv:21: ...address[2] inverted at pin addr_in of ...u_ram
+            note: survivor 19 (all): rtl/tme_list.sv:915: 'stop_pointer[...] < start_pointer[...]' stuck at 0, in u_matcher_3.u_prq.wraps_ring
+
+Early constraint checks, matcher (placed DEF) and top (synthesized netlist)::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  placement    2 of 2 items passed, 8 s
+    PASS  exceptions   3 of 3 items passed, 72 s
+    PASS  constrained  19 of 19 items passed, 72 s
+    PASS  sdc          20 of 20 items passed, 72 s
+    N/A   placement    a netlist has no taps to judge
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  constrained  19 of 19 items passed, 37 s
+    PASS  exceptions   3 of 3 items passed, 37 s
+    PASS  sdc          23 of 23 items passed, 38 s
+
+Figures from the top's workload run::
+
+    bench_hit_rate_pct=100
+    bench_hit_latency_cycles=9
+    bench_drain_rate_pct=100
+
+The survivors are listed in the testbenches' record of what catches each
+mutant. Matcher 18, 95 and 106 and top 10, 14 and 17 change nothing that the
+specification fixes at the ports (a wrap flag read where both values give the
+same row, candidates that are zero outside a walk, a clock gate held open, a
+fixed reordering of one SRAM's rows). Top 19 delays one prefetch by a cycle
+where the landing cycle issued no read; no test found a stated rate or bound
+that it changes, so it stays a survivor to be answered by a better test.
