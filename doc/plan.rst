@@ -308,6 +308,16 @@ completion FIFO, and every signal pin.
    utilization, SRAMs included           (4,700 + 8,427) / 25,232 = 52%
    ====================================  ===================================
 
+The placed outline differs from these first figures. Synthesis gave about
+5,500 um2 of cells before scan, so the channels are about 50 um wide and the
+south strip about 55 um. The first route (run r06) also showed that the two
+inner columns, back to back, form a wall 33 um wide that the nets between
+the list channels can cross only above the SRAMs. So the columns stop
+10.18 um below the core's top edge, leaving a channel with no rows, stacked
+SRAMs sit ten M4 tracks apart, and the logic that serves both lists is held
+in the south strip (run r07). The matcher is now 168.97 x 186.03 um at 50.4%
+placed utilization, and the top 712.42 x 449.01 um (1.59:1, run r08).
+
 Supply rails run on M1 and M2 with straps up to M5, and the supply pins are
 on M5. Signals route on M1 to M5. All signal pins are on the south edge on
 M5, west to east in the order of the port table of the interface

@@ -47,8 +47,7 @@ Figures from the top's workload run::
     bench_hit_latency_cycles=9
     bench_drain_rate_pct=100
 
-The survivors are listed in the testbenches' record of what catches each
-mutant. Matcher 18, 95 and 106 and top 10, 14 and 17 change nothing that the
+Of the survivors, matcher 18, 95 and 106 and top 10, 14 and 17 change nothing that the
 specification fixes at the ports (a wrap flag read where both values give the
 same row, candidates that are zero outside a walk, a clock gate held open, a
 fixed reordering of one SRAM's rows). Top 19 delays one prefetch by a cycle
