@@ -238,7 +238,7 @@ if {[llength $south_ports]} {
   }
   expect_side $south_ports south
   expect_order $south_ports
-  note "[dict size $pins] signal pins on the south edge in contract order"
+  note "[dict size $pins] signal pins on the south edge in port-table order"
 }
 if {[llength $north_ports]} {
   expect_side $north_ports north

@@ -214,7 +214,7 @@ foreach row [$block getRows] {
 
 tapcell -distance 20 -tapcell_master $tap_cell -endcap_master $tap_cell -halo_width_x $halo -halo_width_y $halo
 
-# Pins in contract order along the south edge
+# Pins in the port-table order along the south edge
 set ports {}
 foreach name $port_order {
   lappend ports {*}[bus_bits $name]

@@ -19,7 +19,7 @@ set max_routing_layer M5
 set supply_pin_layer M5
 set signal_pin_layer M5
 
-# Ports in the order of the design contract, west to east on the south edge
+# Ports in the order of the interface specification's port table, west to east on the south edge
 set port_order {
   clk rst scan_en scan_in scan_out
   hdr_valid hdr_data hdr_credit
