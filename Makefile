@@ -22,8 +22,8 @@ endef
 
 FORCE:
 
-include $(wildcard flow/*.mk)
-include $(wildcard tools/*.mk)
+include $(sort $(wildcard flow/*.mk))
+include $(sort $(wildcard tools/*.mk))
 
 # Early constraint checks, on the placed matcher and the synthesized top
 .PHONY: early-matcher early-top
