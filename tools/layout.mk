@@ -5,13 +5,14 @@ LAYPNR          ?= laypnr
 OPENROAD        ?= openroad
 LAYOUT_THREADS  := 4
 LAYOUT_LIB_DIR  ?= $(BUILD)/lib
-LAYOUT_COMMON   := $(filter-out flow/common/picture.tcl,$(sort $(wildcard flow/common/*.tcl)))
+LAYOUT_HOOKS    := tools/layout_hooks.tcl
+LAYOUT_COMMON   := $(LAYOUT_HOOKS) $(filter-out flow/common/picture.tcl,$(sort $(wildcard flow/common/*.tcl)))
 
 # One laypnr session per stage; its log lies beside the stage's database
 LAYOUT_DIR    = $(@D)
 LAYOUT_CORNER = SS
 layout_run = mkdir -p $(@D)/logs && rm -f $(basename $@).odb $(basename $@).def && \
-	LAYOUT_BUILD_DIR=$(LAYOUT_DIR) LAYOUT_LIB_DIR=$(LAYOUT_LIB_DIR) LAYOUT_CORNER=$(LAYOUT_CORNER) \
+	LAYOUT_BUILD_DIR=$(LAYOUT_DIR) LAYOUT_HOOKS=$(LAYOUT_HOOKS) LAYOUT_LIB_DIR=$(LAYOUT_LIB_DIR) LAYOUT_CORNER=$(LAYOUT_CORNER) \
 	LAYOUT_NETLIST=$(2) LAYOUT_SDC=$(3) LAYOUT_BLOCKS="$(4)" \
 	$(LAYPNR) -threads $(LAYOUT_THREADS) -no_splash -exit -log $(@D)/logs/$(notdir $(basename $@)).log $(1)
 
@@ -49,10 +50,10 @@ $(MATCHER_DIR)/4_cts.def $(MATCHER_DIR)/4_cts.v: $(MATCHER_DIR)/4_cts.odb ;
 
 cts-matcher: $(MATCHER_DIR)/4_cts.def $(MATCHER_DIR)/4_cts.v
 
-# Abstract and timing models of the placed matcher, one session a corner,
+# Abstract and timing models of the final matcher, one session a corner,
 # the corners one after the other
 MATCHER_VIEWS_SDC ?= constraints/tme_matcher.views.sdc
-$(eval $(call hash,matcher_views,$(LAYOUT_COMMON) $(MATCHER_FLOW)/setup.tcl $(MATCHER_FLOW)/views.tcl $(MATCHER_DIR)/3_place.odb $(MATCHER_VIEWS_SDC) $(MATCHER_SDC)))
+$(eval $(call hash,matcher_views,$(LAYOUT_COMMON) $(MATCHER_FLOW)/setup.tcl $(MATCHER_FLOW)/views.tcl $(MATCHER_DIR)/6_final.odb $(MATCHER_DIR)/6_final.spef $(MATCHER_VIEWS_SDC) $(MATCHER_SDC)))
 $(MATCHER_DIR)/views/tme_matcher_%.lib: LAYOUT_DIR = $(MATCHER_DIR)
 $(MATCHER_DIR)/views/tme_matcher_%.lib: LAYOUT_CORNER = $*
 $(MATCHER_DIR)/views/tme_matcher_%.lib: $(BUILD)/hash/matcher_views.sha
@@ -105,3 +106,12 @@ $(MATCHER_DIR)/5_route.odb: $(BUILD)/hash/matcher_route.sha
 $(MATCHER_DIR)/5_route.def $(MATCHER_DIR)/5_route.v: $(MATCHER_DIR)/5_route.odb ;
 
 route-matcher: $(MATCHER_DIR)/5_route.def $(MATCHER_DIR)/5_route.v
+
+# ECO on the routed matcher, which gives the final database
+.PHONY: final-matcher
+$(eval $(call hash,matcher_final,$(LAYOUT_COMMON) $(MATCHER_FLOW)/setup.tcl $(MATCHER_FLOW)/eco.tcl $(MATCHER_DIR)/5_route.odb $(MATCHER_SDC)))
+$(MATCHER_DIR)/6_final.odb: $(BUILD)/hash/matcher_final.sha
+	$(call layout_run,$(MATCHER_FLOW)/eco.tcl,$(MATCHER_NETLIST),$(MATCHER_SDC))
+$(MATCHER_DIR)/6_final.def $(MATCHER_DIR)/6_final.v $(MATCHER_DIR)/6_final.spef: $(MATCHER_DIR)/6_final.odb ;
+
+final-matcher: $(MATCHER_DIR)/6_final.def $(MATCHER_DIR)/6_final.v
