@@ -80,3 +80,14 @@ proc check_supplies {{floorplan 0}} {
   }
   puts "supplies: every supply pin connected"
 }
+
+# Entries of a router violation or congestion report
+proc count_violations {report} {
+  if {![file exists $report]} {
+    error "no violation report $report"
+  }
+  set handle [open $report]
+  set count [llength [regexp -all -inline -line {^\s*violation type:} [read $handle]]]
+  close $handle
+  return $count
+}

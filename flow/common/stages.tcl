@@ -25,3 +25,9 @@ proc save_stage {stage {netlist 0}} {
 proc stage_not_built {stage} {
   error "$stage is not built yet"
 }
+
+# Steps that need the router's own commands come from the file that the
+# make rules name
+if {[info exists ::env(LAYOUT_HOOKS)]} {
+  source $::env(LAYOUT_HOOKS)
+}

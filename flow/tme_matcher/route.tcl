@@ -15,17 +15,6 @@ set_wire_values
 restrict_cells
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
 
-# Entries of a violation or congestion report
-proc count_violations {report} {
-  if {![file exists $report]} {
-    error "no violation report $report"
-  }
-  set handle [open $report]
-  set count [llength [regexp -all -inline -line {^\s*violation type:} [read $handle]]]
-  close $handle
-  return $count
-}
-
 # Global route
 # The router accepts edges over the adjusted capacity where the raw tracks
 # suffice, and lists them in the congestion report only. Every entry there

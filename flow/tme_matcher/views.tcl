@@ -1,11 +1,19 @@
-# Matcher views for the top: abstract and one timing model per corner.
-# Each corner gets a session of its own, because with several corners loaded
-# every model would take the slow corner's clock-to-output delays.
+# Matcher views for the top: abstract and one timing model per corner, from
+# the final database and its extracted wires. Each corner gets a session of
+# its own, because with several corners loaded every model would take the
+# slow corner's clock-to-output delays.
 source [file join [file dirname [info script]] setup.tcl]
 
 set corner $::env(LAYOUT_CORNER)
-load_stage 3_place $corner
-estimate_parasitics -placement
+read_physical
+read_timing $corner
+read_db $build_dir/6_final.odb
+set ::clock_tree_built 1
+read_constraints $sdc_file
+set_propagated_clock [all_clocks]
+set_wire_values
+read_spef $build_dir/6_final.spef
+report_parasitic_annotation
 
 set views_dir $build_dir/views
 file mkdir $views_dir
