@@ -355,6 +355,9 @@ module tme_top_tb;
   int     probe_latency;
   bit     first_post_pending;
   logic [127:0] first_post_word;
+  int     burst_partition;
+  longint burst_accepted [$];
+  longint burst_completed [$];
 
   // Output hold tracking
   logic         cpl_hold;
@@ -400,6 +403,8 @@ module tme_top_tb;
     headers_accepted++;
     if (probe_active)
       probe_header_cycle = cycle;
+    if (part == burst_partition)
+      burst_accepted.push_back(cycle);
   endfunction
 
   function automatic void accept_post(logic [127:0] word);
@@ -441,6 +446,8 @@ module tme_top_tb;
     last_completion_cycle = cycle;
     if (probe_active)
       probe_latency = int'(cycle - probe_header_cycle);
+    if (part == burst_partition)
+      burst_completed.push_back(cycle);
     if (expected_cpl[part].size() == 0) begin
       fail($sformatf("completion with nothing due in partition %0d: %s", part, describe(word)));
       return;
@@ -569,6 +576,7 @@ module tme_top_tb;
   bit sh_block;
   bit drivers_enabled;
   bit flush_drivers;
+  int nh_bubble_after;
 
   always @(negedge clk) begin
     if (flush_drivers) begin
@@ -579,9 +587,15 @@ module tme_top_tb;
       flush_drivers = 0;
     end
     if (!nh_valid || nh_taken) begin
-      if (drivers_enabled && nh_queue.size() != 0 && !chance(nh_gap_percent)) begin
+      if (nh_bubble_after == 0) begin
+        nh_bubble_after = -1;
+        nh_valid = 0;
+        nh_data = random_wide();
+      end else if (drivers_enabled && nh_queue.size() != 0 && !chance(nh_gap_percent)) begin
         nh_valid = 1;
         nh_data = nh_queue.pop_front();
+        if (nh_bubble_after > 0)
+          nh_bubble_after--;
       end else begin
         nh_valid = 0;
         nh_data = random_wide();
@@ -2064,6 +2078,100 @@ module tme_top_tb;
     end
   endtask
 
+  // The head skips emptied rows at no cost, also where the row after a
+  // landed next row lies past the wrap of the SRAM ring. From reset every
+  // PRQ takes 808 receives: entry 0 stays in the head row as a long-lived
+  // entry, entries 4 to 7 are the next row, and from entry 8 every four
+  // entries fill one SRAM row (rows 0 to 199). Rows 0 to 149 are taken
+  // through the next row, 264 more receives carry the tail past row 255 to
+  // row 9 of the next lap, and hits deep in the list empty rows 153 to 169, a
+  // whole group of sixteen rows among them. A burst then takes the last entry
+  // of the next row (row 151), the long-lived entry in the cycle after row
+  // 152 lands, and the first entry of row 170. Each is a head or next row hit
+  // and must complete in exactly the pipeline's latency.
+  task automatic head_over_holes();
+    localparam int POSTED      = 808;
+    localparam int PASSED      = 608;
+    localparam int WRAPPED     = 264;
+    localparam int HOLE_FIRST  = 620;
+    localparam int HOLE_LAST   = 687;
+    localparam int NEXT_LAST   = 615;
+    logic [11:0] contexts [8][$];
+    key_t entries [8][$];
+    int burst [$];
+    key_t key;
+    core_reset_with_first_send(CORE_RESET_CYCLES, 0);
+    drain();
+    set_pressure(0, 0);
+    for (int part = 0; part < 8; part++)
+      contexts[part].push_back(context_of_partition(part));
+
+    // Fill, pass the first rows through the next row, wrap the tail
+    for (int count = 0; count < POSTED + WRAPPED; count++) begin
+      if (count == POSTED) begin
+        drain();
+        for (int index = 1; index < PASSED; index++)
+          for (int part = 0; part < 8; part++)
+            nh_queue.push_back(header_word(entries[part][index].ctx, entries[part][index].source,
+                                           entries[part][index].tag, random_word()));
+        drain();
+      end
+      for (int part = 0; part < 8; part++) begin
+        key = fresh_key(part, contexts[part]);
+        entries[part].push_back(key);
+        hp_queue.push_back(receive_word(key.ctx, key.source, key.tag, 0, 0, random_word()));
+      end
+    end
+    drain();
+
+    // Empty rows 153 to 169, then leave one entry in the next row
+    for (int index = HOLE_FIRST; index <= HOLE_LAST; index++)
+      for (int part = 0; part < 8; part++)
+        nh_queue.push_back(header_word(entries[part][index].ctx, entries[part][index].source,
+                                       entries[part][index].tag, random_word()));
+    drain();
+    for (int index = PASSED; index < NEXT_LAST; index++)
+      for (int part = 0; part < 8; part++)
+        nh_queue.push_back(header_word(entries[part][index].ctx, entries[part][index].source,
+                                       entries[part][index].tag, random_word()));
+    drain();
+
+    // One matcher at a time; the cycle without a header lets row 152 land
+    // before the long-lived entry is taken
+    burst = '{NEXT_LAST, 0, NEXT_LAST + 1, HOLE_LAST + 1, NEXT_LAST + 2, NEXT_LAST + 3, NEXT_LAST + 4,
+              HOLE_LAST + 2};
+    for (int part = 0; part < 8; part++) begin
+      burst_accepted.delete();
+      burst_completed.delete();
+      burst_partition = part;
+      nh_bubble_after = 1;
+      foreach (burst[index]) begin
+        key = entries[part][burst[index]];
+        nh_queue.push_back(header_word(key.ctx, key.source, key.tag, random_word()));
+      end
+      drain();
+      burst_partition = -1;
+      if (burst_accepted.size() != burst.size() || burst_completed.size() != burst.size()) begin
+        fail($sformatf("partition %0d: %0d of %0d burst headers taken, %0d completed", part,
+                       burst_accepted.size(), burst.size(), burst_completed.size()));
+        continue;
+      end
+      for (int index = 1; index < burst.size(); index++)
+        if (burst_accepted[index] - burst_accepted[index - 1] != (index == 1 ? 2 : 1)) begin
+          fail($sformatf("partition %0d: burst header %0d taken %0d cycles after the one before", part,
+                         index, burst_accepted[index] - burst_accepted[index - 1]));
+          break;
+        end
+      foreach (burst_completed[index])
+        if (burst_completed[index] - burst_accepted[index] != HIT_LATENCY_CYCLES) begin
+          fail($sformatf("partition %0d: hit %0d of the burst across the emptied rows at the ring's wrap took %0d cycles, not %0d",
+                         part, index, burst_completed[index] - burst_accepted[index], HIT_LATENCY_CYCLES));
+          break;
+        end
+    end
+    check_status();
+  endtask
+
   task automatic test_overflow();
     logic [11:0] contexts [$];
     key_t receives [$];
@@ -2075,6 +2183,7 @@ module tme_top_tb;
     set_pressure(0, 0);
 
     walk_over_holes();
+    head_over_holes();
 
     // From reset again, so that every ring starts at its first row
     core_reset_with_first_send(CORE_RESET_CYCLES, 0);
@@ -2383,6 +2492,8 @@ module tme_top_tb;
     probe_latency = -1;
     first_post_pending = 1;
     first_post_word = '0;
+    burst_partition = -1;
+    nh_bubble_after = -1;
     cpl_hold = 0;
     sh_hold = 0;
     cpl_hold_data = '0;
