@@ -148,3 +148,29 @@ proc free_spot {port edge layer x groups {clearance 0.336}} {
   }
   return $best
 }
+
+# Every switching port gets a buffer of its own. Ports whose nets meet
+# logic straight away get one beside the pin, kept from later repair.
+proc buffer_bare_ports {buffer_cell {skip {}}} {
+  set block [ord::get_db_block]
+  set added {}
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || $name in $skip} continue
+    set bare 0
+    foreach iterm [$net getITerms] {
+      if {![regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+        set bare 1
+      }
+    }
+    if {!$bare} continue
+    set label [regsub -all {[^A-Za-z0-9]} $name _]
+    set buffer [insert_buffer -net [get_nets [$net getName]] -buffer_cell $buffer_cell \
+      -buffer_name port_buffer_$label -net_name port_net_$label]
+    set_dont_touch $buffer
+    lappend added $name
+  }
+  puts "ports: [llength $added] buffered: $added"
+  return $added
+}

@@ -31,11 +31,14 @@ report_corner_timing 6_eco_start $corners
 
 # Repair
 # Fillers come out first, so that repair can place and size cells, and go
-# back once the last round is routed. Flat timing read hold inside a block
+# back once the last round is routed. Ports that meet logic straight away
+# get a buffer first. Flat timing read hold inside a block
 # a few ps worse than the block alone, so hold keeps 10 ps in hand, and
 # setup keeps 5 ps for the difference between this extraction and
 # sign-off's.
 remove_fillers
+buffer_bare_ports BUFx2_ASAP7_75t_R {clk}
+detailed_placement
 repair_routed_design $rules 5 10 [list -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer]
 
 filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
