@@ -677,7 +677,9 @@ matcher testbench (``murphi_inflight_parity``, ``murphi_freed_row``,
                                    matcher filled to 1,024, an overflow, a hit and an append in
                                    one slot at the limit, two laps of the SRAM rows with the
                                    list full, holes and the compaction behind them,
-                                   ``STAT_OVERFLOW`` and occupancy sums
+                                   ``STAT_OVERFLOW`` and occupancy sums, and a burst of head
+                                   and next-row hits over emptied rows just after the ring's
+                                   wrap, each completing in exactly 9 cycles
    ``+test=drain``                 two completions due per cycle, rate reported
    ``+test=ring_cut``              frames cut by a ring reset, master timeout and retry, frames
                                    for other nodes
