@@ -1,0 +1,44 @@
+name,figure,value
+tme_matcher,bench_compact_prq_stall_cycles,1766
+tme_matcher,bench_compact_umq_stall_cycles,1766
+tme_matcher,bench_cycles,9886
+tme_matcher,bench_drain_completion_pct,100
+tme_matcher,bench_drain_rate_pct,52
+tme_matcher,bench_longlived_next_row_prq_rate_pct,80
+tme_matcher,bench_longlived_next_row_prq_stall_cycles,146
+tme_matcher,bench_longlived_next_row_umq_rate_pct,80
+tme_matcher,bench_longlived_next_row_umq_stall_cycles,146
+tme_matcher,bench_longlived_prq_longest_stall,0
+tme_matcher,bench_longlived_prq_rate_pct,99
+tme_matcher,bench_longlived_umq_longest_stall,0
+tme_matcher,bench_longlived_umq_rate_pct,99
+tme_matcher,bench_matcher_hit_latency_cycles,6
+tme_matcher,bench_nearly_full_prq_longest_stall,0
+tme_matcher,bench_nearly_full_prq_rate_pct,100
+tme_matcher,bench_nearly_full_umq_longest_stall,0
+tme_matcher,bench_nearly_full_umq_rate_pct,100
+tme_matcher,bench_one_bus_rate_pct,100
+tme_matcher,bench_requests,6620
+tme_matcher,bench_rows_prq_rate_pct,100
+tme_matcher,bench_rows_prq_stall_cycles,0
+tme_matcher,bench_rows_umq_rate_pct,100
+tme_matcher,bench_rows_umq_stall_cycles,0
+tme_matcher,bench_sparse_rate_pct,84
+tme_matcher,bench_walk_prq_hit_cycles,262
+tme_matcher,bench_walk_prq_holes_saved_cycles,7
+tme_matcher,bench_walk_prq_three_misses_cycles,774
+tme_matcher,bench_walk_umq_hit_cycles,262
+tme_matcher,bench_walk_umq_holes_saved_cycles,7
+tme_matcher,bench_walk_umq_three_misses_cycles,774
+tme_matcher,cell_area_um2,6647.37
+tme_matcher,core_area_um2,29513.3
+tme_matcher,die_area_um2,31432.7
+tme_matcher,excepted_endpoints,0
+tme_matcher,exceptions,2
+tme_matcher,hold_slack_ns,0.012887
+tme_matcher,period_ns,1.1428
+tme_matcher,power_mw,27.9663
+tme_matcher,setup_slack_ns,0.024677
+tme_matcher,synth_cells,38995
+tme_matcher,timed_endpoints,37744
+tme_matcher,wire_length_um,444736
