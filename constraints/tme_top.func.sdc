@@ -19,7 +19,13 @@ if {![info exists ::scan_en_free] || !$::scan_en_free} {
 
 # Drivers and loads
 # The host queue block loads hp_ready and the completion port with 10 fF.
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# The timing views are written without a driver on the clocks, because the
+# model would add its delay to every arc.
+if {[info exists ::timing_views] && $::timing_views} {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+} else {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 4 [all_outputs]
 set_load 10 [get_ports {hp_ready cpl_valid cpl_data[*]}]
 

@@ -212,7 +212,10 @@ for {set column 0} {$column < 4} {incr column} {
     }
   }
 }
-set bus_depth 20.0
+# The 384 bus registers of a column take 140 um2, so a region 7 um tall
+# holds them at an eighth. At 19 um it left the logic 30 um of the strip,
+# where its horizontal wiring overflowed in the global route.
+set bus_depth 8.0
 set groups {}
 for {set column 0} {$column < 4} {incr column} {
   set x [lindex $columns $column]
@@ -305,6 +308,12 @@ puts "ring node: $reset_flops core reset synchronizer flops beside rst_n"
 # channel towards it, 200 um from the adders that feed them, which missed
 # the period by 300 ps. Regions are closed to other cells, so this one is
 # sized for its flops alone at 60%, and their logic gathers round it.
+#
+# The region stands 40 um west of the foot of the centre channel, and its
+# flops fill 40% of it. Right below the channel at 60%, its cells took the
+# horizontal tracks where the collector's wiring and the buses that come
+# down the channel cross, and 200 gcell edges there overflowed in the
+# global route.
 set status_flops {}
 set status_area 0.0
 foreach inst [$block getInsts] {
@@ -315,8 +324,9 @@ foreach inst [$block getInsts] {
   }
 }
 set status_height [expr {$south_strip - $bus_depth - 1.0}]
-set status_width [expr {$site_width * ceil($status_area / 0.6 / $status_height / $site_width)}]
-set status_west [expr {$site_width * round(($die_width - $status_width) / 2 / $site_width)}]
+set status_width [expr {$site_width * ceil($status_area / 0.4 / $status_height / $site_width)}]
+set status_east [expr {[lindex $columns 1] + $block_width - 40.0}]
+set status_west [expr {$site_width * round(($status_east - $status_width) / $site_width)}]
 set status_region [odb::dbRegion_create $block status]
 $status_region setRegionType INCLUSIVE
 odb::dbBox_create $status_region [expr {round($status_west * 1000)}] [expr {round($margin * 1000)}] \

@@ -9,6 +9,12 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_
 # completion bus to the collector.
 set_dont_use [get_lib_cells */HB*]
 
+# The collector holds 48 completion entries of 128 bits, their clock gates
+# and the output multiplexer. At the placer's density its wiring overflowed
+# the strip's horizontal layers in the global route, so its cells keep three
+# free sites on each side.
+set_placement_padding -instances [get_cells u_collector.*] -left 3 -right 3
+
 # Ports of the top's own chains take the free spot nearest to the chain's
 # first and last flop, on the edge nearer to the flop
 proc move_chain_ports {index chain} {
@@ -57,6 +63,12 @@ improve_placement
 # the final places. That repair buffers with the smallest cells that meet
 # the slew limit, which took 40 ps from a ring crossing at the top, so
 # timing is repaired after it.
+#
+# Each repair buffers on top of the buffers that the one before left, and
+# the bus nets came out with chains of up to ten buffers next to their
+# flop. The buffers are therefore taken out, and this round buffers every
+# net afresh, which took the repeaters from 19,000 to 16,200.
+remove_buffers
 estimate_parasitics -placement
 repair_design -case_ports
 repair_timing -setup
