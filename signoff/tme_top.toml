@@ -1,5 +1,6 @@
-include = "signoff/tme_top.limits.toml"
+include = ["signoff/tme_top.limits.toml", "signoff/tme_top.bumps.toml"]
 design = "designs/tme_top.json"
+patience = 2
 
 [files]
 synth = "build/tme_top/1_synth.v"
@@ -13,6 +14,21 @@ sdc = ["constraints/tme_top.func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/tme_top.shift.sdc"]
+
+# Reserved fields of the request words, which the top never reads
+# (interface specification, request formats): bits 127 to 96 and 63 to 60
+# of a network header, and bit 62 of a host post
+[[allow]]
+what = "unread_input"
+names = [
+  "nh_data[96]", "nh_data[97]", "nh_data[98]", "nh_data[99]", "nh_data[100]", "nh_data[101]", "nh_data[102]", "nh_data[103]",
+  "nh_data[104]", "nh_data[105]", "nh_data[106]", "nh_data[107]", "nh_data[108]", "nh_data[109]", "nh_data[110]", "nh_data[111]",
+  "nh_data[112]", "nh_data[113]", "nh_data[114]", "nh_data[115]", "nh_data[116]", "nh_data[117]", "nh_data[118]", "nh_data[119]",
+  "nh_data[120]", "nh_data[121]", "nh_data[122]", "nh_data[123]", "nh_data[124]", "nh_data[125]", "nh_data[126]", "nh_data[127]",
+  "nh_data[60]", "nh_data[61]", "nh_data[62]", "nh_data[63]",
+  "hp_data[62]",
+]
+reason = "reserved request fields that the specification has the top ignore"
 
 # Hardened matcher partition, from its own run
 [[macro]]
