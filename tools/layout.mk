@@ -96,7 +96,12 @@ picture_run = mkdir -p $(BUILD)/pictures && \
 runs/tme_matcher_place.png: $(MATCHER_DIR)/3_place.def flow/common/picture.tcl
 	$(call picture_run,$<,,2400,M1 M2 M3 M4 V1 V2 V3 V4)
 
-pictures: runs/tme_matcher_place.png runs/tme_top_place.png
+# The routed levels, wires on every layer; the top's mesh is left out so
+# that its routing shows
+runs/tme_matcher_final.png: $(MATCHER_DIR)/6_final.def flow/common/picture.tcl
+	$(call picture_run,$<,,2400,)
+
+pictures: runs/tme_matcher_place.png runs/tme_top_place.png runs/tme_matcher_final.png runs/tme_top_final.png
 
 # Routing of the matcher with its clock tree, timed at SS and FF on extracted wires
 .PHONY: route-matcher

@@ -72,3 +72,6 @@ $(TOP_DIR)/views/tme_top_TT.lib: | $(TOP_DIR)/views/tme_top_SS.lib
 $(TOP_DIR)/views/tme_top_FF.lib: | $(TOP_DIR)/views/tme_top_TT.lib
 
 views-top: $(TOP_DIR)/views/tme_top.lef $(foreach corner,SS TT FF,$(TOP_DIR)/views/tme_top_$(corner).lib)
+
+runs/tme_top_final.png: $(TOP_DIR)/6_final.def $(MATCHER_DIR)/views/tme_matcher.lef flow/common/picture.tcl
+	$(call picture_run,$<,$(MATCHER_DIR)/views/tme_matcher.lef,4800,M8 M9 V7 V8)
