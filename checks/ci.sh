@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
-# The test command: sign-off's function checks at both levels, the matcher's
-# flow through global placement with equivalence, the early constraint checks
-# of both levels, and the project's own floorplan and cell-list checks.
+# The test command: sign-off's function checks at both levels, coverage
+# included, the matcher's flow to its final database and GDS with an
+# equivalence proof of its placed netlist, the early constraint checks of
+# both levels, and the project's own floorplan and cell-list checks.
 # Every step runs; the script fails if any step failed.
 set -uo pipefail
 cd "$(dirname "$0")/.."
@@ -37,8 +38,8 @@ signoff_only() {
 mkdir -p build/ci
 
 # Function checks on the RTL
-step matcher-function signoff_only signoff/tme_matcher.toml lock,design,bench,mutants build/ci/matcher_function
-step top-function signoff_only signoff/tme_top.toml lock,design,bench,mutants build/ci/top_function
+step matcher-function signoff_only signoff/tme_matcher.toml lock,design,bench,mutants,coverage build/ci/matcher_function
+step top-function signoff_only signoff/tme_top.toml lock,design,bench,mutants,coverage build/ci/top_function
 
 # Restricted library and its audit check
 step library make lib
@@ -50,10 +51,13 @@ step matcher-equivalence make equivalence-matcher THREADS="$threads"
 step floorplan-targets make check-floorplan
 step floorplan-selftest make check-floorplan-selftest
 
-# Early constraint checks on every level; the top is synthesized against
-# the placed matcher's timing views
+# Early constraint checks on every level, the matcher's route, ECO, views
+# and GDS, and the audit of its final netlist; the top is synthesized
+# against the matcher's final timing views
 step matcher-early make early-matcher
 step matcher-views make views-matcher THREADS="$threads"
+step matcher-gds make gds-matcher
+step matcher-audit make check-audit-matcher
 step top-early make early-top THREADS="$threads"
 
 echo "${failures[*]:+failed steps: ${failures[*]}}"
