@@ -30,6 +30,36 @@ names = [
 ]
 reason = "reserved request fields that the specification has the top ignore"
 
+# Crossings between clk and ring_clk (specification, Clocks and Resets)
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.command_request_q", "u_ring_node.status_acknowledge_q", "u_status.command_acknowledge_q", "u_status.config_request_q", "u_status.status_request_q", "u_status.core_running_q"]
+reason = "request and acknowledge levels of the two ring handshakes, the config_request level and the core's running flag, each through tme_sync's two plain flops"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.command_data_q"]
+reason = "command word held by the ring node from its request until the core's acknowledge; the core loads it on its synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_status.status_data_q"]
+reason = "status snapshot held by the core from its request until the handshake ends; the ring node loads it on its synchronized request"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset_sync.first_stage"]
+modes = ["func"]
+reason = "core reset, both edges through tme_reset_sync's two plain flops in the clk domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring_reset_sync.first_stage"]
+modes = ["func"]
+reason = "ring reset, both edges through tme_reset_sync's two plain flops in the ring_clk domain"
+
 # Hardened matcher partition, from its own run
 [[macro]]
 name = "tme_matcher"

@@ -52,9 +52,11 @@ def straps(def_path):
 
 
 def feed_points(stripes, row_offset):
-    """Points of one rail: a bump on every second strap, every 50 um along it."""
+    """Points of one rail: a bump every 50 um across the straps and along them."""
     points = []
-    columns = sorted(stripes)[::2]
+    stripes = sorted(stripes)
+    first = stripes[0][0]
+    columns = [s for s in stripes if abs((s[0] - first) / PITCH - round((s[0] - first) / PITCH)) < 1e-3]
     for x, low, high in columns:
         y = low + row_offset
         while y + PAD / 2 <= high:

@@ -35,7 +35,24 @@ report_corner_timing 6_eco_start $corners
 remove_fillers
 buffer_bare_ports BUFx2_ASAP7_75t_R {clk ring_clk}
 detailed_placement
-repair_routed_design $rules 5 10 [list -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer]
+
+# Delay cells serve hold alone. As slew repeaters of a first round they put
+# two on the path to cpl_data[79], which then missed the flat timing's port
+# budget by 9 ps, so setup and limits are repaired without them first.
+set route_args [list -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer]
+set_dont_use [get_lib_cells */HB*]
+
+# The functional mode holds scan_en by case analysis, which leaves its
+# nets without slews, and sign-off read 0.55 ns on a branch of its tree.
+# Its limits are repaired with the enable free.
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+detailed_placement
+
+repair_routed_design $rules 5 10 $route_args 0
+unset_dont_use [get_lib_cells */HB*]
+repair_routed_design $rules 5 10 $route_args
 
 filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 connect_supplies
