@@ -46,16 +46,6 @@ module tme_collector
   // Completion buffers, one per bus, with one-hot pointers. All entries
   // are read through one one-hot select, which is smaller than a read
   // port per buffer followed by a second multiplexer.
-`ifndef SYNTHESIS
-  // The assertions hold from the first reset on. Before it the state is
-  // whatever the flops powered up with, and gate-level runs start there.
-  logic reset_seen = 1'b0;
-  always @(posedge clk) begin
-    if (rst)
-      reset_seen <= 1'b1;
-  end
-`endif
-
   for (genvar part = 0; part < PARTITIONS; part++) begin : g_bus
     logic [ENTRIES-1:0]    write_pointer_q;
     logic [ENTRIES-1:0]    read_pointer_q;
@@ -122,7 +112,7 @@ module tme_collector
     end
 
     // A matcher never sends without a credit
-    no_push_when_full : assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen)
+    no_push_when_full : assert property (@(posedge clk) disable iff (rst !== 1'b0)
       !(bus_valid[part] && occupancy_q[ENTRIES-1]));
   end
 

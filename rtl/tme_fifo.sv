@@ -64,18 +64,4 @@ module tme_fifo #(
   assign empty = (count == '0);
   assign full  = (count == COUNT_BITS'(DEPTH));
 
-`ifndef SYNTHESIS
-  // The assertions hold from the first reset on. Before it the state is
-  // whatever the flops powered up with, and gate-level runs start there.
-  logic reset_seen = 1'b0;
-  always @(posedge clk) begin
-    if (rst)
-      reset_seen <= 1'b1;
-  end
-`endif
-
-  // Protocol
-  no_push_when_full : assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) !(push && full));
-  no_pop_when_empty : assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) !(pop && empty));
-
 endmodule

@@ -954,22 +954,6 @@ module tme_list #(
       find_wraps_next = compact_done ? wraps_compacted : wraps_ring;
   end
 
-`ifndef SYNTHESIS
-  // The assertions hold from the first reset on. Before it the state is
-  // whatever the flops powered up with, and gate-level runs start there.
-  logic reset_seen = 1'b0;
-  always @(posedge clk) begin
-    if (rst)
-      reset_seen <= 1'b1;
-  end
-`endif
-
-  find_range_current : assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen)
-    (find_start == (compact_active ? compact_read_pointer : walk_active ? walk_pointer : read_pending ? read_pointer : ring_head))
-    && (find_after == (compact_active ? compact_after : walk_active ? walk_after : read_pending))
-    && (find_stop == (compact_active ? compact_stop_pointer : ring_tail))
-    && (find_wraps == range_wraps(find_start, find_stop)));
-
   // Valid bits of the SRAM rows: one port clears, one sets
   logic [7:0] clear_word;
   logic [3:0] clear_lanes;

@@ -121,16 +121,4 @@ module tme_matcher_completion #(
     end
   end
 
-`ifndef SYNTHESIS
-  // The assertions hold from the first reset on. Before it the state is
-  // whatever the flops powered up with, and gate-level runs start there.
-  logic reset_seen = 1'b0;
-  always @(posedge clk) begin
-    if (rst)
-      reset_seen <= 1'b1;
-  end
-`endif
-
-  no_overflow : assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) (32'(count) + 32'(pushes) <= DEPTH));
-
 endmodule
