@@ -276,7 +276,13 @@ limit of the present prefetch, which reads one row ahead of the head.
 Floorplan
 =========
 
-The outline of both levels is fixed at RTL freeze from the routed area. The
+The outline of both levels is fixed at RTL freeze from the routed area.
+RTL freeze was declared at commit 83e85e3, with the matcher routed at
+168.966 x 186.03 um (core 168.426 x 175.23 um, 51.5% utilization) and the
+top at 712.422 x 449.01 um (core 711.882 x 448.47 um). At 52% the
+matcher's placed cells and SRAMs would need a core of 28,990 um2, against
+the 29,513 um2 it has. From the freeze on an RTL change needs a reason
+from a report, a review or a failing test, named in its commit. The
 figures below are the first floorplan, sized from the placed cell area with
 scan flops, hold buffers and repair included, since these add 20 to 40% to
 the synthesized area.
@@ -516,7 +522,8 @@ top testbench's workload run.
 The matcher's grid has rails on M1 and M2 and straps up to M5, where its
 supply pins are. The top has an M8 and M9 mesh with via stacks down to the
 matcher M5 straps and to the strip rails. It is fed from a bump array of
-50 um pitch per rail, about 13 x 8 bumps per rail on the 650 x 408 um die.
+50 um pitch per rail, about 14 x 9 bumps per rail on the 712 x 449 um die,
+with M8 and M9 straps of 1.8 um every 12.5 um on each rail.
 Each bump is given to the IR analysis as points along the M9 straps under
 its pad, because a single point per bump overstates the drop of the mesh
 around it. Sign-off's ir check measures both levels against their shares.
@@ -696,5 +703,7 @@ check-fourstate``), the cell-list audit of both netlists and the floorplan
 check of utilization, keep-outs, pin sides, macro orientation, chains and
 routing layers, and a scan shift simulation that flushes zeros, a marker
 and two patterns through every chain of both placed netlists (``make
-check-scan``). The flat timing of the whole die is planned and not written
-yet.
+check-scan``). The flat timing of the whole die (``make flat-timing``)
+links the top with eight matcher netlists and their parasitics and times
+both modes at SS and FF, with the paths across the partition boundaries
+reported apart.

@@ -3,9 +3,7 @@ Sign-off report excerpts
 
 Lines from the sign-off command's reports in a clean-checkout run of the
 test command (``make test``, 11 steps passed, 0 failed, about 20 minutes
-on 8 threads) on commit 45c90cc. Only the
-function checks and the early constraint checks have been run; no whole
-sign-off run has been made at either level yet.
+on 8 threads) on commit 45c90cc, before the whole runs of r09 and r10.
 
 Matcher, function checks::
 
@@ -50,6 +48,12 @@ Figures from the top's workload run::
 Of the survivors, matcher 18, 95 and 106 and top 10, 14 and 17 change nothing that the
 specification fixes at the ports (a wrap flag read where both values give the
 same row, candidates that are zero outside a walk, a clock gate held open, a
-fixed reordering of one SRAM's rows). Top 19 delays one prefetch by a cycle
-where the landing cycle issued no read; no test found a stated rate or bound
-that it changes, so it stays a survivor to be answered by a better test.
+fixed reordering of one SRAM's rows). For the three matcher survivors this
+was argued from the RTL and from scratch simulations with each mutant built
+in, which found no input sequence that makes them visible; no tool proved
+it. Top 19, which delayed an early read by a cycle at the ring's wrap, is
+caught since by the overflow run's burst of hits over emptied rows (the
+top's mutant run then caught 27 of 30 and 20 of 20).
+
+The whole runs of both levels are in r09 (matcher, SIGNOFF PASS) and r10
+(top, SIGNOFF FAIL, with causes and changes).
