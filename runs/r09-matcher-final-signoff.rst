@@ -54,3 +54,10 @@ utilisation 51.5%, 48,188 placed cells, IR drop 0.152% (1.06 mV, limit
 both modes, 444,736 um of wire on M2 to M5, 23,187 stock DRC markers of the
 kit's deck and none other. runs/signoff.csv holds the recorded figures; the
 command writes it.
+
+After the matchers' internal assertions were taken out of the RTL (r10),
+the whole run was repeated with ``--record`` on the same layout::
+
+    SIGNOFF PASS tme_matcher: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+runs/signoff.csv holds that run's figures.

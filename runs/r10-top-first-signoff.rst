@@ -70,3 +70,9 @@ SPEF, about a minute) on the rebuilt top::
 
 Clock latency over every register of the die is 722 to 781 ps at SS, a
 spread of 58.7 ps, and 26 ps at most within one matcher.
+
+On the final netlists of both levels (the matcher of r09 and the rebuilt
+top), ``make check-scan SCAN_STAGE=6_final`` passed every chain (matcher
+chains 0 to 15 inside the top, top chains 16 to 18 of 3,217 flops and 19 of
+177), and ``make check-fourstate`` and its self-test passed on the frozen
+RTL.
