@@ -5,6 +5,8 @@ SHELL       := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 BUILD       ?= build
 THREADS     ?= 4
+# RECORD=1: make signoff writes each whole run's figures to runs/signoff.csv
+RECORD      ?= 0
 LEVELS      := tme_matcher tme_top
 
 .PHONY: all test model signoff views clean FORCE
@@ -60,7 +62,7 @@ views: $(foreach level,$(LEVELS),$(HANDOFF)/$(level)/manifest.txt)
 
 # Whole sign-off of both levels and the project's own checks, outside CI
 signoff:
-	THREADS=$(THREADS) bash checks/signoff.sh
+	THREADS=$(THREADS) RECORD=$(RECORD) bash checks/signoff.sh
 
 # Protocol models, outside CI
 model:

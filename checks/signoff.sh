@@ -7,6 +7,9 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 threads="${THREADS:-4}"
+# RECORD=1 writes each whole run's figures to runs/signoff.csv
+record=()
+[[ "${RECORD:-0}" == 1 ]] && record=(--record)
 passed=0
 failed=0
 failures=()
@@ -31,7 +34,7 @@ signoff_level() {
   local level="$1"
   local log="build/signoff/$level.log"
   mkdir -p build/signoff
-  signoff run "signoff/$level.toml" -j "$threads" | tee "$log"
+  signoff run "signoff/$level.toml" -j "$threads" "${record[@]}" | tee "$log"
   [[ "$(tail -n 1 "$log")" == "SIGNOFF PASS"* ]]
 }
 
