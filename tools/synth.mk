@@ -37,14 +37,15 @@ $(MATCHER_SYNTH): $(BUILD)/hash/synth_matcher.sha $(LIB_ALLOWED)
 
 synth-matcher: $(MATCHER_SYNTH)
 
-# Top, with the matcher as a hardened block. Until the matcher's views
-# exist, the block is a black box whose pins get synthesis' default guesses.
+# Top, with the matcher as a hardened block timed by its placed-and-routed
+# view at SS. The view and the abstract are prerequisites, so a build from
+# a clean checkout makes the matcher's views first and gives the same top
+# netlist as any later build.
 TOP_SYNTH        := $(BUILD)/tme_top/1_synth.v
-MATCHER_VIEW_LIB := $(wildcard $(BUILD)/tme_matcher/views/tme_matcher_SS.lib)
-MATCHER_VIEW_LEF := $(wildcard $(BUILD)/tme_matcher/views/tme_matcher.lef)
-TOP_BLOCK_WORDS  := $(if $(MATCHER_VIEW_LIB),block_lib $(MATCHER_VIEW_LIB),blackbox tme_matcher) \
-                    $(if $(MATCHER_VIEW_LEF),block_lef $(MATCHER_VIEW_LEF))
-TOP_SOURCES      := $(if $(MATCHER_VIEW_LIB),$(filter-out rtl/tme_matcher.sv,$(TOP_RTL)),$(TOP_RTL))
+MATCHER_VIEW_LIB := $(BUILD)/tme_matcher/views/tme_matcher_SS.lib
+MATCHER_VIEW_LEF := $(BUILD)/tme_matcher/views/tme_matcher.lef
+TOP_BLOCK_WORDS  := block_lib $(MATCHER_VIEW_LIB) block_lef $(MATCHER_VIEW_LEF)
+TOP_SOURCES      := $(filter-out rtl/tme_matcher.sv,$(TOP_RTL))
 
 $(eval $(call hash,synth_top,$(TOP_SOURCES) constraints/tme_top.func.sdc tools/synth.tcl $(BUILD)/hash/lib.sha $(MATCHER_VIEW_LIB) $(MATCHER_VIEW_LEF)))
 
