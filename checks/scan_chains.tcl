@@ -73,7 +73,7 @@ foreach statement [split $text ";"] {
   if {[regexp {^SDF} $cell]} {
     lappend scan_flops $name
     dict set driver [dict get $connections QN] [list $name QN]
-  } elseif {[regexp {^(BUF|HB|INV|TIE|ICG)} $cell]} {
+  } elseif {[regexp {^(BUF|HB|INV|CKINVDC|TIE|ICG)} $cell]} {
     foreach output {Y H L GCLK} {
       if {[dict exists $connections $output]} {
         dict set driver [dict get $connections $output] [list $name $output]
@@ -149,7 +149,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
       set net [dict get $connections SI]
     } elseif {[regexp {^(BUF|HB)} $cell]} {
       set net [dict get $connections A]
-    } elseif {[regexp {^INV} $cell]} {
+    } elseif {[regexp {^(INV|CKINVDC)} $cell]} {
       incr inversions
       set net [dict get $connections A]
     } elseif {[regexp {^TIE} $cell]} {
