@@ -83,7 +83,7 @@ SCAN_SIM_MK := 1
 
 ASAP7_PLATFORM ?= $(FLOW_HOME)/platforms/asap7
 SCAN_DIR       := $(BUILD)/scan
-SCAN_STAGE     ?= 3_place
+SCAN_STAGE     ?= 6_final
 SCAN_THREADS   ?= 4
 SCAN_TIMEOUT   ?= 900
 SCAN_MATCHER   := $(BUILD)/tme_matcher/$(SCAN_STAGE).v
