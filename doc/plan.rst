@@ -522,11 +522,32 @@ top testbench's workload run.
 The matcher's grid has rails on M1 and M2 and straps up to M5, where its
 supply pins are. The top has an M8 and M9 mesh with via stacks down to the
 matcher M5 straps and to the strip rails. It is fed from a bump array of
-50 um pitch per rail, about 14 x 9 bumps per rail on the 712 x 449 um die,
-with M8 and M9 straps of 1.8 um every 12.5 um on each rail.
-Each bump is given to the IR analysis as points along the M9 straps under
-its pad, because a single point per bump overstates the drop of the mesh
-around it. Sign-off's ir check measures both levels against their shares.
+50 um pitch per rail, about 14 x 9 bumps per rail on the 712 x 449 um die.
+Each bump is given to the IR analysis as points along every M9 strap of its
+rail under its pad, because a single point per bump overstates the drop of
+the mesh around it. Sign-off's ir check measures both levels against their
+shares.
+
+Sign-off's analysis at the top feeds each matcher's whole current into the
+centre row of its M5 straps, so the drop read at a matcher is set by the
+path from the mesh to that row: along 0.12 um straps (about 3.9 ohm a
+micron) and through the stack's cuts. With M8 straps of 1.8 um every
+12.5 um on each rail and four rows of cuts a stack, the centre rows lay up
+to 8 um from a stack, and the drop read 3.1% there against 0.8% at the
+top's own cells. The grid therefore has:
+
+* M8 straps of 1.2 um, 1.0 um apart, at a pitch per rail that divides the
+  distance between the two matcher rows' centres by 32 (6.193 um), placed
+  so that a VDD and a VSS strap lie 1.1 um either side of each centre row.
+  The grid script stops if they do not;
+* seven rows of cuts in each M5 to M8 stack, whose M6 landing (0.52 um)
+  stays under M6's 0.64 um width limit;
+* M9 straps of 1.8 um with one of each rail every 6.25 um, two or three of
+  them under each bump's pad.
+
+On that grid a trial read 1.46% on VDD and 1.35% on VSS at the matchers and
+0.39% at the top's own cells, against the 1.8% share; the matcher's own run
+reads 0.152% against its 0.7%.
 
 
 Cell library and audit

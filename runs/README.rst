@@ -6,8 +6,9 @@ file. Timing is at SS with 5% derates and 30 ps of setup uncertainty; hold
 at FF. Synthesis figures are synthesis' own estimate with ideal clocks.
 The DRC column is the router's own count up to r08; from r09 on it is the
 sign-off command's count of markers beyond a stock block's.
-runs/signoff.csv is the sign-off command's record of the matcher's
-recorded whole run; the command writes it with ``--record``.
+runs/signoff.csv is the sign-off command's record of the recorded whole
+runs (the matcher's repeat of r09 and the top's r11); the command writes
+it with ``--record``.
 
 .. table::
 
@@ -29,12 +30,14 @@ recorded whole run; the command writes it with ``--record``.
    r07   tme_matcher  placement                    +65.8      0        \-      \-        \-     168.97 x 186.03 um, 50.4%
    r07   tme_matcher  detailed route               -13.8      -126     -6.2    0         0      \-
    r08   tme_top      placement                    +69.7      0        \-      \-        \-     712.42 x 449.01 um
-   r09   tme_matcher  ECO, GDS, whole sign-off       +24.7      0        +12.9   0         0      51.5%, SIGNOFF PASS
-   r10   tme_top      ECO, GDS, whole sign-off       +23.6      0        +5.8    0         1,598  5.12% IR, SIGNOFF FAIL
-   r10   tme_top      rebuilt, flat timing           +8.1       0        +3.9    0         \-     flat timing PASS
+   r09   tme_matcher  ECO, GDS, whole sign-off     +24.7      0        +12.9   0         0      51.5%, SIGNOFF PASS
+   r10   tme_top      ECO, GDS, whole sign-off     +23.6      0        +5.8    0         1,598  5.12% IR, SIGNOFF FAIL
+   r10   tme_top      rebuilt, flat timing         +8.1       0        +3.9    0         \-     flat timing PASS
+   r11   tme_top      new grid, whole sign-off     +51.8      0        +9.6    0         0      1.46% IR, SIGNOFF PASS
+   r11   tme_top      flat timing                  +8.1       0        +9.1    0         \-     flat timing PASS
    ====  ===========  ===========================  =========  =======  ======  ========  =====  ==========================
 
-The pictures tme_matcher_place.png and tme_top_place.png are of the r07 and
-r08 placements; tme_matcher_final.png and tme_top_final.png are of the
-routed matcher of r09 and the rebuilt top of r10, with the top's M8 and
-M9 mesh left out.
+The pictures tme_matcher_place.png and tme_top_place.png are of the r07
+and r11 placements; tme_matcher_final.png and tme_top_final.png are of the
+routed matcher of r09 and the routed top of r11, with the top's M8 and M9
+mesh left out.

@@ -55,5 +55,16 @@ it. Top 19, which delayed an early read by a cycle at the ring's wrap, is
 caught since by the overflow run's burst of hits over emptied rows (the
 top's mutant run then caught 27 of 30 and 20 of 20).
 
-The whole runs of both levels are in r09 (matcher, SIGNOFF PASS) and r10
-(top, SIGNOFF FAIL, with causes and changes).
+The whole runs of both levels are in r09 (matcher, SIGNOFF PASS), r10
+(top, SIGNOFF FAIL, with causes and changes) and r11 (top, SIGNOFF PASS).
+The top's whole run of r11 ended::
+
+    PASS  ir           2 of 2 items passed, 3949 s
+            note: static, with ideal supplies: VDD at the 1890 points of power.sources; VSS at the 1560 points of power.sources
+    PASS  routing      6 of 6 items passed, 4281 s
+    PASS  drc          3 of 3 items passed, 4372 s
+            note: the deck ran on 648 of the die's 3240 windows; --seed draws others
+            note: 239130 markers lie in 13 rules that stock blocks break too, and are not judged
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        2 of 2 items passed, 0 s
+    SIGNOFF PASS tme_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record

@@ -42,3 +42,28 @@ tme_matcher,setup_slack_ns,0.024677
 tme_matcher,synth_cells,38995
 tme_matcher,timed_endpoints,37744
 tme_matcher,wire_length_um,444736
+tme_top,bench_after_both_resets_rate_pct,100
+tme_top,bench_after_core_reset_rate_pct,100
+tme_top,bench_before_both_resets_rate_pct,100
+tme_top,bench_before_core_reset_rate_pct,100
+tme_top,bench_cycles,9610
+tme_top,bench_drain_one_matcher_pct,100
+tme_top,bench_drain_rate_pct,100
+tme_top,bench_drain_spread_pct,100
+tme_top,bench_hit_latency_cycles,9
+tme_top,bench_hit_rate_pct,100
+tme_top,bench_hit_rate_several_pct,100
+tme_top,bench_hit_rate_single_pct,100
+tme_top,cell_area_um2,6358.66
+tme_top,core_area_um2,319258
+tme_top,die_area_um2,319885
+tme_top,excepted_endpoints,492
+tme_top,exceptions,14
+tme_top,hold_slack_ns,0.009615
+tme_top,max_delays_ns,1.1428
+tme_top,period_ns,1.1428
+tme_top,power_mw,232.018
+tme_top,setup_slack_ns,0.051761
+tme_top,synth_cells,19016
+tme_top,timed_endpoints,43148
+tme_top,wire_length_um,1.05138e+06
