@@ -77,3 +77,12 @@ started, so in one ``make views`` from nothing the top was synthesized
 against a black box. The view is now a prerequisite; a clone at ab67bd3
 then rebuilt the top's netlist, grid, routed DEF, netlist and SPEF byte for
 byte equal to this run's.
+
+From a clean checkout of fe70cda, ``make signoff THREADS=8`` (129 minutes)
+rebuilt both levels, with the top's synthesized netlist, routed DEF and
+SPEF byte for byte those of this run, and ran every step: ``make views``,
+the matcher's whole run (SIGNOFF PASS, 28 checks), the top's whole run,
+scan shift, four-state, flat timing, audit and floorplan targets with their
+self-tests. 11 of 12 steps passed. The top's run passed its other 29 checks
+with this run's figures and failed ``record`` ("runs/signoff.csv has no row
+for tme_top"), since this run's record was committed after that checkout.
