@@ -39,3 +39,10 @@ top_supply_layer = "M5"
 [power]
 macro_mw.fakeram_256x64 = 1.5
 macro_mw.fakeram_256x128 = 2.5
+
+# Outline fixed at RTL freeze: 168.966 x 186.03 um, whose core holds the
+# placed cells and the ten SRAMs at the specification's 52% utilization
+[[goal]]
+figure = "die_area_um2"
+min = 31100
+max = 31450

@@ -96,3 +96,10 @@ min = 100
 [[goal]]
 figure = "bench_hit_latency_cycles"
 max = 11
+
+# Outline fixed at RTL freeze: 712.422 x 449.01 um, 1.59:1 with the long
+# edge south, from eight matchers at 52% utilization and 12 um channels
+[[goal]]
+figure = "die_area_um2"
+min = 316700
+max = 320000
