@@ -149,6 +149,26 @@ proc free_spot {port edge layer x groups {clearance 0.336}} {
   return $best
 }
 
+# The new buffer is placed where the tool inserted it, next to the logic,
+# and then drove the wire to a distant pin itself. Placed at the pin, the
+# long wire is on the logic's side, where repair can buffer it.
+proc move_beside_pin {bterm} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set pin [$bterm getBBox]
+  foreach iterm [[$bterm getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {![string match port_buffer_* [$inst getName]]} continue
+    set master [$inst getMaster]
+    set x [expr {([$pin xMin] + [$pin xMax]) / 2 - [$master getWidth] / 2}]
+    set y [expr {([$pin yMin] + [$pin yMax]) / 2 - [$master getHeight] / 2}]
+    set x [expr {max([$core xMin], min($x, [$core xMax] - [$master getWidth]))}]
+    set y [expr {max([$core yMin], min($y, [$core yMax] - [$master getHeight]))}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+  }
+}
+
 # Every switching port gets a buffer of its own. Ports whose nets meet
 # logic straight away get one beside the pin, kept from later repair.
 proc buffer_bare_ports {buffer_cell {skip {}}} {
@@ -169,6 +189,7 @@ proc buffer_bare_ports {buffer_cell {skip {}}} {
     set buffer [insert_buffer -net [get_nets [$net getName]] -buffer_cell $buffer_cell \
       -buffer_name port_buffer_$label -net_name port_net_$label]
     set_dont_touch $buffer
+    move_beside_pin $bterm
     lappend added $name
   }
   puts "ports: [llength $added] buffered: $added"

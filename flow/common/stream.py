@@ -70,5 +70,7 @@ if len(layout.top_cells()) != 1:
 
 save = pya.SaveLayoutOptions()
 save.format = "GDS2"
+# No timestamps, so the same DEF always gives the same bytes
+save.gds2_write_timestamps = False
 layout.write(out, save)
 print(f"stream: wrote {out}, {len(list(top.called_cells()))} cells under {top.name}")

@@ -11,8 +11,12 @@ connect_supplies
 # VDD and a VSS strap lie 1.1 um either side of each centre row, each with a
 # via stack onto every matcher strap of its net there. The per-rail pitch of
 # about 6.2 um keeps every strap point within about 3 um of a stack. Seven
-# rows of cuts in each stack stay under M6's 0.64 um width limit; the cut
-# pitches keep the via arrays to the kit's spacing rules. M9 has a strap of
+# rows of cuts in each stack onto a matcher stay under M6's 0.64 um width
+# limit; the cut pitches keep the via arrays to the kit's spacing rules.
+# In the strips and channels the stacks have three rows. Each stack's M6
+# landing blocks the horizontal M6 tracks that it covers, at every M5 strap
+# along every M8 strap, and with seven rows the south strip's busiest rows
+# overflowed by one track beside a landing in the global route. M9 has a strap of
 # each rail every 6.25 um, so that two or three straps of a rail lie under
 # each bump's pad. The M8 straps are 1.2 um wide with 1.0 um between a VDD
 # and a VSS strap, the kit's spacing for wires that wide.
@@ -45,7 +49,7 @@ add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing $m8_spacing -pitch
 add_pdn_stripe -grid core -layer M9 -width 1.8 -spacing 1.0 -pitch 6.25 -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078 -max_rows 7
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078 -max_rows 3
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 define_pdn_grid -name matchers -macro -cells $block_master -voltage_domains CORE

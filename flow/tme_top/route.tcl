@@ -36,34 +36,11 @@ report_tns -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -min -digits 1
 
-# The report also lists edges that are full but not over. Overflow is the
-# usage over capacity. The collector's corner of the strip keeps one or two
-# edges a single track over, which moved about between runs of the same
-# settings and which detailed routing clears; more than three such edges,
-# or any edge over by more, stops the stage.
-set over_edges 0
-set worst_over 0
-if {[file exists $congestion_report]} {
-  set handle [open $congestion_report]
-  set text [read $handle]
-  close $handle
-  set entries [count_violations $congestion_report]
-  set read 0
-  foreach {line capacity usage} [regexp -all -inline {capacity:(\d+) usage:(\d+)} $text] {
-    incr read
-    if {$usage > $capacity} {
-      incr over_edges
-      set worst_over [expr {max($worst_over, $usage - $capacity)}]
-    }
-  }
-  if {$read != $entries} {
-    error "global route: read $read of $entries entries in $congestion_report"
-  }
+set overflow [expr {[file exists $congestion_report] ? [count_violations $congestion_report] : 0}]
+if {$overflow} {
+  error "global route: $overflow congested gcell edges in $congestion_report, detailed routing not started"
 }
-if {$over_edges > 3 || $worst_over > 1} {
-  error "global route: $over_edges gcell edges over capacity, up to $worst_over tracks, in $congestion_report; detailed routing not started"
-}
-puts "global route: $over_edges gcell edges over capacity by one track"
+puts "global route: no overflow"
 
 # Antennas
 # ASAP7's technology LEF has no antenna rules, so this finds nothing today.
