@@ -92,6 +92,7 @@ set classes {"request buses" "completion buses" "input ports" "output ports" "sc
 foreach class $classes {
   dict set nets $class 0
   dict set counts $class 0
+  dict set delay_cells $class 0
   dict set length $class 0.0
   foreach region {south channels north} {
     dict set placed $class $region 0
@@ -126,6 +127,9 @@ foreach net [$block getNets] {
   dict incr counts $class [llength $repeaters]
   dict set length $class [expr {[dict get $length $class] + $reach}]
   foreach inst $repeaters {
+    if {[string match HB* [[$inst getMaster] getName]]} {
+      dict incr delay_cells $class
+    }
     set region [region_of $inst]
     dict set placed $class $region [expr {[dict get $placed $class $region] + 1}]
   }
@@ -138,12 +142,12 @@ foreach inst [$block getInsts] {
 }
 
 puts "repeaters of $stage: $total in trees, $all cells"
-puts [format "%-18s %6s %9s %8s %8s %8s %11s %11s" class nets repeaters south channels north "mean reach" "per 100 um"]
+puts [format "%-18s %6s %9s %6s %8s %8s %8s %11s %11s" class nets repeaters "of HB" south channels north "mean reach" "per 100 um"]
 foreach class $classes {
   set count [dict get $nets $class]
   if {$count == 0} continue
   set reach [expr {[dict get $length $class] / $count}]
-  puts [format "%-18s %6d %9d %8d %8d %8d %8.0f um %11.2f" $class $count [dict get $counts $class] \
+  puts [format "%-18s %6d %9d %6d %8d %8d %8d %8.0f um %11.2f" $class $count [dict get $counts $class] [dict get $delay_cells $class] \
     [dict get $placed $class south] [dict get $placed $class channels] [dict get $placed $class north] \
     $reach [expr {100.0 * [dict get $counts $class] / [dict get $length $class]}]]
 }
