@@ -75,3 +75,15 @@ views-top: $(TOP_DIR)/views/tme_top.lef $(foreach corner,SS TT FF,$(TOP_DIR)/vie
 
 runs/tme_top_final.png: $(TOP_DIR)/6_final.def $(MATCHER_DIR)/views/tme_matcher.lef flow/common/picture.tcl
 	$(call picture_run,$<,$(MATCHER_DIR)/views/tme_matcher.lef,4800,M8 M9 V7 V8)
+
+# Repeaters of the placed and the final top by net class and region
+.PHONY: report-repeaters
+$(TOP_DIR)/reports/repeaters_%.txt: $(TOP_DIR)/%.odb flow/tme_top/repeaters.tcl
+	mkdir -p $(@D)
+	LAYOUT_BUILD_DIR=$(TOP_DIR) LAYOUT_HOOKS=$(LAYOUT_HOOKS) LAYOUT_LIB_DIR=$(LAYOUT_LIB_DIR) LAYOUT_CORNER=SS \
+	LAYOUT_NETLIST=$(TOP_NETLIST) LAYOUT_SDC=$(TOP_SDC) LAYOUT_BLOCKS="$(TOP_BLOCKS)" REPORT_STAGE=$* \
+	$(LAYPNR) -threads $(LAYOUT_THREADS) -no_splash -exit flow/tme_top/repeaters.tcl > $@.log 2>&1 || { tail -n 5 $@.log; exit 1; }
+	sed -n '/^repeaters of /,$$p' $@.log > $@
+	grep -q '^request buses' $@ || { echo "no repeater table in $@.log"; exit 1; }
+
+report-repeaters: $(TOP_DIR)/reports/repeaters_3_place.txt $(TOP_DIR)/reports/repeaters_6_final.txt
