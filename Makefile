@@ -39,26 +39,9 @@ early-top: $(BUILD)/tme_top/1_synth.v
 	signoff run signoff/tme_top.toml --early $< --out $(BUILD)/signoff/tme_top.early -j $(THREADS) | tee $(BUILD)/ci/top_early.log
 	tail -n 1 $(BUILD)/ci/top_early.log | grep -q '^SIGNOFF PARTIAL'
 
-# Hand-off views of each level: GDS, LEF, Liberty at SS, TT and FF, the
-# scan-inserted netlist, its SPEF and the constraints of every mode
-HANDOFF := $(BUILD)/handoff
-
-define handoff_rule
-$(HANDOFF)/$(1)/manifest.txt: $(BUILD)/$(1)/6_final.gds $(BUILD)/$(1)/views/$(1).lef \
-    $(foreach corner,SS TT FF,$(BUILD)/$(1)/views/$(1)_$(corner).lib) $(BUILD)/$(1)/6_final.v $(BUILD)/$(1)/6_final.spef \
-    constraints/$(1).func.sdc constraints/$(1).shift.sdc
-	rm -rf $$(@D)
-	mkdir -p $$(@D)
-	cp $(BUILD)/$(1)/6_final.gds $$(@D)/$(1).gds
-	cp $(BUILD)/$(1)/views/$(1).lef $(foreach corner,SS TT FF,$(BUILD)/$(1)/views/$(1)_$(corner).lib) $$(@D)/
-	cp $(BUILD)/$(1)/6_final.v $$(@D)/$(1).v
-	cp $(BUILD)/$(1)/6_final.spef $$(@D)/$(1).spef
-	cp constraints/$(1).func.sdc constraints/$(1).shift.sdc $$(@D)/
-	cd $$(@D) && sha256sum $$$$(ls | grep -v manifest.txt) > manifest.txt
-endef
-$(foreach level,$(LEVELS),$(eval $(call handoff_rule,$(level))))
-
-views: $(foreach level,$(LEVELS),$(HANDOFF)/$(level)/manifest.txt)
+# Hand-off views of each level, their constraints resolved on the final
+# database, the audit and the scan chains
+include flow/handoff.mk
 
 # Whole sign-off of both levels and the project's own checks, outside CI
 signoff:
