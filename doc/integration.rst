@@ -1,0 +1,675 @@
+=============================
+Joist-TME integration notes
+=============================
+
+Joist-TME reaches the chip as one hard macro, ``tme_top``. Inside it are
+eight hardened ``tme_matcher`` partitions in two rows of four, a south strip
+with the port registers, dispatcher, collector and status, and a north strip
+with the clock entry and the ring node. The block carries its supply mesh
+up to M9, its clock trees and its scan chains, so the chip sees a box with
+pins on three edges, supply straps on top and nothing to route inside.
+Both levels are closed on ASAP7 under the restricted cell list, with the
+core clock ``clk`` at 875 MHz (1,142.8 ps) and the ring clock ``ring_clk``
+at 100 MHz.
+
+The figures come from the recorded runs, r09 for the matcher and r11 for
+the top, and each names its run. Pin and strap positions, the clock
+insertion delays of the timing views and the scan chain inversions were read
+off the build of commit 54e22fa, whose layout gave the same flow figures as
+r11 (setup +51.7 ps, hold +11.0 ps in the top's 6_final timing report). The
+ports, formats and rules behind these notes are in the interface
+specification (Joist-TME interfaces), and the sizes and budgets are derived
+in the specification (Joist-TME specification).
+
+
+Outline and layers
+==================
+
+Both levels have their origin at the lower left corner of the die, (0, 0).
+The matchers sit in the top unrotated (orientation N), and the pin map
+below is for ``tme_top`` placed the same way. The core starts one row
+(0.27 um) inside the die on every side. In the matcher the rows end at y = 175.5 um,
+and a routing channel without cells runs above them over the SRAM columns,
+so its core is the rows' extent.
+
+.. table:: Outlines (r09 and r11)
+
+   ===============  ==================  ==================  ============  =====
+   level            die (um)            core (um)           core origin   run
+   ===============  ==================  ==================  ============  =====
+   ``tme_top``      712.422 x 449.01    711.882 x 448.47    (0.27, 0.27)  r11
+   ``tme_matcher``  168.966 x 186.03    168.426 x 175.23    (0.27, 0.27)  r09
+   ===============  ==================  ==================  ============  =====
+
+.. table:: Layers
+
+   ===============  ======================  ===============================  ==================  ===========
+   level            signals                 supply                           blocked in the LEF  left free
+   ===============  ======================  ===============================  ==================  ===========
+   ``tme_top``      M1 (cell pins), M2 to   M1 and M2 rails, M5 straps in    M1 to M9 over the   V9 and Pad
+                    M7, pins on M5 (four    the strips and channels, M8      whole outline
+                    on M4, west edge)       and M9 mesh, pins on M9
+   ``tme_matcher``  M1 (cell pins), M2 to   M1 and M2 rails, M5 straps,      M1 to M5 over the   M6 to M9
+                    M5, pins on M5          which are the supply pins        whole outline
+   ===============  ======================  ===============================  ==================  ===========
+
+Over the matchers the top uses what they leave free. The buses of the
+north-row matchers run on M6 and M7 over the south row, and the M8 and M9
+mesh covers the whole die. Nothing of M1 to M9 is left for chip routing over
+``tme_top``, and the chip reaches the supply from V9 and the bump layer.
+
+The signal pins sit on the M5 track grid (0.048 um) and the west-edge pins
+on the M4 grid (0.048 um). We place the matchers in the top with their
+origins on multiples of 0.048 um for that reason, and the chip should place
+``tme_top`` the same way.
+
+.. table:: Matcher origins in the top (build of 54e22fa, tme_top 6_final.def)
+
+   ================  ====================  ================  ====================
+   south row         origin (um)           north row         origin (um)
+   ================  ====================  ================  ====================
+   ``u_matcher_0``   (0.288, 50.496)       ``u_matcher_4``   (0.288, 248.688)
+   ``u_matcher_1``   (181.248, 50.496)     ``u_matcher_5``   (181.248, 248.688)
+   ``u_matcher_2``   (362.208, 50.496)     ``u_matcher_6``   (362.208, 248.688)
+   ``u_matcher_3``   (543.168, 50.496)     ``u_matcher_7``   (543.168, 248.688)
+   ================  ====================  ================  ====================
+
+The channels between the columns are 11.994 um wide and hold only
+repeaters.
+
+
+Pins
+====
+
+All signal pins of the top are 0.024 x 0.084 um shapes on M5 at the south
+and north edges, and 0.084 x 0.024 um on M4 at the west edge. The east edge
+has none. Positions below are pin centres along the edge, in um from the
+die origin, read from the final DEF of the build of commit 54e22fa. The
+direction and meaning of every port are in Joist-TME interfaces, section
+Top ports.
+
+The four wide interfaces take the south edge in the interface
+specification's order, each group contiguous and in the transport engine's
+bit order, which runs from west to east as valid, ready, then data from bit
+0 to bit 127. So ``nh_data[0]`` is the westmost data pin of its group and
+``cpl_data[127]`` the eastmost pin of the die. The four scan ports of each
+south-row matcher sit straight below the matcher's own scan pins, at the
+west end of its column, and so separate the groups.
+
+.. table:: ``tme_top`` pins, west to east on the south and north edges, south to north on the west edge
+
+   =====  =====  ===================  =======  ==========================================================
+   edge   layer  centres (um)         pitch    ports in order
+   =====  =====  ===================  =======  ==========================================================
+   south  M5     2.460 to 3.612       0.384    ``scan_in[0]``, ``scan_in[1]``, ``scan_out[0]``,
+                                               ``scan_out[1]`` (matcher 0)
+   south  M5     7.644 to 174.828     1.296    ``nh_valid``, ``nh_ready``, ``nh_data[0]`` to ``[127]``
+   south  M5     183.420 to 184.572   0.384    ``scan_in[2]``, ``scan_in[3]``, ``scan_out[2]``,
+                                               ``scan_out[3]`` (matcher 1)
+   south  M5     188.604 to 355.788   1.296    ``sh_valid``, ``sh_ready``, ``sh_data[0]`` to ``[127]``
+   south  M5     362.364, 363.996     \-       ``scan_en``, ``scan_out[16]``
+   south  M5     364.380 to 365.532   0.384    ``scan_in[4]``, ``scan_in[5]``, ``scan_out[4]``,
+                                               ``scan_out[5]`` (matcher 2)
+   south  M5     369.564 to 536.748   1.296    ``hp_valid``, ``hp_ready``, ``hp_data[0]`` to ``[127]``
+   south  M5     537.132 to 537.900   0.384    ``scan_in[17]``, ``scan_out[17]``, ``scan_in[18]``
+   south  M5     545.340 to 546.492   0.384    ``scan_in[6]``, ``scan_in[7]``, ``scan_out[6]``,
+                                               ``scan_out[7]`` (matcher 3)
+   south  M5     550.140              \-       ``scan_out[18]``
+   south  M5     550.524 to 705.324   1.200    ``cpl_valid``, ``cpl_ready``, ``cpl_data[0]`` to ``[127]``
+   north  M5     183.420 to 184.572   0.384    ``scan_in[10]``, ``scan_in[11]``, ``scan_out[10]``,
+                                               ``scan_out[11]`` (matcher 5)
+   north  M5     315.468, 315.852     0.384    ``scan_out[19]``, ``scan_in[19]``
+   north  M5     316.236 to 351.516   1.008    ``ring_clk``, ``ring_rst_n``, ``ring_in_valid``,
+                                               ``ring_in_data[0]`` to ``[15]``, ``ring_out_valid``,
+                                               ``ring_out_data[0]`` to ``[15]``
+   north  M5     351.900              \-       ``scan_in[16]``
+   north  M5     356.220, 360.204     3.984    ``clk``, ``rst_n``
+   north  M5     364.380 to 365.532   0.384    ``scan_in[12]``, ``scan_in[13]``, ``scan_out[12]``,
+                                               ``scan_out[13]`` (matcher 6)
+   north  M5     545.340 to 546.492   0.384    ``scan_in[14]``, ``scan_in[15]``, ``scan_out[14]``,
+                                               ``scan_out[15]`` (matcher 7)
+   west   M4     242.076 to 243.084   0.336    ``scan_out[9]``, ``scan_out[8]``, ``scan_in[9]``,
+                                               ``scan_in[8]`` (matcher 4)
+   =====  =====  ===================  =======  ==========================================================
+
+The die's centre line is at x = 356.211 um, so ``clk`` enters just east of
+it with ``rst_n`` beside it, and the ring ports stand between 40 and 4 um
+west of it.
+Matcher 4 has no channel to its west, and its scan ports stand on the west
+edge in the row channel beside its pins. The ports of the top's own chains
+(16 to 19) were moved by placement to the free spot nearest each chain's
+first and last flop, which is why chain 16 enters on the north edge and
+leaves on the south.
+
+The supply pins are the M9 straps themselves. ``VDD`` and ``VSS`` each have
+114 vertical straps, 1.8 um wide, running from y = 0.261 to 448.749 um.
+The ``VDD`` straps are centred at x = 5.07 + 6.25k um and the ``VSS`` straps
+at x = 2.27 + 6.25k um, for k = 0 to 113.
+
+The matcher's 423 signal pins are on its south edge on M5, west to east in
+the order of the interface specification's matcher port table, at a pitch of
+0.384 um. Its supply pins are its M5 straps, 32 for each rail, 0.12 um wide,
+from y = 0.261 to 185.769 um, with ``VDD`` at x = 0.762 + 5.4k um and
+``VSS`` at x = 0.570 + 5.4k um.
+
+.. table:: ``tme_matcher`` pins on the south edge (build of 54e22fa, tme_matcher 6_final.def)
+
+   ===========================================================  ===================
+   ports                                                        centres (um)
+   ===========================================================  ===================
+   ``clk``, ``rst``, ``scan_en``                                1.020 to 1.788
+   ``scan_in[0]``, ``[1]``, ``scan_out[0]``, ``[1]``            2.172 to 3.324
+   ``hdr_valid``, ``hdr_data[0]`` to ``[127]``, ``hdr_credit``  3.708 to 53.244
+   ``post_valid``, ``post_data``, ``post_credit``               53.628 to 103.164
+   ``cpl_valid``, ``cpl_data``, ``cpl_credit``                  103.548 to 153.084
+   ``cfg_inject_prq``, ``cfg_inject_umq``                       153.468 to 153.852
+   ``evt_overflow``, ``evt_parity``                             154.236 to 154.620
+   ``occ_prq[0]`` to ``[10]``, ``occ_umq[0]`` to ``[10]``       155.004 to 163.068
+   ===========================================================  ===================
+
+
+Power
+=====
+
+Supply connection
+-----------------
+
+The chip feeds the block from bumps straight onto the top's M9 straps. The
+top's grid carries the current down through M8 to the M5 straps of the
+strips and channels, the M1 and M2 rails of the top's rows, and, through
+via stacks of seven rows of cuts, onto each matcher's M5 straps.
+
+.. table:: Supply grid of the top (r11 layout)
+
+   =====  ===========  ============  =======================================  ===============================
+   layer  direction    width (um)    pitch for each rail (um)                 connects to
+   =====  ===========  ============  =======================================  ===============================
+   M9     vertical     1.8           6.25, VDD and VSS 2.8 apart              bumps, M8
+   M8     horizontal   1.2           6.193, 1.0 um between VDD and VSS        M9, M5 straps, matcher M5 pins
+   M5     vertical     0.12          5.4 (strips and channels)                M8, M2 rails
+   M2     horizontal   0.018         every row                                M5, M1
+   M1     horizontal   0.018         every row                                cells
+   =====  ===========  ============  =======================================  ===============================
+
+The M8 pitch is a 32nd of the distance between the two matcher rows' centres,
+so that a VDD and a VSS strap lie 1.1 um either side of each centre row.
+Sign-off's drop analysis feeds each matcher's whole current into that row.
+
+The bumps are on a 50 um pitch for each rail with 16 um pads. Sign-off's
+analysis of the top takes each bump as feed points every 4 um along each M9
+strap of its rail under its pad. The chip's bump map must put its pads on
+these positions, or on a denser array, for the drop figures below to hold.
+
+.. table:: Bumps assumed by the drop analysis (r11, feed points as committed)
+
+   =====  =============  ====================================  ===========  ============
+   rail   bumps          pad centres (um)                      straps       feed points
+                                                               under a pad
+   =====  =============  ====================================  ===========  ============
+   VDD    14 x 9 = 126   x = 13.07 + 50i, y = 25.261 + 50j     3            1,890
+   VSS    14 x 8 = 112   x = 35.27 + 50i, y = 50.261 + 50j     2 or 3       1,560
+   =====  =============  ====================================  ===========  ============
+
+Power and current
+-----------------
+
+Power is sign-off's figure for the final netlist with its extracted wires,
+at the TT corner (0.7 V, 25 C) and 875 MHz. It includes the specification's
+full-load SRAM power above the kit Liberty's access energy (1.5 mW for each
+``fakeram_256x64`` and 2.5 mW for each ``fakeram_256x128``, 17 mW for each
+matcher). The matcher's activity comes from the first run of its own
+testbench (``+test=basic``), since its configuration names no workload, and the top counts
+every matcher at that figure. The top's own cells run the top testbench's
+workload. Currents are the power divided by 0.7 V.
+
+.. table:: Power and current at TT
+
+   ==============================  ==========  ============  ======================
+   part                            power (mW)  current (mA)  run
+   ==============================  ==========  ============  ======================
+   one matcher                     27.97       40.0          r09
+   eight matchers                  223.7       319.6         r11
+   top's own cells                 8.3         11.8          r11 (232.0 less 223.7)
+   ``tme_top``                     232.0       331.5         r11
+   ==============================  ==========  ============  ======================
+
+Power at SS and FF, and the matcher's logic under the top's workload, were
+not measured. The SRAM share is already at full load, so the remaining
+11 mW of a matcher is the part that a busier workload can raise.
+
+IR drop
+-------
+
+The limit is 2.5% of the supply for each rail, and the drops of the two
+levels add, so it is shared between them.
+
+.. table:: Static IR drop at TT against the shares
+
+   ====================  =======  ===================================  ===================================  ===========
+   level                 share    VDD                                  VSS                                  run
+   ====================  =======  ===================================  ===================================  ===========
+   ``tme_matcher``       0.7%     0.152% (1.06 mV)                     not recorded apart                   r09
+   ``tme_top``           1.8%     1.456% (10.2 mV) at ``u_matcher_3``  1.354% (9.48 mV) at ``u_matcher_4``  r11
+                                  (627.63, 143.511)                    (84.558, 341.696)
+   both levels           2.5%     1.61%                                1.51%                                r09 + r11
+   ====================  =======  ===================================  ===================================  ===========
+
+Sign-off records one drop figure for the matcher, and the sums take it for
+both rails.
+
+The top's figure is a bound rather than a map, because the analysis puts a
+matcher's whole current into one row of its straps, and the worst points are
+those rows. The analysis takes every feed point as an ideal supply, so the
+drop in the bumps and the package is the chip's and is not in these
+figures.
+
+
+Clocks
+======
+
+``clk`` enters at the middle of the north edge. Its tree runs down the
+centre channel and branches along the row channel to the north-row matchers
+and along the south strip to the south-row matchers and the top's logic.
+Each matcher's ``clk`` pin is on its south edge beside its signal pins, and
+the top's tree is balanced against the insertion delay that the matcher's
+timing view states, so that the bus registers at both ends see the same
+edge. ``ring_clk`` enters west of the centre and stays in the north strip
+with the ring node. Both trees are built from LVT buffers with the skew
+bounded to 30 ps.
+
+.. table:: Clock tree figures at SS
+
+   ===================================  ===============  ===============  ==========
+   figure                               ``tme_top``      ``tme_matcher``  run
+   ===================================  ===============  ===============  ==========
+   latency of the level's registers     849 ps           371 ps           r11, r09
+   skew of the level's registers        41 ps            29 ps            r11, r09
+   skew of the port registers           24 ps            20 ps            r11, r09
+   clock slew                           33 ps            27.3 ps          r11, r09
+   ===================================  ===============  ===============  ==========
+
+The flat timing of the whole die puts the latency of every register at 759
+to 847 ps at SS, a spread of 88.4 ps, with at most 26.4 ps within one
+matcher (r11).
+
+The timing views state the insertion delay as a table over the slew at the
+clock pin. The values below are for a rising edge with 20 ps of slew.
+
+.. table:: Insertion delay in the Liberty views, min to max (build of 54e22fa, views written from 6_final)
+
+   ======================  ==================  ==================  ==================
+   clock pin               SS                  TT                  FF
+   ======================  ==================  ==================  ==================
+   ``tme_top/clk``         739.9 to 848.6 ps   553.9 to 631.5 ps   446.5 to 508.3 ps
+   ``tme_top/ring_clk``    64.5 to 73.2 ps     49.8 to 57.1 ps     40.9 to 47.8 ps
+   ``tme_matcher/clk``     331.5 to 371.5 ps   247.7 to 274.4 ps   198.5 to 219.9 ps
+   ======================  ==================  ==================  ==================
+
+The skew of the routed top at FF was not recorded by sign-off. The clock
+stage's own estimate on placement wires is 22.2 ps over the top's 9,651
+``clk`` registers (build of 54e22fa, tme_top 4_cts log).
+
+What the chip must balance to
+-----------------------------
+
+Every port budget counts from the mean clock arrival at the block's port
+registers. The chip's tree should therefore take ``tme_top/clk`` as a sink
+with the insertion delay of the view (``max_clock_tree_path``), so that the
+transport engine's and the host queue block's registers get their edge at
+the same time as the block's port registers. Sign-off measured a port skew
+of 24 ps around that mean (r11), against its limit of 30 ps. Any skew on the chip's side between its own
+registers and that arrival comes out of the budgets below. ``ring_clk`` is
+balanced the same way against the ring ports, but its 4 ns budgets leave
+ample room.
+
+Crossings
+---------
+
+``clk`` and ``ring_clk`` are asynchronous, and the chip must not relate
+them. The only crossings are the request and acknowledge levels of the two
+ring handshakes, the ``config_request`` level and the core's running flag,
+each through ``tme_sync`` (two plain flops), with the data of each handshake
+held until the far side has taken it. The two reset inputs pass through
+``tme_reset_sync`` in their own domains. Each crossing and each reset input
+is bounded by ``set_max_delay -ignore_clock_latency`` to one core period
+(1,142.8 ps), with no hold check, and the chip's constraints must keep these
+exceptions. Sign-off's crossing check passed all 7 items (r11).
+
+In mode ``shift`` both clocks run at 100 MHz (10 ns), still unrelated.
+
+
+Resets
+======
+
+``rst_n`` (core) and ``ring_rst_n`` (ring) are active low and asynchronous
+at the pins. Each edge passes a two-flop synchronizer in its own domain, so
+the chip may assert and release them at any time, alone or together, with
+no timing relation to a clock. The minimum length is counted with the clock
+running. The latency from the pin to the reset itself is three ``clk`` edges
+for the core and two ``ring_clk`` edges for the ring, and it does not count
+towards the length.
+
+.. table:: Reset lengths
+
+   ================  ======================================  =========================================
+   reset             minimum, clock running                  what sets it
+   ================  ======================================  =========================================
+   ``rst_n``         48 ``clk`` cycles (54.9 ns)             the ring node must see the core in reset
+                                                             through its synchronizer, on more than
+                                                             four ``ring_clk`` periods
+   ``ring_rst_n``    8 ``ring_clk`` cycles (80 ns)           four cycles to clear the node and flush
+                                                             its synchronizers, with the same again as
+                                                             margin
+   ================  ======================================  =========================================
+
+.. table:: Behaviour at the ports during and after a reset
+
+   ==========================  ========================================================================
+   event                       behaviour
+   ==========================  ========================================================================
+   ``rst_n`` falls             a transfer at ``nh`` or ``hp`` may complete up to the third ``clk`` edge
+                               and is then discarded with everything in flight. ``nh_ready`` and
+                               ``hp_ready`` are low from the third edge. A send header or completion
+                               may still transfer at the fourth edge, and ``sh_valid`` and
+                               ``cpl_valid`` are low from then on
+   core in reset               lists, FIFOs, buffers, credits, counters and armed injections are
+                               cleared and the core's threshold is 0x0000_1000. The ring keeps running
+                               with its register values, but does not acknowledge core-side writes or
+                               ``STAT_*`` reads, so the ring master retries them. ``STAT_*`` keep the
+                               last snapshot, and a pending snapshot is dropped
+   ``rst_n`` rises             ``nh_ready`` and ``hp_ready`` stay low until the ring node has sent the
+                               current threshold and it has landed, at most 16 ``ring_clk`` cycles
+                               with the ring out of reset. The first transfer is handled as in an
+                               empty design, and the first send uses the threshold that the ring
+                               holds
+   ``ring_rst_n`` falls        from the third ``ring_clk`` edge ``ring_out_valid`` is low and every
+                               frame in flight is lost
+   ring in reset               the core keeps matching and accepting traffic with the threshold it
+                               holds
+   ``ring_rst_n`` rises        the node drops beats until it has seen one cycle with
+                               ``ring_in_valid`` low. Its registers hold their reset values,
+                               ``STAT_*`` read 0 until a snapshot lands, and the core receives the threshold 0x0000_1000 within 8 ``ring_clk`` cycles.
+                               A core-side write is not acknowledged until that message has finished
+                               (about 10 ``ring_clk`` cycles) and must be retried
+   both together               as a core reset with the ring's reset values. ``nh_ready`` and
+                               ``hp_ready`` rise only after both resets have ended and the
+                               configuration has landed
+   ==========================  ========================================================================
+
+Note that the core's ready outputs wait for the ring. After a core reset
+``nh_ready`` and ``hp_ready`` rise only once the ring node has answered, so
+``ring_clk`` must run and ``ring_rst_n`` must be released for traffic to
+start. The full rules, with every edge, are in Joist-TME interfaces, section
+Resets.
+
+
+Timing
+======
+
+Corners and derates
+-------------------
+
+.. table:: Corners
+
+   ======  ===============  ================================================
+   corner  supply, temp.    used for
+   ======  ===============  ================================================
+   SS      0.63 V, 100 C    setup and hold, both levels closed here
+   FF      0.77 V, 0 C      hold, and setup
+   TT      0.70 V, 25 C     power and IR drop
+   ======  ===============  ================================================
+
+Both modes carry a setup uncertainty of 30 ps and a hold uncertainty of 8 ps
+on every clock, and an on-chip variation of 5% (early 0.95, late 1.05) on
+cell and net delays. The SRAMs have a typical timing view only, so their
+cell delays are derated by 10% (0.90 and 1.10) at every corner instead.
+Inputs are driven by ``BUFx2_ASAP7_75t_R``. Outputs are loaded with 4 fF,
+and ``hp_ready``, ``cpl_valid`` and ``cpl_data`` with 10 fF for the host
+queue block. Sign-off's slew limit on the nets is 0.32 ns.
+
+Port budgets
+------------
+
+A budget is the external input or output delay, counted from the mean clock
+arrival at the port registers. An input budget is the latest arrival at the
+pin after the edge. An output budget is the time that the chip may take from
+the pin to its capturing register, setup included.
+Every input goes straight into a flop and every output, the readys included,
+comes straight from one, so the block spends its share inside. The minimum
+external delay is 0 everywhere.
+
+.. table:: ``tme_top`` port budgets by mode
+
+   ==================================  =================  ===============  ===============
+   ports                               beyond the port    ``func``         ``shift``
+   ==================================  =================  ===============  ===============
+   ``nh_*``, ``sh_*``                  transport engine   460 ps, ``clk``  4 ns, ``clk``
+   ``hp_*``, ``cpl_*``                 host queue block   570 ps, ``clk``  4 ns, ``clk``
+   ``ring_in_*``, ``ring_out_*``       register ring      4 ns,            4 ns,
+                                                          ``ring_clk``     ``ring_clk``
+   ``scan_en``, chains 0 to 18         scan               570 ps, ``clk``  4 ns, ``clk``
+   chain 19                            scan               570 ps,          4 ns,
+                                                          ``ring_clk``     ``ring_clk``
+   ``rst_n``, ``ring_rst_n``           asynchronous       1,142.8 ps       1,142.8 ps
+   ==================================  =================  ===============  ===============
+
+``clk`` has a period of 1,142.8 ps in ``func`` and 10 ns in ``shift``, and
+``ring_clk`` 10 ns in both. A chain's budget applies to its ``scan_in``
+and ``scan_out`` ports. The reset inputs are bounded to one core period
+from the pin to the first synchronizer stage, inside the block. In
+``func`` ``scan_en`` is held at 0 by case analysis, and in ``shift`` at 1.
+
+Inside the top each matcher's ports have 550 ps in ``func`` and 4 ns in
+``shift``, which the specification derives from the bus registers of the
+south strip and the longest wire to a north-row corner matcher.
+
+Results
+-------
+
+.. table:: Worst slack
+
+   ======================================  ================  =================  =====
+   analysis                                setup             hold               run
+   ======================================  ================  =================  =====
+   ``tme_matcher`` sign-off, both modes    +24.7 ps (SS)     +12.9 ps (FF)      r09
+   ``tme_top`` sign-off, both modes        +51.8 ps (SS)     +9.6 ps (FF)       r11
+   whole die flat, ``func`` at SS          +8.1 ps           +27.5 ps           r11
+   whole die flat, ``func`` at FF          +273.2 ps         +9.1 ps            r11
+   whole die flat, ``shift`` at SS         +202.2 ps         +27.5 ps           r11
+   whole die flat, ``shift`` at FF         +592.7 ps         +9.1 ps            r11
+   ======================================  ================  =================  =====
+
+Sign-off times the top on the matcher's Liberty view, so the paths inside a
+matcher and the pairing of the two levels' budgets are covered only by the
+flat timing, which links the top with eight matcher netlists and their
+extracted wires. The worst slack of each port group was not recorded apart.
+
+Estimates
+---------
+
+* Every path through an SRAM rests on the kit's typical-only SRAM view with
+  the 10% derate above, at SS and FF alike. That covers all SRAM address,
+  data and clock-gate paths inside the matchers, and every figure built on
+  them.
+* The SPEF of each level comes from the router's extraction with the
+  platform's one rule set, read for both corners, and the Liberty views are
+  written from it. Sign-off times at its own maximum and minimum RC.
+* The Liberty views are boundary models of one corner each. The flat timing
+  is the reference for paths that cross into a matcher.
+* Power rests on the specification's SRAM figures, not on a characterized
+  SRAM.
+
+
+Test
+====
+
+Every flop is a scan flop, the synchronizer stages included, and the chains
+are kept to one clock domain each. They are stitched in layout by location,
+so they exist only in the layout's netlists, not in the RTL. No chain ends on a synchronizer's
+first stage. The scan flops have only a QN output and each stage inverts,
+so a chain inverts its data when the count of its inversions is odd, as the
+table states. Matcher m (0 to 7) owns chains 2m and 2m + 1, whose ports are
+placed beside it as the pin table shows.
+
+.. table:: Scan chains (lengths r11, inversion from the build of 54e22fa, 6_final.v)
+
+   ==========  ==========================  ============  ==========  =========  =====
+   chain       ports                       domain        length      inverting  run
+   ==========  ==========================  ============  ==========  =========  =====
+   2m          matcher m's chain 0         ``clk``       4,447       yes        r11
+   2m + 1      matcher m's chain 1         ``clk``       4,448       no         r11
+   16          in north, out south         ``clk``       3,217       yes        r11
+   17, 18      south edge                  ``clk``       3,217 each  yes        r11
+   19          north edge                  ``ring_clk``  177         yes        r11
+   ==========  ==========================  ============  ==========  =========  =====
+
+A matcher holds 8,895 scan flops and the top's own logic 9,828 (9,651 on
+``clk`` and 177 on ``ring_clk``), 80,988 in all. Shift runs at 100 MHz on
+both clocks with ``scan_en`` at 1, so a load of the longest chain takes
+4,448 cycles, 44.5 us.
+
+``scan_en`` is one input, held at 0 in function, that drives every scan
+flop's SE pin and the test enable of every clock gate through a buffer tree
+that starts at its pin in the middle of the south edge. Each clock gate
+(``tme_clock_gate``, an RVT or LVT ``ICG`` cell, 67 in each matcher and 76
+at the top in the final netlists of the build of 54e22fa) takes
+``scan_en`` on its SE pin, so every gate is open in shift and each SRAM
+clock runs. The matcher's branch of the
+tree is a 17-stage chain, which is timed only at the shift mode's 10 ns.
+
+The scan shift check (r11) traced every chain of both final netlists from
+``scan_out`` back to ``scan_in`` and shifted zeros, a marker and two
+patterns through all 20 chains at once, from an unknown state. That
+simulation has no delays, and shift timing is covered by sign-off's
+``shift`` mode and the flat timing above. No capture or at-speed mode is
+constrained, and no test pattern set or fault coverage is on record.
+
+
+Register ring
+=============
+
+The ring is 16 bits wide on ``ring_clk``. A frame is exactly two
+consecutive beats with ``ring_in_valid`` high, the header and then the data,
+and frames are separated by at least one idle cycle. The node registers
+every beat and forwards it one ``ring_clk`` cycle later, so it adds one
+cycle of ring latency.
+
+.. table:: Header beat
+
+   =======  =========================================
+   bits     field
+   =======  =========================================
+   [15]     1 write, 0 read
+   [14]     acknowledge, set by the node that takes it
+   [13:8]   node id, 0x01 for Joist-TME
+   [7:0]    register address
+   =======  =========================================
+
+The ring master resends a frame that comes back with the acknowledge at 0,
+and a frame that has not come back within 64 ``ring_clk`` cycles of its
+header beat. A resend leaves the same state for every register except
+``INJECT``, where it can arm a second injection. The registers, the rules
+for when the node takes a frame, and the core-bound handshake are in
+Joist-TME interfaces, section Register ring.
+
+
+Cell list and audit
+===================
+
+Both levels use a restricted copy of the kit's Liberty and LEF, without
+every xp33 drive strength, the 333-family AO, OA, AOI and OAI gates, and the
+SLVT flops, latches and clock gates. It holds 471 cells at each corner
+(build of 54e22fa). Synthesis, placement, the clock tree, repair and
+sign-off all use it, and flops and clock gates are RVT or LVT.
+
+The audit reads each final netlist, clock tree and hold buffers included,
+and the top's audit leaves the matchers to their own.
+
+.. table:: Cell-list audit of the final netlists (r11)
+
+   ===============  ================  ================  ============================  ==========
+   level            standard cells    outside the list  SLVT share                    limit
+   ===============  ================  ================  ============================  ==========
+   ``tme_matcher``  48,188            0                 1.86% (895 cells)             35%
+   ``tme_top``      41,306            0                 4.57% (1,887 cells)           35%
+   ===============  ================  ================  ============================  ==========
+
+
+Views
+=====
+
+``make views`` collects each level's views from its final database in
+build/handoff/LEVEL, with a checksum manifest. The chip needs the
+``tme_top`` folder. The ``tme_matcher`` folder serves flat timing, where the
+matcher's netlist and SPEF are linked into each of the eight instances.
+
+.. table:: Hand-off of each level
+
+   ==============================  ==================================================================
+   view                            how it is made
+   ==============================  ==================================================================
+   ``LEVEL.gds``                   streamed from the final DEF with the kit's cell layouts. The top
+                                   takes each matcher from the matcher's own GDS. The kit's SRAMs
+                                   have no layout and stay empty cells
+   ``LEVEL.lef``                   abstract of the final database, every occupied layer blocked over
+                                   the whole outline, pins and supply straps as in the layout
+   ``LEVEL_CORNER.lib``            timing models for SS, TT and FF, written from the final database
+                                   and its SPEF, one corner a session, from an SDC that sets no
+                                   driving cell on the clocks
+   ``LEVEL.v``                     the final netlist with the scan flops and chains, the clock
+                                   trees, repair and hold buffers. It also holds the fillers and
+                                   taps, which are physical only and are dropped before timing
+   ``LEVEL.spef``                  the router's extraction of the final layout
+   ``LEVEL.MODE.sdc``              the project's constraints of modes ``func`` and ``shift`` as
+                                   written. They take the mean clock arrival from a procedure of
+                                   the sign-off command (``at_mean_arrival``), so they read only
+                                   where that command is installed
+   self-contained SDC, each mode   constraints written from the final database, with every delay
+                                   resolved against the built clock tree, which read without the
+                                   sign-off command
+   cell-list audit report          the audit of the level's final netlist, as in the table above
+   scan chain table                each chain's ports, clock, length and inversion, traced from the
+                                   final netlist
+   read-back check                 a check that reads every view of the folder back before it is
+                                   handed over
+   ``manifest.txt``                SHA-256 of every file in the folder
+   ==============================  ==================================================================
+
+The tools that run each step are listed in the tools notes
+(tools/README.rst).
+
+
+Known limits
+============
+
+These are the project's known limits, as the project overview lists them
+(Joist-TME, section Known limits).
+
+* The IR drop at the top is a bound, since sign-off feeds each matcher's
+  whole current into the centre row of its M5 straps. The real current
+  spreads over the straps.
+* DRC at the top ran on 648 of the die's 3,240 windows, as sign-off draws
+  them for a design of this size. The matcher's ran whole.
+* ASAP7 has no LVS deck. Sign-off traced the GDS's metal and vias to the
+  cells' pins and extracted no device.
+* Six mutant survivors (matcher 18, 95 and 106, top 10, 14 and 17) were
+  argued harmless from the RTL and from simulations, not proved.
+* The matchers' internal RTL assertions were removed. The testbenches check
+  the ports.
+* The matcher's ``scan_en`` tree is a 17-stage chain, timed only in mode
+  ``shift``.
+* Flat timing of the whole die is the project's own script. It passes with
+  8.1 ps of setup and 9.1 ps of hold (r11).
+* The port buffer of ``cpl_data[104]`` ends 2% over its library's slew
+  limit in the flow's own report. Sign-off's 0.32 ns limit passes it (worst
+  0.295 ns).
+* The top's global-route gate accepts up to three gcell edges one track over
+  capacity. Detailed routing cleared them, and r11 had none.
+* All levels hold about 330,500 cells against about 190,000 in the
+  description, and each level's size check passes.
+* The GDS carries timestamps, so a rebuild gives a new file from the same
+  DEF.
+
+Two more points follow from the kit. The SRAMs are empty cells in the GDS,
+so the chip must merge a layout of the memories before tape-out checks. The
+kit has no antenna rules, so no antenna rule was checked on either level.
