@@ -62,24 +62,151 @@ if {[info exists ::env(FLAT_ROLE)] && $::env(FLAT_ROLE) eq "summary"} {
   exit [expr {$verdict eq "PASS" ? 0 : 1}]
 }
 
+# Model against flat, pin by pin
+# Each matcher pin's slack in the model view may exceed its flat slack by
+# at most FLAT_MODEL_BOUND ps, at SS and FF, for setup and hold. A pin that
+# has a slack in one view only fails too.
+proc read_boundary {file} {
+  require_file $file "matcher pin table"
+  set handle [open $file]
+  set table [dict create]
+  foreach line [split [read $handle] \n] {
+    if {$line eq "" || [string index $line 0] eq "#"} continue
+    set fields [split $line \t]
+    lassign $fields name direction setup hold
+    if {[llength $fields] != 4 || $direction ni {input output}} {
+      fail "can't parse $file: $line"
+    }
+    foreach value [list $setup $hold] {
+      if {$value ne "none" && ![string is double -strict $value]} {
+        fail "can't parse $file: $line"
+      }
+    }
+    if {[dict exists $table $name]} {
+      fail "$file lists $name twice"
+    }
+    dict set table $name [list $direction $setup $hold]
+  }
+  close $handle
+  if {![dict size $table]} {
+    fail "$file lists no pin"
+  }
+  return $table
+}
+
+if {[info exists ::env(FLAT_ROLE)] && $::env(FLAT_ROLE) eq "compare"} {
+  set flat_out [setting FLAT_OUT]
+  set model_out [setting FLAT_MODEL_OUT]
+  set report [setting FLAT_COMPARE_REPORT]
+  set bound [setting FLAT_MODEL_BOUND]
+  if {![string is double -strict $bound]} {
+    fail "FLAT_MODEL_BOUND is not a number: $bound"
+  }
+  set lines {}
+  set details {}
+  set verdict PASS
+  foreach corner {SS FF} {
+    set flat [read_boundary $flat_out/func_$corner/boundary.tsv]
+    set model [read_boundary $model_out/func_$corner/boundary.tsv]
+    set only_flat [lmap name [dict keys $flat] { expr {[dict exists $model $name] ? [continue] : $name} }]
+    set only_model [lmap name [dict keys $model] { expr {[dict exists $flat $name] ? [continue] : $name} }]
+    if {[llength $only_flat] || [llength $only_model]} {
+      fail "at $corner the views list different pins: flat only [lrange $only_flat 0 4], model only [lrange $only_model 0 4]"
+    }
+    foreach {check index} {setup 1 hold 2} {
+      set pairs {}
+      set unmatched {}
+      set over {}
+      set untimed 0
+      dict for {name entry} $flat {
+        set flat_slack [lindex $entry $index]
+        set model_slack [lindex [dict get $model $name] $index]
+        if {$flat_slack eq "none" && $model_slack eq "none"} {
+          incr untimed
+          continue
+        } elseif {$flat_slack eq "none" || $model_slack eq "none"} {
+          lappend unmatched "$name (flat $flat_slack, model $model_slack)"
+          continue
+        }
+        set difference [expr {$model_slack - $flat_slack}]
+        lappend pairs [list $name [lindex $entry 0] $flat_slack $model_slack $difference]
+        if {$difference > $bound} {
+          lappend over $name
+        }
+      }
+      if {![llength $pairs]} {
+        fail "no pin timed in both views at $corner for $check"
+      }
+      set differences [lmap pair $pairs { lindex $pair 4 }]
+      set low [tcl::mathfunc::min {*}$differences]
+      set high [tcl::mathfunc::max {*}$differences]
+      set status [expr {[llength $over] || [llength $unmatched] ? "FAIL" : "PASS"}]
+      if {$status eq "FAIL"} {
+        set verdict FAIL
+      }
+      lappend lines [format "%s %s pins=%d untimed=%d model_minus_flat=%.1f/%.1f bound=%s over=%d unmatched=%d status=%s" \
+        $corner $check [llength $pairs] $untimed $low $high $bound [llength $over] [llength $unmatched] $status]
+      lappend details "" "$corner $check, the ten pins of least flat slack" \
+        [format "%-34s %-7s %9s %9s %9s" pin side flat model difference]
+      foreach pair [lrange [lsort -real -index 2 $pairs] 0 9] {
+        lassign $pair name direction flat_slack model_slack difference
+        lappend details [format "%-34s %-7s %9.1f %9.1f %+9.1f" $name $direction $flat_slack $model_slack $difference]
+      }
+      lappend details "$corner $check, the ten pins where the model is most optimistic" \
+        [format "%-34s %-7s %9s %9s %9s" pin side flat model difference]
+      foreach pair [lrange [lsort -real -decreasing -index 4 $pairs] 0 9] {
+        lassign $pair name direction flat_slack model_slack difference
+        lappend details [format "%-34s %-7s %9.1f %9.1f %+9.1f" $name $direction $flat_slack $model_slack $difference]
+      }
+      foreach name [lrange $over 0 19] {
+        lappend details "over the bound: $name"
+      }
+      foreach text [lrange $unmatched 0 19] {
+        lappend details "timed in one view only: $text"
+      }
+    }
+  }
+  set handle [open $report w]
+  puts $handle "# matcher pins, model view against flat view, mode func, slack in ps"
+  puts $handle [join $lines \n]
+  puts $handle "model against flat: $verdict"
+  puts $handle [join $details \n]
+  close $handle
+  puts [join $lines \n]
+  puts "model against flat: $verdict"
+  exit [expr {$verdict eq "PASS" ? 0 : 1}]
+}
+
 set mode [setting FLAT_MODE]
 set corner [setting FLAT_CORNER]
 set out [setting FLAT_OUT]
 set top_netlist [setting FLAT_TOP_NETLIST]
 set top_spef [setting FLAT_TOP_SPEF]
-set matcher_netlist [setting FLAT_MATCHER_NETLIST]
-set matcher_spef [setting FLAT_MATCHER_SPEF]
 set matcher_count [setting FLAT_MATCHERS]
 set lib_dir [setting LAYOUT_LIB_DIR]
 set sdc_file $root/constraints/tme_top.$mode.sdc
 set matcher_sdc $root/constraints/tme_matcher.$mode.sdc
 
+# FLAT_VIEW=model times the top as sign-off does, with each matcher as its
+# timing model, on the same top SPEF, for the comparison with flat timing
+set view [expr {[info exists ::env(FLAT_VIEW)] ? $::env(FLAT_VIEW) : "flat"}]
+if {$view eq "flat"} {
+  set matcher_netlist [setting FLAT_MATCHER_NETLIST]
+  set matcher_spef [setting FLAT_MATCHER_SPEF]
+  set level_files [list $matcher_netlist "matcher netlist" $matcher_spef "matcher parasitics"]
+} elseif {$view eq "model"} {
+  set matcher_lib [setting FLAT_MATCHER_LIB]
+  set level_files [list [string map [list CORNER $corner] $matcher_lib] "matcher timing model"]
+} else {
+  fail "view $view is not flat or model"
+}
+
 # Inputs
 # FLAT_TOP_SPEF=none times the top's wires as ideal. That serves only
 # while the top is unrouted, and every result line then says PARTIAL.
 set partial [expr {$top_spef eq "none"}]
-foreach {path what} [list $top_netlist "top netlist" $matcher_netlist "matcher netlist" \
-    $matcher_spef "matcher parasitics" $sdc_file "top constraints" $matcher_sdc "matcher constraints"] {
+foreach {path what} [list $top_netlist "top netlist" {*}$level_files \
+    $sdc_file "top constraints" $matcher_sdc "matcher constraints"] {
   require_file $path $what
 }
 if {!$partial} {
@@ -123,12 +250,16 @@ proc strip_physical {from to} {
   return $dropped
 }
 file mkdir $out/netlist
-foreach {level netlist} [list tme_top $top_netlist tme_matcher $matcher_netlist] {
+set netlists [list tme_top $top_netlist]
+if {$view eq "flat"} {
+  lappend netlists tme_matcher $matcher_netlist
+}
+foreach {level netlist} $netlists {
   set copy $out/netlist/$level.v
   puts "flat timing: $level, [strip_physical $netlist $copy] physical-only cells left out"
   read_verilog $copy
 }
-read_timing $corner
+read_timing $corner [expr {$view eq "model" ? [list $matcher_lib] : {}}]
 # Without LEF, the router's link gives 0 for a cell that no Liberty holds,
 # where OpenSTA stops with an error. Either fails here.
 if {[catch {link_design -no_black_boxes tme_top} linked]} {
@@ -148,8 +279,11 @@ if {$matchers ne $expected} {
   fail "the top holds matchers {$matchers}, expected {$expected}"
 }
 foreach matcher $matchers {
-  if {![get_property [get_cells $matcher] is_hierarchical]} {
+  set hierarchical [get_property [get_cells $matcher] is_hierarchical]
+  if {$view eq "flat" && !$hierarchical} {
     fail "$matcher is linked as a cell, not as the matcher's netlist"
+  } elseif {$view eq "model" && $hierarchical} {
+    fail "$matcher is linked as a netlist, not as the matcher's timing model"
   }
 }
 progress "linked [llength [get_cells -hierarchical *]] instances"
@@ -289,10 +423,17 @@ proc join_boundary {top_file matcher_file boundary_file matchers} {
     foreach entry $top_conn {
       lassign $entry kind pin direction
       if {$kind eq "*I" && [regexp $pattern $pin -> matcher port]} {
-        if {![dict exists $ports $port]} {
+        if {[dict exists $ports $port]} {
+          lappend pieces $matcher $port
+          continue
+        }
+        # An extractor may write no net for a pin that nothing inside
+        # reads, and the top's part is then the whole net
+        if {[inner_leaves $matcher/$port]} {
           fail "$top_file: net $top_name reaches $pin, which the matcher's SPEF has no net for"
         }
-        lappend pieces $matcher $port
+        incr ::unread_joints
+        lappend conn "$kind $pin $direction"
       } else {
         lappend conn "$kind $pin $direction"
       }
@@ -383,6 +524,19 @@ proc join_boundary {top_file matcher_file boundary_file matchers} {
   return $joined
 }
 
+# Leaf pins on the net inside a matcher pin
+proc inner_leaves {name} {
+  set count 0
+  foreach leaf [get_pins -quiet -of_objects [get_nets -quiet $name]] {
+    set leaf_name [get_full_name $leaf]
+    if {$leaf_name ne $name && ![get_property $leaf is_hierarchical]} {
+      incr count
+    }
+  }
+  return $count
+}
+set unread_joints 0
+
 proc inner_node {node port joint inner name piece matcher} {
   if {$node eq $port} {
     return $joint
@@ -397,16 +551,21 @@ proc inner_node {node port joint inner name piece matcher} {
 # Parasitics
 # The kit's extraction rules hold one model, so SS (max RC) and FF (min RC)
 # read the same SPEF of each level unless the make file names others.
-foreach matcher $matchers {
-  if {[catch {read_spef -path $matcher $matcher_spef} message]} {
-    fail "read_spef -path $matcher: $message"
+if {$view eq "flat"} {
+  foreach matcher $matchers {
+    if {[catch {read_spef -path $matcher $matcher_spef} message]} {
+      fail "read_spef -path $matcher: $message"
+    }
   }
+  progress "matcher parasitics read"
 }
-progress "matcher parasitics read"
 if {!$partial} {
   if {[catch {read_spef $top_spef} message]} {
     fail "read_spef $top_spef: $message"
   }
+}
+# A model's pin is a lumped load, so the model view reads the top's SPEF alone
+if {!$partial && $view eq "flat"} {
   set boundary $out/boundary.spef
   set joined [join_boundary $top_spef $matcher_spef $boundary $matchers]
   if {!$joined} {
@@ -415,7 +574,7 @@ if {!$partial} {
   if {[catch {read_spef $boundary} message]} {
     fail "read_spef $boundary: $message"
   }
-  progress "top parasitics read, $joined nets joined across the matchers' pins"
+  progress "top parasitics read, $joined nets joined across the matchers' pins, $unread_joints pins read by nothing inside left unjoined"
 }
 
 # Annotation
@@ -546,23 +705,36 @@ close $handle
 progress "setup and hold reported"
 
 # Paths across the matchers' edges and inside them
+# The top's own buffers at the matchers' scan outputs are named after the
+# matchers, so the pins are taken from the matcher instances alone.
+set matcher_cells [get_cells $matchers]
 set inputs {}
-foreach pin [get_pins -filter "direction == input" u_matcher_*/*] {
+foreach pin [get_pins -of_objects $matcher_cells -filter "direction == input"] {
   if {![string match */clk [get_full_name $pin]]} {
     lappend inputs $pin
   }
 }
-set outputs [get_pins -filter "direction == output" u_matcher_*/*]
-set inside [get_cells u_matcher_*/*]
+set outputs [get_pins -of_objects $matcher_cells -filter "direction == output"]
+if {![llength $inputs] || ![llength $outputs]} {
+  fail "no matcher pins found"
+}
 set outside [get_cells -filter "ref_name != tme_matcher" *]
+if {$view eq "flat"} {
+  set inside [get_cells u_matcher_*/*]
+  set groups [list \
+    top_to_matcher [list -from $outside -through $inputs -to $inside] \
+    matcher_to_top [list -from $inside -through $outputs -to $outside] \
+    inside [list -from $inside -to $inside]]
+} else {
+  set groups [list \
+    top_to_matcher [list -from $outside -to $inputs] \
+    matcher_to_top [list -from $matcher_cells -through $outputs -to $outside]]
+}
 
 # Ports of the top start and end paths too, but only paths between
 # registers (and clock gates) are reported here.
 set handle [open $out/partitions.rpt w]
-foreach {group options} [list \
-    top_to_matcher [list -from $outside -through $inputs -to $inside] \
-    matcher_to_top [list -from $inside -through $outputs -to $outside] \
-    inside [list -from $inside -to $inside]] {
+foreach {group options} $groups {
   foreach {side check} {max setup min hold} {
     with_output_to_variable text {
       report_checks {*}$options -path_delay $side -group_path_count 3 -endpoint_path_count 1 -sort_by_slack -fields {fanout cap slew} -digits 1
@@ -575,15 +747,18 @@ foreach {group options} [list \
 close $handle
 progress "partition paths reported"
 
+
 # Clock tree
 # Each register's latency is taken midway between its early and late
 # arrival, as the port budgets take it. Spread is the latest minus the
-# earliest of those, over the die and over each matcher.
+# earliest of those, over the die and over each matcher. In the model view
+# a matcher's clock pin is no register and is left out.
 set handle [open $out/clocks.rpt w]
 set unclocked 0
 foreach clock [lmap object [all_clocks] { get_name $object }] {
   set groups [dict create die {}]
   foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+    if {$view eq "model" && [string match u_matcher_* [get_full_name $pin]]} continue
     set early [get_property $pin arrival_min_rise]
     set late [get_property $pin arrival_max_rise]
     if {![string is double -strict $early] || ![string is double -strict $late]} {
@@ -658,6 +833,75 @@ if {[info exists unclocked_registers]} {
   incr unclocked $unclocked_registers
 }
 lappend result unread_inputs=$unread unconstrained=$unconstrained unclocked=$unclocked
+
+# Slack at every matcher pin, on paths between registers
+# In the flat view a matcher pin is no timing node, so its slack is taken
+# at the cells inside that the pin's net reaches: its loads for an input,
+# its driver for an output. Both views write one table, which the
+# comparison pairs. An input that nothing inside reads has no slack.
+#
+# Paths from and to the top's ports are cut first. Their budgets count
+# from the mean clock arrival at the port registers, and the flat view
+# counts the matchers' chain flops among those while the model view can't,
+# so the scan pins would differ by the reference alone. The table is
+# therefore written after every other report.
+set_false_path -from [all_inputs]
+set_false_path -to [all_outputs]
+proc pin_slack {pins property} {
+  set worst ""
+  foreach pin $pins {
+    set value [get_property $pin $property]
+    if {![string is double -strict $value]} {
+      if {[string match -nocase *inf* $value]} continue
+      fail "can't read $property of [get_full_name $pin]: $value"
+    }
+    if {abs($value) > 1e20} continue
+    if {$worst eq "" || $value < $worst} {
+      set worst $value
+    }
+  }
+  return [expr {$worst eq "" ? "none" : [format %.1f $worst]}]
+}
+set handle [open $out/boundary.tsv w]
+puts $handle "# pin\tdirection\tsetup\thold (ps)"
+set rows 0
+set unread 0
+foreach pin [concat $inputs $outputs] {
+  set name [get_full_name $pin]
+  set direction [get_property $pin direction]
+  if {$view eq "model"} {
+    set leaves [list $pin]
+  } else {
+    set net [get_nets -quiet $name]
+    if {![llength $net]} {
+      fail "no net inside the matcher at $name"
+    }
+    set prefix [string range $name 0 [string first / $name]]
+    set leaves {}
+    foreach leaf [get_pins -quiet -of_objects $net] {
+      set leaf_name [get_full_name $leaf]
+      if {$leaf_name eq $name || [string first $prefix $leaf_name] != 0
+          || [get_property $leaf is_hierarchical]} continue
+      if {[get_property $leaf direction] eq $direction} {
+        lappend leaves $leaf
+      }
+    }
+    if {![llength $leaves]} {
+      if {$direction eq "output"} {
+        fail "no driver inside the matcher at $name"
+      }
+      incr unread
+    }
+  }
+  puts $handle "$name\t$direction\t[pin_slack $leaves slack_max]\t[pin_slack $leaves slack_min]"
+  incr rows
+}
+close $handle
+if {!$rows} {
+  fail "no matcher pin to tabulate"
+}
+lappend result boundary_pins=$rows
+progress "slack at $rows matcher pins tabulated, $unread inputs unread inside"
 
 # Result line, written last
 if {$partial} {
