@@ -17,6 +17,18 @@ FLAT_INPUTS := $(FLAT_TOP_NETLIST) $(filter-out none,$(FLAT_TOP_SPEF)) $(FLAT_MA
 	checks/flat_timing.tcl flow/common/libraries.tcl flow/common/constraints.tcl tools/flat_timing.mk \
 	$(wildcard constraints/tme_top.*.sdc constraints/tme_matcher.*.sdc) $(FLAT_LIB_DIR)/allowed_cells.txt
 
+# The top again with each matcher as its timing model, on the same top
+# SPEF, and the slack at every matcher pin compared with the flat view's.
+# FLAT_MODEL_BOUND is the specification's limit on how far the model may
+# read above flat timing, in ps.
+FLAT_MATCHER_LIB     ?= $(BUILD)/tme_matcher/views/tme_matcher_CORNER.lib
+FLAT_MODEL_DIR       ?= $(FLAT_DIR)/model
+FLAT_MODEL_SESSIONS  := func_SS func_FF
+FLAT_MODEL_BOUND     ?= 8
+FLAT_MODEL_INPUTS := $(FLAT_TOP_NETLIST) $(filter-out none,$(FLAT_TOP_SPEF)) $(foreach corner,SS FF,$(subst CORNER,$(corner),$(FLAT_MATCHER_LIB))) \
+	checks/flat_timing.tcl flow/common/libraries.tcl flow/common/constraints.tcl tools/flat_timing.mk \
+	constraints/tme_top.func.sdc constraints/tme_matcher.func.sdc $(FLAT_LIB_DIR)/allowed_cells.txt
+
 .PHONY: flat-timing flat-timing-selftest
 
 # One session a mode and corner, each with the whole hierarchy. The script
@@ -38,13 +50,31 @@ $(FLAT_DIR)/func_FF/result.txt: | $(FLAT_DIR)/func_SS/result.txt
 $(FLAT_DIR)/shift_SS/result.txt: | $(FLAT_DIR)/func_FF/result.txt
 $(FLAT_DIR)/shift_FF/result.txt: | $(FLAT_DIR)/shift_SS/result.txt
 
-flat-timing: $(foreach session,$(FLAT_SESSIONS),$(FLAT_DIR)/$(session)/result.txt)
+# $(call model_session,MODE_CORNER,DIR)
+model_session = mkdir -p $(2)/$(1) && \
+	FLAT_VIEW=model FLAT_MODE=$(word 1,$(subst _, ,$(1))) FLAT_CORNER=$(word 2,$(subst _, ,$(1))) FLAT_OUT=$(2)/$(1) \
+	FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) FLAT_MATCHER_LIB=$(FLAT_MATCHER_LIB) \
+	FLAT_MATCHERS=$(FLAT_MATCHERS) LAYOUT_LIB_DIR=$(FLAT_LIB_DIR) \
+	$(LAYPNR) -threads $(FLAT_THREADS) -no_splash -exit -log $(2)/$(1).log checks/flat_timing.tcl > /dev/null
+
+$(eval $(call hash,flat_timing_model,$(FLAT_MODEL_INPUTS)))
+
+$(FLAT_MODEL_DIR)/%/result.txt: $(BUILD)/hash/flat_timing_model.sha | $(FLAT_DIR)/shift_FF/result.txt
+	$(call model_session,$*,$(FLAT_MODEL_DIR)) || { grep -v 'STA-1212' $(FLAT_MODEL_DIR)/$*.log | tail -n 20; exit 1; }
+$(FLAT_MODEL_DIR)/func_FF/result.txt: | $(FLAT_MODEL_DIR)/func_SS/result.txt
+
+flat_compare = FLAT_ROLE=compare FLAT_OUT=$(FLAT_DIR) FLAT_MODEL_OUT=$(1) FLAT_COMPARE_REPORT=$(2) \
+	FLAT_MODEL_BOUND=$(FLAT_MODEL_BOUND) tclsh checks/flat_timing.tcl
+
+flat-timing: $(foreach session,$(FLAT_SESSIONS),$(FLAT_DIR)/$(session)/result.txt) \
+    $(foreach session,$(FLAT_MODEL_SESSIONS),$(FLAT_MODEL_DIR)/$(session)/result.txt)
 	FLAT_ROLE=summary FLAT_OUT=$(FLAT_DIR) tclsh checks/flat_timing.tcl
+	$(call flat_compare,$(FLAT_MODEL_DIR),$(FLAT_DIR)/model_against_flat.txt)
 
 # The check must stop on a missing matcher SPEF and on one that lacks an
 # inner net, and write no result either time
 FLAT_SELFTEST := $(FLAT_DIR)/selftest
-flat-timing-selftest: $(FLAT_MATCHER_SPEF)
+flat-timing-selftest: $(FLAT_MATCHER_SPEF) flat-compare-selftest
 	@mkdir -p $(FLAT_SELFTEST)
 	@rm -f $(FLAT_SELFTEST)/missing.spef
 	@awk '/^\*D_NET/ { net = 1; block = $$0; next } \
@@ -62,3 +92,34 @@ flat-timing-selftest: $(FLAT_MATCHER_SPEF)
 	@grep -q '^flat timing: .* drivers or loads without parasitics' $(FLAT_SELFTEST)/short/func_SS.log || \
 	  { tail -n 20 $(FLAT_SELFTEST)/short/func_SS.log; echo "flat timing self-test: the short SPEF failed for another reason"; exit 1; }
 	@echo "flat timing self-test: a missing and a short matcher SPEF both stopped the check"
+
+# The comparison must fail on a model table with one pin's setup slack
+# raised past the bound, on one with a pin left out, and on a missing one
+.PHONY: flat-compare-selftest
+flat-compare-selftest: $(foreach session,$(FLAT_SESSIONS),$(FLAT_DIR)/$(session)/result.txt) \
+    $(foreach session,$(FLAT_MODEL_SESSIONS),$(FLAT_MODEL_DIR)/$(session)/result.txt)
+	@rm -rf $(FLAT_SELFTEST)/compare && mkdir -p $(FLAT_SELFTEST)/compare
+	@for case in raised dropped missing; do \
+	  mkdir -p $(FLAT_SELFTEST)/compare/$$case/func_SS $(FLAT_SELFTEST)/compare/$$case/func_FF; \
+	  cp $(FLAT_MODEL_DIR)/func_FF/boundary.tsv $(FLAT_SELFTEST)/compare/$$case/func_FF/; \
+	done
+	@awk -F '\t' -v OFS='\t' -v pin=$(FLAT_SELFTEST)/compare/raised.pin \
+	  '!done && !/^#/ && $$3 != "none" { $$3 = sprintf("%.1f", $$3 + 1000); print $$1 > pin; done = 1 } { print }' \
+	  $(FLAT_MODEL_DIR)/func_SS/boundary.tsv > $(FLAT_SELFTEST)/compare/raised/func_SS/boundary.tsv
+	@awk '!done && !/^#/ { done = 1; next } { print }' \
+	  $(FLAT_MODEL_DIR)/func_SS/boundary.tsv > $(FLAT_SELFTEST)/compare/dropped/func_SS/boundary.tsv
+	@for case in raised dropped; do \
+	  ! cmp -s $(FLAT_MODEL_DIR)/func_SS/boundary.tsv $(FLAT_SELFTEST)/compare/$$case/func_SS/boundary.tsv || \
+	    { echo "flat timing self-test: nothing planted in the $$case table"; exit 1; }; \
+	done
+	@for case in raised dropped missing; do \
+	  if $(call flat_compare,$(FLAT_SELFTEST)/compare/$$case,$(FLAT_SELFTEST)/compare/$$case.txt) > $(FLAT_SELFTEST)/compare/$$case.log 2>&1; then \
+	    cat $(FLAT_SELFTEST)/compare/$$case.log; echo "flat timing self-test: the $$case model table passed"; exit 1; fi; \
+	done
+	@grep -qxF "over the bound: $$(cat $(FLAT_SELFTEST)/compare/raised.pin)" $(FLAT_SELFTEST)/compare/raised.txt || \
+	  { cat $(FLAT_SELFTEST)/compare/raised.log; echo "flat timing self-test: the raised pin was not caught"; exit 1; }
+	@grep -q '^flat timing: at SS the views list different pins' $(FLAT_SELFTEST)/compare/dropped.log || \
+	  { cat $(FLAT_SELFTEST)/compare/dropped.log; echo "flat timing self-test: the dropped table failed for another reason"; exit 1; }
+	@grep -q '^flat timing: missing input: matcher pin table' $(FLAT_SELFTEST)/compare/missing.log || \
+	  { cat $(FLAT_SELFTEST)/compare/missing.log; echo "flat timing self-test: the missing table failed for another reason"; exit 1; }
+	@echo "flat timing self-test: a raised, a dropped and a missing model table all failed the comparison"
