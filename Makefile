@@ -15,11 +15,12 @@ all: views
 # Content hashes of stage inputs
 # $(call hash,NAME,FILES) gives a file that changes only when the content of
 # FILES changes, so a stage is redone on new content and never on a new date.
+# The scratch file is named after the shell, so that makes running side by
+# side never share one.
 define hash
 $(BUILD)/hash/$(1).sha: $(2) FORCE
 	@mkdir -p $$(@D)
-	@sha256sum $(2) > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+	@sha256sum $(2) > $$@.$$$$$$$$; if cmp -s $$@.$$$$$$$$ $$@; then rm $$@.$$$$$$$$; else mv $$@.$$$$$$$$ $$@; fi
 endef
 
 FORCE:

@@ -1,30 +1,37 @@
 #!/usr/bin/env bash
-# The test command: sign-off's function checks at both levels, coverage
-# included, the matcher's flow to its final database and GDS with an
-# equivalence proof of its placed netlist, the early constraint checks of
-# both levels, and the project's own floorplan and cell-list checks.
-# Every step runs; the script fails if any step failed.
+# The test command. Its lanes run side by side, every step runs, and the
+# script fails if any step failed.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-threads="${THREADS:-8}"
-passed=0
-failed=0
-failures=()
+# Sign-off's function runs take THREADS jobs each. The top's starts at once,
+# beside two make lanes of four cores because layout and synthesis pin four,
+# and the matcher's follows the make lanes. THREADS=7 fills fifteen cores.
+threads="${THREADS:-7}"
+lane_threads=4
+steps=build/ci/steps
+rm -rf "$steps"
+mkdir -p "$steps"
 
+# Output, one block at a time
+say() {
+  { flock 9; cat; } 9>> "$steps/output.lock"
+}
+
+# Each step writes its own log, printed whole when the step ends, and a
+# result file: verdict, start and length in seconds
 step() {
   local name="$1"
   shift
-  echo "=== $name: $*"
-  local start=$SECONDS
-  if "$@"; then
-    passed=$((passed + 1))
-    echo "=== $name: passed in $((SECONDS - start)) s"
-  else
-    failed=$((failed + 1))
-    failures+=("$name")
-    echo "=== $name: FAILED in $((SECONDS - start)) s"
-  fi
+  local start=$SECONDS verdict=FAILED
+  echo "=== $name: started at $start s" | say
+  "$@" > "$steps/$name.log" 2>&1 && verdict=passed
+  echo "$verdict $start $((SECONDS - start))" > "$steps/$name.result"
+  { echo "=== $name: $*"; cat "$steps/$name.log"; echo "=== $name: $verdict in $((SECONDS - start)) s"; } | say
+}
+
+passed() {
+  [[ "$(cut -d ' ' -f 1 "$steps/$1.result" 2>/dev/null)" == passed ]]
 }
 
 signoff_only() {
@@ -35,31 +42,83 @@ signoff_only() {
   [[ "$verdict" =~ ^SIGNOFF\ (PARTIAL|PASS|OPEN) ]]
 }
 
-mkdir -p build/ci
+# Every call of make rewrites each hash file that its goals reach, and two
+# makes that rewrite one file at once can lose it or give it a new date,
+# which rebuilds everything after it. Makes that run side by side therefore
+# get the hash files behind targets already built as -o options, and leave
+# them alone.
+built() {
+  make -n "$@" 2>/dev/null | grep -o '[^ ]*/hash/[a-z0-9_]*\.sha' | sort -u | sed -e 's/^/-o /'
+}
+keep_place=()
+keep_views=()
+
+# Checks on the placed matcher, then its GDS and audit once its views are
+# built
+checks_lane() {
+  step matcher-equivalence make "${keep_place[@]}" equivalence-matcher THREADS=$lane_threads
+  step floorplan-targets make "${keep_place[@]}" check-floorplan
+  step floorplan-selftest make "${keep_place[@]}" check-floorplan-selftest
+  step matcher-early make "${keep_place[@]}" early-matcher THREADS=$lane_threads
+
+  while [[ ! -e "$steps/matcher-views.result" ]]; do sleep 5; done
+  keep_views=("${keep_place[@]}")
+  passed matcher-views && keep_views=($(built views-matcher))
+  step matcher-gds make "${keep_views[@]}" gds-matcher
+  step matcher-audit make "${keep_views[@]}" check-audit-matcher
+}
+
+# The matcher's route, ECO and views, then the top's synthesis and early
+# check. Without a placed matcher the lanes would build it side by side, so
+# the steps then run one after the other.
+layout_lane() {
+  step library make lib
+  step audit-selftest make check-audit-selftest
+  step matcher-place make place-matcher THREADS=$lane_threads
+  if ! passed library || ! passed matcher-place; then
+    step matcher-views make views-matcher THREADS=$lane_threads
+    checks_lane
+    step top-early make early-top THREADS=$lane_threads
+    return
+  fi
+
+  keep_place=($(built place-matcher))
+  checks_lane &
+  local checks=$!
+  step matcher-views make "${keep_place[@]}" views-matcher THREADS=$lane_threads
+  if passed matcher-views; then
+    step top-early make $(built views-matcher) early-top THREADS=$lane_threads
+    wait "$checks"
+  else
+    wait "$checks"
+    step top-early make "${keep_place[@]}" early-top THREADS=$lane_threads
+  fi
+}
 
 # Function checks on the RTL
+step top-function signoff_only signoff/tme_top.toml lock,design,bench,mutants,coverage build/ci/top_function &
+top=$!
+layout_lane
 step matcher-function signoff_only signoff/tme_matcher.toml lock,design,bench,mutants,coverage build/ci/matcher_function
-step top-function signoff_only signoff/tme_top.toml lock,design,bench,mutants,coverage build/ci/top_function
+wait "$top"
 
-# Restricted library and its audit check
-step library make lib
-step audit-selftest make check-audit-selftest
-
-# Matcher through global placement, and equivalence of its netlist
-step matcher-place make place-matcher THREADS="$threads"
-step matcher-equivalence make equivalence-matcher THREADS="$threads"
-step floorplan-targets make check-floorplan
-step floorplan-selftest make check-floorplan-selftest
-
-# Early constraint checks on every level, the matcher's route, ECO, views
-# and GDS, and the audit of its final netlist; the top is synthesized
-# against the matcher's final timing views
-step matcher-early make early-matcher
-step matcher-views make views-matcher THREADS="$threads"
-step matcher-gds make gds-matcher
-step matcher-audit make check-audit-matcher
-step top-early make early-top THREADS="$threads"
-
+names=(matcher-function top-function library audit-selftest matcher-place matcher-equivalence
+  floorplan-targets floorplan-selftest matcher-early matcher-views matcher-gds matcher-audit top-early)
+passed=0
+failed=0
+failures=()
+printf '%-22s %-8s %8s %8s\n' step verdict start seconds
+for name in "${names[@]}"; do
+  verdict="not run" start="" length=""
+  [[ -e "$steps/$name.result" ]] && read -r verdict start length < "$steps/$name.result"
+  printf '%-22s %-8s %8s %8s\n' "$name" "$verdict" "$start" "$length"
+  if passed "$name"; then
+    passed=$((passed + 1))
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+  fi
+done
 echo "${failures[*]:+failed steps: ${failures[*]}}"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
