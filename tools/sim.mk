@@ -15,7 +15,7 @@ FOURSTATE_TIMEOUT ?= 300
 fourstate_sim = timeout $(FOURSTATE_TIMEOUT) poppy sim \
 	--threads $(FOURSTATE_THREADS) --build-threads $(FOURSTATE_THREADS) --timescale 1ns/1ps --seed 1 \
 	$(2)/tme_pkg.sv $$(find $(2) -maxdepth 1 -name '*.sv' ! -name tme_pkg.sv | sort) \
-	$$(ls tb/models/*.sv) tb/$(1)_xcheck.sv --top $(1)_xcheck > $(3) 2>&1
+	$$(ls tb/models/*.sv tb/checkers/*.sv) tb/$(1)_xcheck.sv --top $(1)_xcheck > $(3) 2>&1
 
 # A level passes when poppy exits 0 and the bench's last line is its pass line
 check-fourstate:
