@@ -54,6 +54,8 @@ light_checks() {
   step audit-selftest make check-audit-selftest
   step floorplan-targets make check-floorplan check-floorplan-top
   step floorplan-selftest make check-floorplan-selftest
+  step checkers make check-checkers CHECKERS_THREADS=2
+  step checkers-selftest make check-checkers-selftest CHECKERS_THREADS=2
 }
 
 heavy_checks() {
@@ -91,7 +93,7 @@ fi
 
 names=(views signoff-matcher signoff-top scan-shift scan-selftest four-state four-state-selftest
   flat-timing flat-timing-selftest audit audit-selftest floorplan-targets floorplan-selftest
-  handoff-sdc handoff-sdc-selftest views-readback views-readback-selftest)
+  handoff-sdc handoff-sdc-selftest views-readback views-readback-selftest checkers checkers-selftest)
 passed=0
 failed=0
 failures=()
