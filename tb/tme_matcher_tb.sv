@@ -54,6 +54,10 @@ package tme_matcher_tb_pkg;
   localparam int RESET_CYCLES = 16;
   localparam int DRAIN_LIMIT  = 20000;
 
+  // rst is a registered copy of the core reset, so its minimum length is
+  // the core reset's
+  localparam int MIN_RESET_CYCLES = 48;
+
   // The latency is counted from the request bus register to the collector's
   // buffer. The top adds its port register, the dispatcher and the
   // arbitration to this span, so the 11-cycle first-row limit leaves 8 here.
@@ -274,7 +278,7 @@ package tme_matcher_tb_pkg;
       settle_occupancy();
     endtask
 
-    task reset_matcher();
+    task reset_matcher(int cycles = RESET_CYCLES);
       bus.rst <= 1'b1;
       next_edge();
       model.reset();
@@ -284,7 +288,7 @@ package tme_matcher_tb_pkg;
       hdr_spent = 0;
       post_spent = 0;
       settle_occupancy();
-      idle(RESET_CYCLES - 1);
+      idle(cycles - 1);
       bus.rst <= 1'b0;
 
       // The matcher registers rst once more at its pin, so the first request
@@ -1597,7 +1601,7 @@ package tme_matcher_tb_pkg;
         random_traffic(1200, phase % 4 == 0 ? 0 : 15, phase == 5);
         if (seed % 2 == 0 && phase % 4 == 3) begin
           random_traffic(20 + pick(20), 0, 0);
-          reset_matcher();
+          reset_matcher(phase == 7 ? RESET_CYCLES : MIN_RESET_CYCLES);
         end else begin
           drain();
         end

@@ -1489,6 +1489,158 @@ module tme_top_tb;
     drain();
   endtask
 
+  // Status of the models, in the order of the STAT registers
+  function automatic void model_status(output logic [15:0] status [4]);
+    int sums [4];
+    sums = '{0, 0, 0, 0};
+    for (int part = 0; part < 8; part++) begin
+      sums[0] += model[part].overflow_count;
+      sums[1] += model[part].parity_count;
+      sums[2] += model[part].occupancy_prq();
+      sums[3] += model[part].occupancy_umq();
+    end
+    foreach (sums[index])
+      status[index] = 16'(sums[index]);
+  endfunction
+
+  // Core reset of the minimum length that falls a number of ring cycles
+  // after the header of a core-bound write (THRESH_LO or SNAPSHOT). Two
+  // sends wait at hp for the first cycles after the reset, one telling the
+  // ring's threshold from the reset value and one from the value the write
+  // did not leave, and a ring access goes out in the first ring cycle after
+  // rst_n rises: a STAT read, which must be refused while the configuration
+  // is still on its way, or an ID read, which must be taken.
+  task automatic core_reset_in_handshake(logic [7:0] address, logic [15:0] value, int offset,
+                                         bit status_read);
+    bit returned;
+    logic [15:0] back_header;
+    logic [15:0] back_data;
+    logic [31:0] previous;
+    logic [31:0] other;
+    logic [127:0] first_send;
+    longint start_cycle;
+    longint limit;
+    realtime header_time;
+    realtime ready_time;
+    string what;
+    what = $sformatf("core reset %0d ring cycles after a write of register %02h", offset, address);
+    previous = ring_threshold();
+    if (address == REG_THRESH_LO)
+      threshold_change({ring_hi, value});
+    fork
+      begin
+        ring_attempt(ring_header(1, address), value, returned, back_header, back_data);
+        if (!returned)
+          fail({what, ": the write did not come back"});
+        if (address == REG_THRESH_LO && returned && back_header[14]) begin
+          ring_lo = value;
+          ring_value_changed();
+        end else if (address == REG_THRESH_LO) begin
+          threshold_abandon({ring_hi, value});
+        end
+      end
+      begin
+        @(negedge ring_clk);
+        repeat (offset) @(negedge ring_clk);
+        @(negedge clk);
+        rst_n = 0;
+        start_cycle = cycle;
+        generator_running = 0;
+        wait (core_phase == CORE_HELD);
+        flush_drivers = 1;
+        wait (!flush_drivers);
+        if (address == REG_THRESH_LO)
+          nh_queue.push_back(random_header());
+        while (cycle - start_cycle < CORE_RESET_CYCLES - 1)
+          @(negedge clk);
+      end
+    join
+    if (cycle - start_cycle != CORE_RESET_CYCLES - 1)
+      fail($sformatf("%s: the write outlasted the reset", what));
+    other = ring_threshold() == previous ? {ring_hi, value} : previous;
+    first_send = send_word(context_pool[0], length_between(ring_threshold(), THRESHOLD_RESET));
+    hp_queue.push_back(first_send);
+    hp_queue.push_back(send_word(context_pool[1], length_between(ring_threshold(), other)));
+    @(negedge clk);
+    rst_n = 1;
+
+    fork
+      begin
+        @(negedge ring_clk);
+        header_time = $realtime + RING_PERIOD_NS / 2.0;
+        ring_task_time = $realtime;
+        if (status_read)
+          ring_expect(0, REG_STAT_OVERFLOW + 8'(offset % 4), 16'h0, 0, {"STAT read just after a ", what});
+        else
+          ring_expect(0, REG_ID, ID_VALUE, 1, {"ID read just after a ", what});
+      end
+      begin
+        wait_ready(configuration_limit());
+        ready_time = $realtime;
+      end
+    join
+    if (status_read && header_time + period_ns >= ready_time)
+      fail($sformatf("%s: the STAT read reached the node at %0.3f ns, not before the configuration landed (ready at %0.3f ns)",
+                     what, header_time, ready_time));
+    limit = cycle + 20;
+    while (first_post_pending && cycle < limit)
+      @(negedge clk);
+    if (first_post_pending || first_post_word !== first_send)
+      fail({what, ": the send waiting at hp was not the first post accepted after reset"});
+    drain();
+  endtask
+
+  // After a core reset inside a snapshot, SNAPSHOT reads 0 and the STAT
+  // registers hold one whole snapshot, never a mix: the last one, the one
+  // the write asked for, or, where the write lands only after the core's
+  // reset, one of the emptied core. Each round first stores offset + 1
+  // receives and waits the quiet time that makes the asked-for snapshot
+  // exact, so that the candidates differ.
+  task automatic core_reset_in_snapshot(int offset);
+    logic [15:0] held [4];
+    logic [15:0] asked [4];
+    logic [15:0] emptied [4];
+    logic [15:0] read_back [4];
+    bit is_held;
+    bit is_asked;
+    bit is_emptied;
+    string kept;
+    for (int count = 0; count <= offset; count++)
+      hp_queue.push_back(receive_word(context_of_partition(count % 8), 16'h5A00 + 16'(offset),
+                                      32'h5A00_0000 + 32'(offset * 16 + count), 0, 0, random_word()));
+    drain();
+    repeat (STATUS_SETTLE_CYCLES) @(negedge clk);
+    held = last_snapshot;
+    model_status(asked);
+    core_reset_in_handshake(REG_SNAPSHOT, 16'h0001, offset, offset % 2 == 0);
+    model_status(emptied);
+    ring_read_check(REG_SNAPSHOT, 16'h0000, $sformatf("SNAPSHOT after a core reset %0d ring cycles into it", offset));
+    for (int index = 0; index < 4; index++)
+      ring_access(0, REG_STAT_OVERFLOW + 8'(index), 16'h0, read_back[index]);
+    is_held = 1;
+    is_asked = 1;
+    is_emptied = 1;
+    for (int index = 0; index < 4; index++) begin
+      is_held &= read_back[index] === held[index];
+      is_asked &= read_back[index] === asked[index];
+      is_emptied &= read_back[index] === emptied[index];
+    end
+    if (is_held)
+      kept = "the last snapshot";
+    else if (is_asked)
+      kept = "the one asked for";
+    else
+      kept = "the emptied core's";
+    $display("%0.3f ns: STAT after a core reset %0d ring cycles into a snapshot: %s", $realtime, offset, kept);
+    if (!is_held && !is_asked && !is_emptied)
+      fail($sformatf("STAT registers %04h %04h %04h %04h after a core reset %0d ring cycles into a snapshot, not the last snapshot %04h %04h %04h %04h, the one asked for %04h %04h %04h %04h or the emptied core's %04h %04h %04h %04h",
+                     read_back[0], read_back[1], read_back[2], read_back[3], offset, held[0], held[1], held[2],
+                     held[3], asked[0], asked[1], asked[2], asked[3], emptied[0], emptied[1], emptied[2],
+                     emptied[3]));
+    last_snapshot = read_back;
+    snapshot_known = 1;
+  endtask
+
   task automatic test_reset_core();
     logic [15:0] value;
     int rate_before;
@@ -1522,6 +1674,16 @@ module tme_top_tb;
     // the node three or four ring cycles after rst_n falls
     for (int round = 0; round < 8; round++)
       status_read_in_short_reset(REG_STAT_OVERFLOW + 8'(round % 4), 3 + round / 4);
+
+    // Core resets in each ring cycle of a threshold write and of a snapshot
+    for (int offset = 0; offset < 8; offset++)
+      core_reset_in_handshake(REG_THRESH_LO, 16'h0500 + 16'(offset * 16'h0021), offset, offset % 2 == 1);
+    settle_threshold(40);
+    ring_read_check(REG_THRESH_LO, ring_lo, "THRESH_LO after core resets in its writes");
+    check_status();
+    for (int offset = 0; offset < 8; offset++)
+      core_reset_in_snapshot(offset);
+    check_status();
 
     // Long core reset: the ring serves its own registers, refuses the core's
     start_traffic();
@@ -1641,6 +1803,7 @@ module tme_top_tb;
     logic [15:0] back_data;
     logic [127:0] first_send;
     longint limit;
+    longint fall_cycle;
     int rate_before;
     int rate_after;
     int probe_part;
@@ -1655,63 +1818,105 @@ module tme_top_tb;
       start_traffic();
       repeat (300 + random_below(500)) @(negedge clk);
 
-      // Both together, or overlapping in either order
-      @(negedge clk);
-      generator_running = 0;
-      case (round % 3)
-        0: begin
-          rst_n = 0;
-          ring_rst_n = 0;
-        end
-        1: begin
-          rst_n = 0;
-          repeat (3) @(negedge ring_clk);
-          ring_rst_n = 0;
-        end
-        default: begin
-          ring_rst_n = 0;
-          repeat (2) @(negedge ring_clk);
-          rst_n = 0;
-        end
-      endcase
-      ring_lo = THRESHOLD_RESET[15:0];
-      ring_hi = THRESHOLD_RESET[31:16];
-      wait (core_phase == CORE_HELD);
-      thr_core = THRESHOLD_RESET;
-      flush_drivers = 1;
-      wait (!flush_drivers);
-      first_send = send_word(context_pool[0], length_between(32'h0000_0400 + 32'(round * 32'h0123),
-                                                              THRESHOLD_RESET));
-      hp_queue.push_back(first_send);
-      nh_queue.push_back(random_header());
-      repeat (RING_RESET_CYCLES) @(negedge ring_clk);
-
-      // Release in the same or opposite order, with a ring frame in the
-      // first ring cycle afterwards, which must not be taken
-      fork
-        begin
-          @(negedge ring_clk);
-          if (round % 3 == 2)
-            repeat (2) @(negedge ring_clk);
-          ring_rst_n = 1;
-          ring_task_time = $realtime;
-          ring_attempt(ring_header(0, REG_ID), 16'h0000, returned, back_header, back_data);
-          if (returned && back_header[14])
-            fail("a frame in the first ring cycle after reset was acknowledged");
-        end
-        begin
-          @(negedge ring_clk);
-          if (round % 3 == 1)
-            repeat (2) @(negedge ring_clk);
-          rst_n = 1;
-          while (!ring_rst_n) begin
-            @(negedge clk);
-            if (nh_ready || hp_ready)
-              fail("ready rose after the core reset while the ring was still in reset");
+      // Both at their minimum lengths from the same instant. The core is
+      // released first and must keep ready low until the ring is back.
+      if (round == 3) begin
+        @(negedge clk);
+        generator_running = 0;
+        rst_n = 0;
+        ring_rst_n = 0;
+        fall_cycle = cycle;
+        ring_lo = THRESHOLD_RESET[15:0];
+        ring_hi = THRESHOLD_RESET[31:16];
+        fork
+          begin
+            repeat (RING_RESET_CYCLES) @(posedge ring_clk);
+            @(negedge ring_clk);
+            ring_rst_n = 1;
+            ring_task_time = $realtime;
+            ring_attempt(ring_header(0, REG_ID), 16'h0000, returned, back_header, back_data);
+            if (returned && back_header[14])
+              fail("a frame in the first ring cycle after reset was acknowledged");
           end
-          wait_ready(4000);
-        end
-      join
+          begin
+            wait (core_phase == CORE_HELD);
+            thr_core = THRESHOLD_RESET;
+            flush_drivers = 1;
+            wait (!flush_drivers);
+            first_send = send_word(context_pool[0], length_between(32'h0000_0400 + 32'(round * 32'h0123),
+                                                                    THRESHOLD_RESET));
+            hp_queue.push_back(first_send);
+            nh_queue.push_back(random_header());
+            while (cycle - fall_cycle < CORE_RESET_CYCLES)
+              @(negedge clk);
+            rst_n = 1;
+            while (!ring_rst_n) begin
+              @(negedge clk);
+              if (nh_ready || hp_ready)
+                fail("ready rose after a core reset of the minimum length while the ring was still in reset");
+            end
+            wait_ready(4000);
+          end
+        join
+      end else begin
+        // Both together, or overlapping in either order
+        @(negedge clk);
+        generator_running = 0;
+        case (round % 3)
+          0: begin
+            rst_n = 0;
+            ring_rst_n = 0;
+          end
+          1: begin
+            rst_n = 0;
+            repeat (3) @(negedge ring_clk);
+            ring_rst_n = 0;
+          end
+          default: begin
+            ring_rst_n = 0;
+            repeat (2) @(negedge ring_clk);
+            rst_n = 0;
+          end
+        endcase
+        ring_lo = THRESHOLD_RESET[15:0];
+        ring_hi = THRESHOLD_RESET[31:16];
+        wait (core_phase == CORE_HELD);
+        thr_core = THRESHOLD_RESET;
+        flush_drivers = 1;
+        wait (!flush_drivers);
+        first_send = send_word(context_pool[0], length_between(32'h0000_0400 + 32'(round * 32'h0123),
+                                                                THRESHOLD_RESET));
+        hp_queue.push_back(first_send);
+        nh_queue.push_back(random_header());
+        repeat (RING_RESET_CYCLES) @(negedge ring_clk);
+
+        // Release in the same or opposite order, with a ring frame in the
+        // first ring cycle afterwards, which must not be taken
+        fork
+          begin
+            @(negedge ring_clk);
+            if (round % 3 == 2)
+              repeat (2) @(negedge ring_clk);
+            ring_rst_n = 1;
+            ring_task_time = $realtime;
+            ring_attempt(ring_header(0, REG_ID), 16'h0000, returned, back_header, back_data);
+            if (returned && back_header[14])
+              fail("a frame in the first ring cycle after reset was acknowledged");
+          end
+          begin
+            @(negedge ring_clk);
+            if (round % 3 == 1)
+              repeat (2) @(negedge ring_clk);
+            rst_n = 1;
+            while (!ring_rst_n) begin
+              @(negedge clk);
+              if (nh_ready || hp_ready)
+                fail("ready rose after the core reset while the ring was still in reset");
+            end
+            wait_ready(4000);
+          end
+        join
+      end
       limit = cycle + 20;
       while (first_post_pending && cycle < limit)
         @(negedge clk);
@@ -2551,11 +2756,28 @@ module tme_top_tb;
       end
     join_none
 
-    // Power-up: both resets, longer than either minimum
-    repeat (RING_RESET_CYCLES + 4) @(negedge ring_clk);
-    @(negedge clk);
-    rst_n = 1;
-    ring_rst_n = 1;
+    // Power-up: both resets low from the start, each released after its
+    // minimum length. The core comes out first and must wait for the ring.
+    fork
+      begin
+        repeat (CORE_RESET_CYCLES) @(posedge clk);
+        @(negedge clk);
+        rst_n = 1;
+      end
+      begin
+        repeat (RING_RESET_CYCLES) @(posedge ring_clk);
+        @(negedge ring_clk);
+        ring_rst_n = 1;
+      end
+      begin
+        wait (rst_n);
+        while (!ring_rst_n) begin
+          @(negedge clk);
+          if (nh_ready || hp_ready)
+            fail("ready rose at power-up while the ring was still in reset");
+        end
+      end
+    join
     ring_task_time = -1.0;
     wait_ready(4000);
 
