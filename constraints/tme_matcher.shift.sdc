@@ -6,8 +6,9 @@ set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
 # Scan enable
-# Shift mode: every flop takes its scan input
-set_case_analysis 1 [get_ports scan_en]
+# Left free and timed as an input, so that its change before and after
+# capture reaches every scan flop and clock gate within the shift period.
+# Every flop's scan and functional inputs are then timed at 100 MHz.
 
 # Drivers and loads
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]

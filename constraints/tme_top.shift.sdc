@@ -8,8 +8,9 @@ set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
 # Scan enable
-# Shift mode: every flop takes its scan input
-set_case_analysis 1 [get_ports scan_en]
+# Left free and timed as an input, so that its change before and after
+# capture reaches every scan flop and clock gate within the shift period.
+# Every flop's scan and functional inputs are then timed at 100 MHz.
 
 # Drivers and loads
 # The host queue block loads hp_ready and the completion port with 10 fF.
@@ -43,6 +44,11 @@ set ring_inputs {ring_in_valid ring_in_data[*] scan_in[19]}
 set ring_outputs {ring_out_valid ring_out_data[*] scan_out[19]}
 set_input_delay {*}$ring -max 4000 [get_ports $ring_inputs]
 set_input_delay {*}$ring -min 0 [get_ports $ring_inputs]
+
+# scan_en also reaches the ring node's scan flops, so it has the 4 ns on
+# ring_clk as well
+set_input_delay {*}$ring -max 4000 -add_delay [get_ports scan_en]
+set_input_delay {*}$ring -min 0 -add_delay [get_ports scan_en]
 set_output_delay {*}$ring -max 4000 [get_ports $ring_outputs]
 set_output_delay {*}$ring -min 0 [get_ports $ring_outputs]
 
@@ -56,6 +62,13 @@ set_max_delay -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks 
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 # No hold check between the unrelated clocks, ring to core
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
+# scan_en is timed into each domain against that domain's clock alone. Its
+# arrival on the other clock makes no crossing, since no register of one
+# domain launches it, and the crossing bound would time the tester's 4 ns
+# against one core period.
+set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks ring_clk]
+# The same, ring_clk's arrival into the core's flops
+set_false_path -from [get_clocks ring_clk] -through [get_ports scan_en] -to [get_clocks clk]
 
 # Asynchronous resets
 set_input_delay {*}$core 0 [get_ports rst_n]

@@ -357,6 +357,45 @@ buses of the north-row matchers run on M6 and M7 over the south-row
 matchers and drop to their M5 pins in the row channel. The top routes on M1
 to M7, and M8 and M9 carry power.
 
+Repeaters
+~~~~~~~~~
+
+Most of the top's placed cells are repeaters. ``make report-repeaters``
+follows every buffer tree from its driver to the pins it finally reaches,
+and sorts the trees by what they connect. Reach is the largest Manhattan
+distance from the driver to one of those pins.
+
+.. table:: Repeaters of the placed top (run r14)
+
+   ================  =====  =========  ============  ========  ==========  ==================
+   class             nets   repeaters  south strip   channels  mean reach  repeaters / 100 um
+   ================  =====  =========  ============  ========  ==========  ==================
+   request buses     1,542  4,552      3,466         1,086     240 um      1.23
+   completion buses  1,077  4,015      1,235         2,780     420 um      0.89
+   input ports       35     40         17            23        111 um      1.03
+   output ports      279    324        304           19        77 um       1.52
+   scan enable       1      285        262           23        619 um      46
+   high fanout       59     262        257           5         110 um      4.0
+   strip logic       1,724  3,288      2,382         712       107 um      1.78
+   total                    12,766     7,923         4,648
+   ================  =====  =========  ============  ========  ==========  ==================
+
+The count fits the wire lengths. On the kit's average signal wire (32
+ohm/um and 0.17 fF/um) a small buffer reaches the 320 ps slew limit at
+about 200 um, and the delay-optimal spacing of repeaters is near 30 um. The
+buses get one repeater every 80 um (request) to 110 um (completion), which
+lies between the two, so repair buffers them to meet the 550 ps budgets and
+no further. The north-row buses account for most of the repeaters in the
+channels. The routed top has about 28,000 repeaters, of which about 11,800
+are hold delay cells that the ECO adds on short paths in the strip.
+
+Two changes could save repeaters. Long buses on M6 and M7 (12 ohm/um)
+would need about 40% fewer repeaters, but the router takes one layer range
+for every signal net and one for clocks, so the buses can't be held to
+those layers alone. Repeater sites in the channels are already used: the
+channels carry soft blockages that keep logic out and let repair place
+buffers there. Neither change was tried.
+
 
 Clocks
 ======
@@ -482,7 +521,9 @@ Scan and clock gating
 
 Every flop is a scan flop, the synchronizer stages included, with chains per
 clock domain. No chain ends on a synchronizer's first stage. Shift runs at
-100 MHz on both clocks with ``scan_en`` = 1 (mode ``shift``).
+100 MHz on both clocks with ``scan_en`` = 1. Mode ``shift`` times that clock
+with ``scan_en`` left free, so that its change into and out of capture is
+timed as well as the shift itself.
 
 .. table:: Scan chains at the top ports
 
@@ -504,6 +545,112 @@ The lengths are those of the placed netlists (run r05).
 ``scan_en``) gates the row registers, the valid-bit row groups, the FIFOs and
 buffers, the request bus registers, the counters, and each SRAM's clock,
 which runs only on cycles that access it. In shift every gate is open.
+
+Scan enable distribution
+------------------------
+
+At each level ``scan_en`` reaches its sinks through a buffer tree that the
+placement stage builds once the cells are legal. The sinks are the SE pins
+of the scan flops and the test enables of the clock gates, and at the top
+also the eight matchers' ``scan_en`` pins. The tree replaces the one that
+repair builds on the way, and its buffers take free sites, so the
+functional placement stays as repair and annealing left it.
+
+The sinks are first sorted into regions. Within a region they are cut
+across the longer side of their box into groups of at most 24 sinks that
+span at most 30 um, and each group gets a leaf buffer on the free site
+nearest its centroid. The leaves of a region are joined twelve at a time
+under branch buffers, level by level, up to one head, and a trunk buffer
+beside the pin drives the heads. A connection longer than 100 um gets a
+repeater every 100 um, along x first and then along y, so a trunk runs
+along the south strip and then up the channel that it feeds. At the top
+the path along y first is taken where the other one would cross the
+matchers. In the matcher the tree's buffers keep out of the soft keep-outs
+(the SRAMs' hold room and the foot of the inner columns), and at the top
+they may stand in the channels, whose keep-outs are for logic only. At the
+top a leaf also joins its sinks' placement group, such as the ring node's,
+and a buffer with no free site within 5 um is put on its point and
+legalized, because the ring node's rows are full and its leaves had ended
+20 um away in the centre channel. The tree's cells and nets are
+dont_touch, so later repair leaves them as built.
+
+.. table:: Regions of the scan enable tree
+
+   =======  ==============================================  ==========  =======
+   level    region                                          sinks       levels
+   =======  ==============================================  ==========  =======
+   matcher  PRQ channel, between the PRQ columns            4,397       3
+   matcher  UMQ channel                                     4,136       3
+   matcher  south strip, below the columns                  362         3
+   matcher  clock gates of the PRQ side, UMQ side, strip    29, 36, 2   2, 3, 2
+   top      the matchers' ``scan_en`` pins                  8           2
+   top      south strip, flops and clock gates              9,723       4
+   top      north strip, the ring node                      181         2
+   =======  ==============================================  ==========  =======
+
+The clock gates have regions of their own on each side. A branch that
+joined the gates of both list channels crossed the inner columns and
+overflowed the passage between their SRAMs in the global route.
+
+The bounds follow from the slew. The library's limit is 320 ps, and every
+pin of the tree is held to half of that at SS, 160 ps, which leaves room for
+the wire's own resistance and for slower input slews deep in the tree. The
+leaf cell, BUFx6f_ASAP7_75t_R, gives 116 ps into 46 fF and 227 ps into
+92 fF at SS, about 2.4 ps per fF, so 160 ps allows about 63 fF. A scan
+flop's SE pin is 1.02 fF, a clock gate's 0.40 fF, and a group of flops
+within 30 um has about 1.5 um of wire a sink at 0.17 fF/um, so a leaf could
+drive about 63 / 1.28 = 49 sinks. The bound is 24, because with 40 the
+matcher's global route overflowed by three gcell edges in the list
+channels, and with 24 by none. A full leaf then carries about 31 fF, or
+about 85 ps. Branches, the trunk and the repeaters are
+BUFx12f_ASAP7_75t_R, about 1.3 ps per fF at SS. Twelve buffer inputs of at
+most 2.2 fF and 100 um of wire (17 fF) make about 43 fF, or about 70 ps
+before the wire's own delay.
+
+The budget follows from mode ``shift``. There ``scan_en`` arrives 4 ns after
+the clock edge at the top's pin, which is that mode's port budget, and must
+settle at every sink before the next edge less the setup uncertainty of
+30 ps and the SE setup time (at most 61 ps at SS). That leaves
+10,000 - 4,000 - 30 - 61 = 5,909 ps for both trees together. Each level is
+given 1,000 ps from its pin to every sink at SS, so the two levels use at
+most 2,000 ps of it. Hold in the same mode is checked at FF against the SE
+hold time, up to 60 ps with slow slews, which the tree's shortest path
+covers. The placement stage measures the insertion delay and slew of every
+sink, and stops if a sink misses 1,000 ps or 160 ps, if a net has more loads
+than its bound (24 on a leaf, 12 above it, one on the pin's net), or if a
+sink of ``scan_en`` is not on the tree. It first runs the check on figures
+with one sink planted over the budget, which must fail.
+
+.. table:: Scan enable tree on the final databases (run r13)
+
+   =======  ========  ======  =========  =========  =========  ======  =====
+   level    tree      corner  insertion  insertion  slew,      fanout  depth
+                              worst      best       worst
+   =======  ========  ======  =========  =========  =========  ======  =====
+   matcher  repair's  SS      1,938 ps   48 ps      320 ps     97      1-18
+   matcher  repair's  FF      989 ps     24 ps      200 ps     97      1-18
+   matcher  planned   SS      442 ps     194 ps     134 ps     24      4-7
+   matcher  planned   FF      265 ps     117 ps     111 ps     24      4-7
+   top      repair's  SS      1,572 ps   78 ps      240 ps     67      1-13
+   top      repair's  FF      775 ps     43 ps      156 ps     67      1-13
+   top      planned   SS      492 ps     225 ps     263 ps     24      5-8
+   top      planned   FF      305 ps     133 ps     213 ps     24      5-8
+   =======  ========  ======  =========  =========  =========  ======  =====
+
+The figures are on extracted wires, and depth counts cells from the pin.
+The top's insertion ends at the matchers' pins, where each matcher's own
+tree begins, so the path from the top's pin to a matcher's flop takes
+less than 492 + 442 = 934 ps of the 5,909 ps. The rows of repair's tree are the same level's layout built
+without the planned tree. At the top the clock stage moves some clock gates
+up to 141 um after the tree is built, so 50 sinks of leaves that hold such
+a gate end between 160 and 263 ps at SS, under the library's limit but over
+the tree's own. The same gate read 240 ps on repair's tree.
+
+In mode ``shift`` the paths from ``scan_en`` had 5,198 ps of setup slack at
+SS at the top and 5,290 ps in the matcher, and 55 ps and 86 ps of hold
+slack at FF, in the flow's timing of that mode on the final databases.
+Sign-off's own run of the matcher read 5,510 ps of setup slack at SS in
+that mode.
 
 
 Power and IR drop
@@ -613,10 +760,53 @@ So every matcher input arrives 550 ps after the clock edge and every matcher
 output must be stable 550 ps before it. The matcher side has no long wire,
 since its pins sit on the south edge next to the south strip's flops, and
 it needs only a flop at each pin. The 40 ps between the estimate and the
-budget covers OCV and detours. The two levels must also be timed together
-after routing, since sign-off times each level alone, and no script does
-this yet. In mode
-``shift`` the matcher's ports have 4 ns, as at the top.
+budget covers OCV and detours. In mode ``shift`` the matcher's ports have
+4 ns, as at the top.
+
+Hierarchical against flat timing
+--------------------------------
+
+Sign-off times the top with each matcher as its timing model, whose checks
+and clock-to-output delays count from the matcher's ``clk`` pin and include
+the matcher's clock tree. ``make flat-timing`` links both netlists with
+their parasitics. Both must pass, and their figures differ for three
+reasons.
+
+* Paths between two registers of one matcher exist only in the flat view
+  and in the matcher's own sign-off. The worst flat setup path is normally
+  one of them, so the die's flat figure is the matcher's. In r11 the top
+  read +51.8 ps and flat timing +8.1 ps for this reason (run r12).
+* At a matcher pin the model's slack may exceed flat slack by at most
+  8 ps, at SS and FF, for setup and hold, on every register path through
+  the pin. Flat timing checks this pin by pin, with both views on the same
+  extraction. The model lumps the top's wire into a pin load where flat
+  timing joins it to the matcher's net, which leaves a few ps either way
+  (-6.7 to +6.3 ps in r12). The 8 ps stay under the 10 ps hold margin of
+  the top's repair.
+* Port paths are timed against the mean clock arrival at the registers.
+  The flat view counts the matchers' registers in that mean, and reads
+  port slack up to 14 ps lower at FF (33 ps on the scan chains). Only
+  sign-off's figure judges the port budgets.
+
+The model carries the extraction it is written from. It is written from
+the layout flow's extraction, whose matcher paths read about 5% slower than
+sign-off's, and against flat timing on sign-off's parasitics it was up to
+26 ps optimistic for hold, at pins with at least 75 ps of hold slack
+(r12). Written from sign-off's extraction it would match within 11 ps,
+but that extraction exists only after the matcher's sign-off run.
+
+Over the die, register clocks spread by 88.4 ps at SS (r11, r12), while
+the top's skew limit covers only the top's own registers (41 ps). After
+routing, the north-row matchers are clocked 54 to 66 ps before the top's
+mean and the south row 4 to 16 ps before, although the tree stage had
+balanced every matcher to within 8 to 18 ps on estimated wires. Every
+boundary path sees this offset: a bus into a north-row matcher loses it
+for setup, and a bus out of it loses it for hold. The 550 ps budgets assume
+one edge at both ends and don't cover it, but the top's sign-off does,
+because the model counts from the ``clk`` pin. The worst bus arrives at
+``u_matcher_6`` 738 ps after the mean edge of that matcher's registers and
+meets by 55.7 ps only because the matcher's side takes 249 of its 562.8 ps.
+A matcher that used its whole input budget would fail at the top.
 
 
 Verification
@@ -673,7 +863,7 @@ matcher testbench (``murphi_inflight_parity``, ``murphi_freed_row``,
    ``+test=drain``                 both lists drained at once, rate reported against one per
                                    cycle
    ``+test=random +seed=1``,       random keys, wildcards, offsets and credit returns against
-   ``+test=random +seed=2``        the model, with resets in the second seed
+   ``+test=random +seed=2``        the model, with resets of 16 and 48 cycles in the second seed
    ==============================  ===========================================================
 
 .. table:: Top testbench runs
@@ -689,13 +879,14 @@ matcher testbench (``murphi_inflight_parity``, ``murphi_freed_row``,
    ``+test=reset_core``            core resets of 48 cycles in mid-traffic from a random state,
                                    first transfer and first send after each, ``STAT_*`` reads
                                    three and four ring cycles into such a reset, which must not
-                                   be acknowledged, and every register access in a long core
-                                   reset
+                                   be acknowledged, core resets in each ring cycle of a
+                                   threshold write and of a snapshot, and every register access
+                                   in a long core reset
    ``+test=reset_ring``            ring reset at its minimum length in mid-frame and in each
                                    cycle of a handshake, first frame after it, the resent
                                    threshold
-   ``+test=reset_both``            both resets together and overlapping, first access after
-                                   each
+   ``+test=reset_both``            both resets together, at their minimum lengths and longer,
+                                   and overlapping, first access after each
    ``+test=threshold``             threshold writes through the ring in mid-traffic: old before
                                    the acknowledge, new after landing, never old after new
    ``+test=parity``                injection through the ring, damaged entries beside a match in
@@ -728,3 +919,155 @@ check-scan``). The flat timing of the whole die (``make flat-timing``)
 links the top with eight matcher netlists and their parasitics and times
 both modes at SS and FF, with the paths across the partition boundaries
 reported apart.
+
+Bound checkers
+--------------
+
+The internal assertions of the FIFOs, the lists and the matcher's
+completion queue are kept outside the RTL as checker modules in tb/checkers,
+attached with ``bind``, together with two checkers of rules stated here.
+Every gated clock must stay low in a cycle whose enable and ``scan_en`` were
+low, and every access to a list's five SRAMs must go to the address of its
+list row. Each checker judges nothing before it has seen its module's first
+reset, so a run from a random start is not failed before reset acts. They
+run in the project's own simulations of every run of both testbenches on
+the RTL (``make check-checkers``) and in the four-state runs, and ``make
+check-checkers-selftest`` shows each one fire on a planted fault.
+
+Sign-off's configuration can't list them. Its design check counts any
+``bind`` in the bench's files as the bench reaching inside the design, and
+its mutant run simulates the RTL flattened, where no module is left to bind
+to. Sign-off's bench, gatesim and mutant figures are therefore made without
+the checkers. The three top mutants that they catch (a clock gate's test
+enable stuck at 1, and an address bit inverted at a key and at a descriptor
+SRAM) remain survivors in sign-off's mutant run.
+
+Mutant survivors
+----------------
+
+Three mutants of the matcher's sign-off draw survive every run, all in
+``tme_list``: ``walk_active`` stuck at 1 in the PRQ's ``take_walk``,
+``~compact_active`` stuck at 1 in the UMQ's ``walk_start``, and the
+equal-row term of ``range_wraps`` inverted where the PRQ forms the wrap
+flag of the search range after a compaction. As far as the RTL shows, none
+of them changes what the specification fixes at the ports, so each is
+answered by a proof rather than a test
+(``checks/proofs/mutant_proofs.sh OUT_DIR``).
+
+A proof works on a copy of the matcher in which every clock gate has become
+an enable of its flops and the SRAMs return free read data, with
+``scan_en`` held low. A property bound into both lists states that the
+mutated expression equals the original in every state reached after a
+reset, and PDR must prove it. Where it holds, the mutant goes through
+exactly the original's states. The wrap flag is checked through a shadow
+flag that follows the mutant's rules and feeds a second row search over the
+same rows and range, and the two searches must agree wherever the list uses
+the result. With ``selftest`` as second argument, the script replaces each
+mutated form by one that does change the matcher (each of them fails the
+matcher's walk run), and bounded model checking must find the
+counterexample. It also feeds the gate conversion a gate it cannot read,
+which must stop it.
+
+The ``take_walk`` mutant is proved: a walked row holds candidates only
+while its walk is active. The other two stay survivors, and the script
+fails on them. PDR did not decide them within 15 minutes, because their
+invariants reach across the matcher. A UMQ compaction runs only while the
+header that started it waits for its append with its PRQ miss unchanged,
+so the post behind it cannot search, and the wrap flag after a compaction
+is read only over rows that hold no entry, which ties the valid bits of
+all 256 rows to the ring pointers.
+
+Reset cases
+-----------
+
+Every top run starts with both resets low from time zero and releases
+each after exactly its minimum length, ``rst_n`` after 48 ``clk`` cycles
+and ``ring_rst_n`` after 8 ``ring_clk`` cycles, so the core comes out first
+and must hold ``nh_ready`` and ``hp_ready`` low until the ring is back and
+the configuration has landed. The matcher's ``rst`` is a registered copy of
+the core reset and has the same minimum of 48 cycles. Its bench resets for
+16 cycles in most places, which is shorter than the minimum and asks more
+of the design.
+
+The RTL runs start from zeros. Sign-off's ``gatesim`` check repeats every
+run of both benches on the synthesized and the final netlists, from three
+random start states and from all ones, so every case below also runs on the
+netlists, and the start-up reset is then taken from a random state. The
+four-state check starts the RTL from X but applies only a start-up reset,
+and the scan shift runs hold both resets inactive. In the table the core
+reset is ``rst_n``, the ring reset ``ring_rst_n`` and the matcher reset
+``rst``, and a reset in a transfer falls in each ring cycle of it in turn.
+
+.. table:: Reset cases and the runs that cover them
+
+   ================================  ======================  ==================================================  ========
+   case                              run                     what it checks                                      netlists
+   ================================  ======================  ==================================================  ========
+   core reset alone, mid-traffic     top ``reset_core``      four resets with traffic and back-pressure          yes
+                                                             running: ready low from the third edge,
+                                                             ``sh_valid`` and ``cpl_valid`` low from the
+                                                             fourth, nothing from before the reset comes out,
+                                                             ``STAT_*`` hold the last snapshot, full rate
+                                                             afterwards
+   ring reset alone, mid-traffic     top ``reset_ring``      three resets with traffic running: the core keeps   yes
+                                                             matching, the registers return to their reset
+                                                             values and the reset threshold reaches the core
+   matcher reset alone, mid-traffic  matcher ``basic``,      requests and completions in flight, a whole-list    yes
+                                     ``walk``, ``compact``,  walk and a compaction cut by the reset: outputs
+                                     ``random +seed=2``      quiet and occupancy zero in reset, then an empty
+                                                             matcher
+   first access after core reset     top ``reset_core``,     a header and a send wait at the ports through the   yes
+                                     ``reset_both``          reset, and the send must be the first post
+                                                             accepted and use the ring's threshold. A
+                                                             ``STAT_*`` read whose header reaches the node in
+                                                             the first ring cycle after ``rst_n`` rises is
+                                                             refused, and an ``ID`` read there is taken
+   first access after ring reset     top ``reset_ring``,     a frame driven in the first ring cycle after the    yes
+                                     ``reset_both``,         release is dropped, unacknowledged, and the
+                                     ``ring_cut``            retried write is taken. A frame that arrives
+                                                             during the release is never decoded from its
+                                                             middle
+   first access after matcher reset  every matcher run       the first request arrives in the first cycle in     yes
+                                                             which the matcher's input register has left reset
+   core reset at minimum, alone      top ``reset_core``      every core reset of the run but the long one is 48  yes
+                                                             cycles, eight of them with a ``STAT_*`` read three
+                                                             or four ring cycles in, which is refused
+   ring reset at minimum, alone      top ``reset_ring``,     every ring reset is 8 cycles                        yes
+                                     ``ring_cut``
+   matcher reset at minimum, alone   matcher                 two resets of 48 cycles in mid-traffic              yes
+                                     ``random +seed=2``
+   both at minimum, together         every top run,          both fall at the same instant and rise after their  yes
+                                     ``reset_both``          minimums. ``reset_both`` does it once more in
+                                                             mid-traffic with a first send and a frame in the
+                                                             first ring cycle afterwards
+   both overlapping                  top ``reset_both``      core first or ring first, released in either order  yes
+   random start state                every run               the start-up reset, on the netlists only            yes
+   ring reset in a write transfer    top ``reset_ring``      16 offsets of a ``THRESH_LO`` write: the threshold  yes
+                                                             lands whole or not at all, and returns to its
+                                                             reset value
+   ring reset in a status transfer   top ``reset_ring``      12 offsets of a ``SNAPSHOT`` write: the next        yes
+                                                             snapshot equals the models
+   core reset in a write transfer    top ``reset_core``      the reset falls 0 to 7 ring cycles after the        yes
+                                                             header of a ``THRESH_LO`` write, and the first
+                                                             sends afterwards use what the ring holds, whether
+                                                             the write was taken or not
+   core reset in a status transfer   top ``reset_core``      the reset falls 0 to 7 ring cycles after the        yes
+                                                             header of a ``SNAPSHOT`` write. ``SNAPSHOT`` reads
+                                                             0 afterwards and ``STAT_*`` hold one whole
+                                                             snapshot, the last one, the one asked for or the
+                                                             emptied core's
+   ring reset around a frame         top ``ring_cut``        from five ring cycles before a frame's header to    yes
+                                                             two after it, and released while a frame arrives
+   ================================  ======================  ==================================================  ========
+
+The third outcome of a cut snapshot is easy to miss. A ``SNAPSHOT``
+write that the node takes just before it sees the core in reset stays on
+the core-bound channel, lands when the core leaves reset, and reports the
+emptied core.
+
+Two cases are not covered. No run applies a ring reset in each cycle of
+the configuration message that follows a core reset, although
+``reset_both`` overlaps the two resets by two and three ring cycles. And no
+matcher run sends a request in the cycle in which ``rst`` falls, which the
+specification leaves open, since the top sends nothing until the
+configuration has landed.

@@ -31,10 +31,48 @@ estimate_parasitics -placement
 repair_design -case_ports
 repair_timing -setup
 detailed_placement
+
+# Scan enable tree on the legal places, in place of the one that repair
+# built, by region: each list's channel between its SRAM columns, the south
+# strip below them, and the clock gates of each. The gates are split by
+# side, because a branch that joined gates of both channels crossed the
+# inner columns and overflowed the passage between their SRAMs in the
+# global route. Its buffers take free sites, so that no other cell moves,
+# and its nets are dont_touch, so that later repair leaves them alone.
+# Built before the last repair, it moved the functional placement, and
+# each of five such placements overflowed the global route by one or two
+# gcell edges.
+source $flow_dir/common/scan_enable.tcl
+set prq_east 0.0
+set umq_west inf
+set column_foot inf
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  set column_foot [expr {min($column_foot, [microns [$box yMin]])}]
+  if {[string match u_prq.* [$inst getName]]} {
+    set prq_east [expr {max($prq_east, [microns [$box xMax]])}]
+  } else {
+    set umq_west [expr {min($umq_west, [microns [$box xMin]])}]
+  }
+}
+set middle [expr {($prq_east + $umq_west) / 2}]
+set prq_side "\$y > $column_foot && \$x < $middle"
+set umq_side "\$y > $column_foot"
+build_scan_enable_tree scan_en [list \
+  prq_gates "\$kind eq {gate} && $prq_side" \
+  umq_gates "\$kind eq {gate} && $umq_side" \
+  strip_gates {$kind eq "gate"} \
+  prq_channel $prq_side \
+  umq_channel $umq_side \
+  south_strip 1]
+connect_supplies
+
 check_placement
 
 check_macros
 check_supplies
 check_constrained
 report_stage_timing 3_place
+check_scan_enable_tree scan_en placement
 save_stage 3_place 1

@@ -73,10 +73,42 @@ estimate_parasitics -placement
 repair_design -case_ports
 repair_timing -setup
 detailed_placement
+
+# Scan enable tree on the legal places, in place of the one that repair
+# built, by region: the eight matchers' pins, the top's own flops and clock
+# gates in the south and north strips, and whatever lies in the channels.
+# As in the matcher, its buffers take free sites and its nets are
+# dont_touch, so that the functional placement stays as it is and later
+# repair leaves the tree alone. Its repeaters may stand in the channels,
+# whose soft blockages keep only logic out. The legalizer kept the leaves
+# of the ring node's flops out of the node's region, 20 um away at the top
+# of the centre channel, and their nets overflowed the north strip's lower
+# edge in the global route. A leaf therefore joins its sinks' placement
+# group, and a buffer with no free site within 5 um goes where it belongs
+# and is legalized.
+source $flow_dir/common/scan_enable.tcl
+set row_foot inf
+set row_head 0.0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  set row_foot [expr {min($row_foot, [microns [$box yMin]])}]
+  set row_head [expr {max($row_head, [microns [$box yMax]])}]
+}
+build_scan_enable_tree scan_en [list \
+  matchers {$kind eq "block"} \
+  south_strip "\$y < $row_foot" \
+  north_strip "\$y > $row_head" \
+  channels 1] 0 5.0 1
+connect_supplies
+
+# The free sites take no account of the collector's padding either
+detailed_placement
 check_placement
 
 check_macros
 check_supplies
 check_constrained
 report_stage_timing 3_place
+check_scan_enable_tree scan_en placement
 save_stage 3_place 1
