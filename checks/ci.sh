@@ -66,6 +66,8 @@ checks_lane() {
   passed matcher-views && keep_views=($(built views-matcher))
   step matcher-gds make "${keep_views[@]}" gds-matcher
   step matcher-audit make "${keep_views[@]}" check-audit-matcher
+  step checkers make check-checkers CHECKERS_THREADS=$lane_threads
+  step checkers-selftest make check-checkers-selftest CHECKERS_THREADS=$lane_threads
 }
 
 # The matcher's route, ECO and views, then the top's synthesis and early
@@ -103,7 +105,8 @@ step matcher-function signoff_only signoff/tme_matcher.toml lock,design,bench,mu
 wait "$top"
 
 names=(matcher-function top-function library audit-selftest matcher-place matcher-equivalence
-  floorplan-targets floorplan-selftest matcher-early matcher-views matcher-gds matcher-audit top-early)
+  floorplan-targets floorplan-selftest matcher-early matcher-views matcher-gds matcher-audit top-early
+  checkers checkers-selftest)
 passed=0
 failed=0
 failures=()
