@@ -35,6 +35,10 @@ it with ``--record``.
    r10   tme_top      rebuilt, flat timing         +8.1       0        +3.9    0         \-     flat timing PASS
    r11   tme_top      new grid, whole sign-off     +51.8      0        +9.6    0         0      1.46% IR, SIGNOFF PASS
    r11   tme_top      flat timing                  +8.1       0        +9.1    0         \-     flat timing PASS
+   r12   both         model against flat timing    +8.1       0        +9.1    \-        \-     model within 8 ps of flat
+   r13   tme_matcher  scan enable tree, sign-off    +14.2      0        +13.4   0         \-     slack, electrical PASS
+   r13   tme_top      scan enable tree, final       +64.4      0        +10.3   0         0      flow report
+   r14   tme_top      strip stacks, final (trial)   +9.5       0        +11.7   0         0      flow report
    ====  ===========  ===========================  =========  =======  ======  ========  =====  ==========================
 
 The pictures tme_matcher_place.png and tme_top_place.png are of the r07
