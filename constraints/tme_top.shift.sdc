@@ -8,9 +8,8 @@ set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
 # Scan enable
-# Left free and timed as an input, so that its change before and after
-# capture reaches every scan flop and clock gate within the shift period.
-# Every flop's scan and functional inputs are then timed at 100 MHz.
+# Left free, so that every flop's scan and functional inputs are timed at
+# 100 MHz. Its bound is below, with the resets'.
 
 # Drivers and loads
 # The host queue block loads hp_ready and the completion port with 10 fF.
@@ -29,7 +28,7 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set ring [at_mean_arrival ring_clk]
 
-set core_inputs {scan_en nh_valid nh_data[*] sh_ready hp_valid hp_data[*] cpl_ready}
+set core_inputs {nh_valid nh_data[*] sh_ready hp_valid hp_data[*] cpl_ready}
 set core_outputs {nh_ready sh_valid sh_data[*] hp_ready cpl_valid cpl_data[*]}
 for {set chain 0} {$chain < 19} {incr chain} {
     lappend core_inputs "scan_in\[$chain\]"
@@ -45,10 +44,6 @@ set ring_outputs {ring_out_valid ring_out_data[*] scan_out[19]}
 set_input_delay {*}$ring -max 4000 [get_ports $ring_inputs]
 set_input_delay {*}$ring -min 0 [get_ports $ring_inputs]
 
-# scan_en also reaches the ring node's scan flops, so it has the 4 ns on
-# ring_clk as well
-set_input_delay {*}$ring -max 4000 -add_delay [get_ports scan_en]
-set_input_delay {*}$ring -min 0 -add_delay [get_ports scan_en]
 set_output_delay {*}$ring -max 4000 [get_ports $ring_outputs]
 set_output_delay {*}$ring -min 0 [get_ports $ring_outputs]
 
@@ -62,13 +57,13 @@ set_max_delay -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks 
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 # No hold check between the unrelated clocks, ring to core
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
-# scan_en is timed into each domain against that domain's clock alone. Its
-# arrival on the other clock makes no crossing, since no register of one
-# domain launches it, and the crossing bound would time the tester's 4 ns
-# against one core period.
-set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks ring_clk]
-# The same, ring_clk's arrival into the core's flops
-set_false_path -from [get_clocks ring_clk] -through [get_ports scan_en] -to [get_clocks clk]
+
+# Scan enable into both domains
+# scan_en reaches the flops and clock gates of both clocks, so it is bound
+# from the pin like the resets, to one core period at every sink of either
+# clock, inside the matchers too.
+set_input_delay {*}$core 0 [get_ports scan_en]
+set_max_delay -ignore_clock_latency -from [get_ports scan_en] 1142.8
 
 # Asynchronous resets
 set_input_delay {*}$core 0 [get_ports rst_n]

@@ -607,13 +607,14 @@ BUFx12f_ASAP7_75t_R, about 1.3 ps per fF at SS. Twelve buffer inputs of at
 most 2.2 fF and 100 um of wire (17 fF) make about 43 fF, or about 70 ps
 before the wire's own delay.
 
-The budget follows from mode ``shift``. There ``scan_en`` arrives 4 ns after
-the clock edge at the top's pin, which is that mode's port budget, and must
-settle at every sink before the next edge less the setup uncertainty of
-30 ps and the SE setup time (at most 61 ps at SS). That leaves
-10,000 - 4,000 - 30 - 61 = 5,909 ps for both trees together. Each level is
-given 1,000 ps from its pin to every sink at SS, so the two levels use at
-most 2,000 ps of it. Hold in the same mode is checked at FF against the SE
+The budget follows from mode ``shift``. At the top ``scan_en`` reaches the
+flops and clock gates of both clocks, so it is bound from its pin like the
+resets, and sign-off's limits allow no bound above one core period:
+every sink of either clock, inside the matchers too, must settle within
+1,142.8 ps of the pin, less the SE setup time (at most 61 ps at SS). Each
+level's tree is given 1,000 ps from its own pin at SS, and the two trees in
+series must stay within the 1,142.8 ps. In the matcher alone ``scan_en``
+is an input with the mode's 4 ns port budget. Hold in the same mode is checked at FF against the SE
 hold time, up to 60 ps with slow slews, which the tree's shortest path
 covers. The placement stage measures the insertion delay and slew of every
 sink, and stops if a sink misses 1,000 ps or 160 ps, if a net has more loads
@@ -640,18 +641,16 @@ with one sink planted over the budget, which must fail.
 The figures are on extracted wires, and depth counts cells from the pin.
 The top's insertion ends at the matchers' pins, where each matcher's own
 tree begins, so the path from the top's pin to a matcher's flop takes
-less than 492 + 442 = 934 ps of the 5,909 ps. The rows of repair's tree are the same level's layout built
+less than 492 + 442 = 934 ps of the 1,142.8 ps. The rows of repair's tree are the same level's layout built
 without the planned tree. At the top the clock stage moves some clock gates
 up to 141 um after the tree is built, so 50 sinks of leaves that hold such
 a gate end between 160 and 263 ps at SS, under the library's limit but over
 the tree's own. The same gate read 240 ps on repair's tree.
 
-In mode ``shift`` the paths from ``scan_en`` had 5,198 ps of setup slack at
-SS at the top and 5,290 ps in the matcher, and 55 ps and 86 ps of hold
-slack at FF, in the flow's timing of that mode on the final databases.
-Sign-off's own run of the matcher read 5,510 ps of setup slack at SS in
-that mode.
-
+In mode ``shift`` the matcher's paths from ``scan_en`` had 5,290 ps of
+setup slack at SS and 86 ps of hold slack at FF in the flow's timing on
+the final database (r13), and sign-off's run of the matcher read 5,510 ps.
+The top's bound from the pin is judged by its sign-off run (r15).
 
 Power and IR drop
 =================
