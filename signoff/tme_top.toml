@@ -60,22 +60,6 @@ to = ["u_ring_reset_sync.first_stage"]
 modes = ["func"]
 reason = "ring reset, both edges through tme_reset_sync's two plain flops in the ring_clk domain"
 
-# Mode shift leaves scan_en free, so the resets also reach their
-# synchronizers' first stages through the flops' functional inputs there
-[[crossing]]
-scheme = "reset"
-from = ["rst_n"]
-to = ["u_core_reset_sync.first_stage"]
-modes = ["shift"]
-reason = "core reset in mode shift, through the same two flops in the clk domain, whose scan muxes pass it while scan_en is low"
-
-[[crossing]]
-scheme = "reset"
-from = ["ring_rst_n"]
-to = ["u_ring_reset_sync.first_stage"]
-modes = ["shift"]
-reason = "ring reset in mode shift, through the same two flops in the ring_clk domain, whose scan muxes pass it while scan_en is low"
-
 # Hardened matcher partition, from its own run
 [[macro]]
 name = "tme_matcher"
