@@ -2,11 +2,11 @@
 Joist-TME design review
 ==========================
 
-The plan was reviewed before design work by working concrete cases through
-it. Findings 1 to 12 come from the review of the architecture and findings
-13 to 16 from the second review of the plan. Every fix is in the
-specification, and none eases a requirement. Finding 13 replaces the shared
-completion pool, and with it the fix of finding 12.
+The specification was reviewed before design work by working concrete cases
+through it. Findings 1 to 12 come from the review of the architecture and
+findings 13 to 16 from the second review of the specification. Every fix is
+in the specification, and none eases a requirement. Finding 13 replaces the
+shared completion pool, and with it the fix of finding 12.
 
 .. list-table::
    :header-rows: 1
@@ -48,8 +48,8 @@ completion pool, and with it the fix of finding 12.
    * - 3
      - Headers match receives in order, one per cycle. The header in compare
        while the previous one empties the head row sees the old row, misses
-       and walks, so every fourth header costs two cycles: 67% of the rate
-       at four lanes and 50% at two.
+       and walks, so every fourth header costs two cycles. That gives 67% of
+       the rate at four lanes and 50% at two.
      - high
      - Every search compares the head and next rows in one cycle, and the
        resolve loop uses the next row's hits when the head row has just
@@ -93,11 +93,11 @@ completion pool, and with it the fix of finding 12.
        points along the M9 straps under its pad.
      - sign-off ir at both levels, with the bump points at the top
    * - 7
-     - The kit's SRAM model writes the OR of the new and the old word.
+     - The PDK's SRAM model writes the OR of the new and the old word.
        After the first lap every rewritten row reads wrong, and in four-state
        simulation a fresh row reads X.
      - medium
-     - Own simulation models of both macros replace the word, and the
+     - Our own simulation models of both macros replace the word, and the
        sign-off configuration names them as the macro models.
      - matcher testbench, run test=wrap; sign-off gatesim
    * - 8
@@ -167,8 +167,8 @@ completion pool, and with it the fix of finding 12.
      - high
      - No shared pool. Each completion bus has its own buffer of exactly
        ``CPL_CREDITS`` = 6 entries, more than the four-cycle credit round
-       trip, and exactly that many credits. This changes the architecture and the top's size
-       (finding 12).
+       trip, and exactly that many credits. This changes the architecture
+       and the top's size (finding 12).
      - top testbench, runs test=workload (one context streaming in one
        partition, then in another) and test=random (``cpl_ready`` low for
        long stretches with all eight matchers completing)

@@ -295,8 +295,8 @@ Header H
   Scan the PRQ oldest first. A receive R matches H when the contexts are
   equal, R has wildcard source or the sources are equal, and R has wildcard
   tag or the tags are equal. Before an entry is tested its parity is
-  checked: an entry with bad parity never matches, the scan removes it,
-  emits a kind 3 completion, and goes on. At the first match R is removed and
+  checked. An entry with bad parity never matches, and the scan removes it,
+  emits a kind 3 completion and goes on. At the first match R is removed and
   a kind 0 completion is emitted. With no match, H is appended to the UMQ,
   with no completion, unless the UMQ holds 1,024 valid entries, in which case
   a kind 2 completion (list 1) is emitted and nothing is stored.
@@ -329,9 +329,9 @@ Register ring
 Frames
 ------
 
-A frame is exactly two consecutive beats with ``ring_in_valid`` high: beat 0
-the header and beat 1 the data. Frames are separated by at least one cycle
-with ``ring_in_valid`` low.
+A frame is exactly two consecutive beats with ``ring_in_valid`` high, the
+header in beat 0 and the data in beat 1. Frames are separated by at least
+one cycle with ``ring_in_valid`` low.
 
 =========  ==================================================
 bits       header beat
@@ -343,13 +343,13 @@ bits       header beat
 =========  ==================================================
 
 The node registers every beat and forwards it one ``ring_clk`` cycle later,
-from flops. After a ring reset the node forwards nothing: every beat is
+from flops. After a ring reset the node forwards nothing. Every beat is
 dropped, with ``ring_out_valid`` low, until the node has seen one cycle with
 ``ring_in_valid`` low, and a frame whose header beat was dropped is dropped
-whole. A frame with another node id passes unchanged. For its own id
-the node sets bit 14 of the header when it takes the frame, and for a read
-it replaces the data beat with the register value (the data of a read frame
-as sent is ignored). A frame that is not taken passes unchanged with the
+whole. A frame with another node id passes unchanged. For its own id the
+node sets bit 14 of the header when it takes the frame, and for a read it
+replaces the data beat with the register value (the data of a read frame as
+sent is ignored). A frame that is not taken passes unchanged with the
 acknowledge 0. The node never clears an acknowledge that is already set.
 
 The node takes a frame of its own id when the ring logic is out of reset and
@@ -428,14 +428,14 @@ A snapshot makes the core copy its overflow and parity counts and the sums
 of the occupancies into a status message on the second handshake, which the
 node loads into the ``STAT_*`` registers. ``SNAPSHOT`` reads 1 from the
 write's acknowledge until those registers hold a snapshot taken after the
-write landed, or until the node sees a core reset. A testbench polls ``SNAPSHOT`` until it reads 0 and then
-reads the ``STAT_*`` registers.
+write landed, or until the node sees a core reset. A testbench polls
+``SNAPSHOT`` until it reads 0 and then reads the ``STAT_*`` registers.
 
 The counts are of completions emitted by the matchers, so a completion still
 in a collector buffer may be counted. The four values are exact when every
 completion due has been taken at ``cpl``, no request is accepted at ``nh``
 or ``hp`` during the 800 ``clk`` cycles before the snapshot write or until
-the poll ends, and none of the last requests started a compaction: they are
+the poll ends, and none of the last requests started a compaction. They are
 then the overflow and parity completions since the core reset (modulo
 65,536) and the present occupancy sums. The 800 cycles cover an append that
 waits behind a walk of a full list. An append behind a compaction can land
@@ -443,12 +443,12 @@ up to about 1,800 cycles later.
 
 The core raises ``config_request``, a level seen by the ring through a
 synchronizer, when its reset ends and holds it until a message with
-``config_final`` = 1 has landed. As soon as the ring is out of reset and the channel is idle, the
-node answers with a message carrying the current threshold and
-``config_final`` = 1, and while ``config_request`` is seen the node takes no
-core-side write. The core then raises ``nh_ready`` and ``hp_ready``. After a
-ring reset alone the node sends the reset threshold to the core once with
-``config_final`` = 0, and the core keeps running.
+``config_final`` = 1 has landed. As soon as the ring is out of reset and the
+channel is idle, the node answers with a message carrying the current
+threshold and ``config_final`` = 1, and while ``config_request`` is seen the
+node takes no core-side write. The core then raises ``nh_ready`` and
+``hp_ready``. After a ring reset alone the node sends the reset threshold to
+the core once with ``config_final`` = 0, and the core keeps running.
 
 A snapshot that is pending when the core is reset is lost with the core's
 state. The node clears the pending bit when it sees the core in reset, and
@@ -549,11 +549,11 @@ other hits, mixed with sends). Three limits are stated:
   the next row, each next row is read only when the last entry of the row
   before it is taken, so the stream runs at four fifths of the rate.
 
-A search that misses the head and next rows walks one SRAM row per cycle,
-up to about 256 cycles for a full list, and a compaction takes about two
-cycles per occupied row and one per entry, about 1,800 cycles for a full
-list. During either the matcher takes no new request
-and the top holds back every slot behind the first one for that matcher.
+A search that misses the head and next rows walks one SRAM row per cycle, up
+to about 256 cycles for a full list, and a compaction takes about two cycles
+per occupied row and one per entry, about 1,800 cycles for a full list.
+During either the matcher takes no new request and the top holds back every
+slot behind the first one for that matcher.
 
 The first-row hit latency is counted in ``clk`` edges from the one at which
 the header transfers at ``nh`` to the one at which its completion transfers

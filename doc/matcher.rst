@@ -6,7 +6,7 @@ that arrived in the same cycle, header first. The slot passes an order stage,
 a compare stage in which each request is compared against the row registers
 of its own list, and a resolve stage in which the oldest candidate of each
 list is taken and its valid bit cleared. The header searches the PRQ and is
-appended to the UMQ on a miss; the post searches the UMQ and is appended to
+appended to the UMQ on a miss. The post searches the UMQ and is appended to
 the PRQ. Completions leave through a small queue that spends the credits of
 the top's collector.
 
@@ -76,17 +76,17 @@ four descriptors of a word), with their valid bits in flops, four per word.
 The SRAM rows form a ring of 256 rows (512 with two lanes) between a head
 pointer and a tail pointer, both with a lap bit. A row's address is freed as
 soon as the row moves into the next register, and the ring head moves past
-it. The tail row gets its address only when it is written: once it is full,
-in the first cycle in which the port is free, and at the latest in the cycle
-of the append that needs a new tail row. So a list near 1,024 entries that
-is served by first-row hits keeps freeing addresses and never compacts. When
-no row of the ring is occupied the ring head moves to the ring tail, which
-frees the rows that walks emptied.
+it. The tail row gets its address only when it is written. That happens once
+it is full, in the first cycle in which the port is free, and at the latest
+in the cycle of the append that needs a new tail row. So a list near 1,024
+entries that is served by first-row hits keeps freeing addresses and never
+compacts. When no row of the ring is occupied the ring head moves to the
+ring tail, which frees the rows that walks emptied.
 
 The OR of each SRAM row's valid bits gives its occupancy. The resolve stage
 uses a registered summary (is any ring row occupied), which takes in the rows
 written at an edge at once but may read one for a cycle after the last row
-empties; a request that sees it then walks no rows and resolves a cycle or
+empties. A request that sees it then walks no rows and resolves a cycle or
 two later. One search (``tme_list_find``) returns the first occupied row in
 ring order within a range, so prefetches, walks and compaction skip empty
 rows without spending cycles on them.
@@ -113,7 +113,7 @@ excluded, its stop and whether it wraps past the last row.
 The wrap flag is the expensive part, since the next start is often the row
 found in this cycle. A range that starts after the row just found keeps its
 stop, so it wraps exactly when the current range wraps and the row was found
-before the wrap; no comparison of pointers is needed there. The other starts
+before the wrap, and no comparison of pointers is needed. The other starts
 come from flops or from a few known candidates (the ring head moves to the
 row after a landed prefetch, to the word of the ring head when a compaction
 starts, or to the ring tail when the ring empties), and each candidate is
@@ -130,7 +130,7 @@ group under its mask is already encoded, so the chosen group only selects a
 four-bit index. For example, with the ring head at row 0x35, the ring tail
 at row 0x32 on the next lap and rows 0x20 and 0x41 occupied, group 3 offers
 nothing at or above row 5, group 4 is the first upper group and row 0x41 is
-returned, unwrapped; if row 0x41 empties, the upper part is empty and row
+returned, unwrapped. If row 0x41 empties, the upper part is empty and row
 0x20 of the lower part is returned with the wrap set.
 
 Prefetch
@@ -140,16 +140,15 @@ The next row is read from the SRAM whenever it is free. Two more reads keep
 sparse rows moving:
 
 * an early read, when the searcher is about to take the last valid entry of
-  the head row (with the next row present) or of the next row;
+  the head row (with the next row present) or of the next row
 * a chained read of the row after a row that lands with a single entry, issued
-  in the cycle in which that row lands.
+  in the cycle in which that row lands
 
 The data of an early or chained read is used only if the next row is free or
 empties in the cycle it arrives, only if the read before a chained read was
-used, and never while a compaction runs; otherwise it is dropped and the row
-stays in the ring. A read
-always uses its data in the cycle after the read, because the SRAM output is
-not held after a cycle without an access.
+used, and never while a compaction runs. Otherwise it is dropped and the row
+stays in the ring. A read always uses its data in the cycle after the read,
+because the SRAM output is not held after a cycle without an access.
 
 The SRAM port serves, in order: compaction, a walk, a prefetch of a free next
 row, the write of a full tail row, and then early and chained reads, which
@@ -167,10 +166,11 @@ Compare and the searcher's hits
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The request in the compare stage is compared against the head, next and tail
-rows and against the SRAM row arriving from a read. Each compare is 64 key
-bits per lane: the context always equal, the source equal unless either side
-has the source wildcard, the tag equal unless either side has the tag
-wildcard (only a posted receive carries wildcards, so the flags are ORed).
+rows and against the SRAM row arriving from a read. Each compare covers 64
+key bits per lane. The context must always be equal, the source must be
+equal unless either side has the source wildcard, and the tag must be equal
+unless either side has the tag wildcard. Only a posted receive carries
+wildcards, so the flags are ORed.
 
 When a slot moves into the resolve stage its hits are loaded per row and per
 lane into the searcher registers of each list. From then on these hits follow
@@ -193,9 +193,9 @@ lanes), removal, and the row moves that follow from it. The next slot is
 resolved against the valid bits written at that edge, so it sees the
 previous removal.
 
-A candidate is a valid entry that matches or has bad parity. The oldest
-candidate is taken: a match completes the request, a bad entry is removed
-with a parity-error completion and the request resolves again in the next
+A candidate is a valid entry that matches or has bad parity, and the oldest
+candidate is taken. A match completes the request. A bad entry is removed
+with a parity-error completion, and the request resolves again in the next
 cycle. A request without candidates in the head and next rows walks the
 occupied SRAM rows, unless the next row is still being read, in which case
 it waits for it. A request without any candidate, and with the SRAM rows
@@ -237,15 +237,15 @@ the whole list has missed, and only if the older request was appended. A
 request that was taken, matched or overflowed is never appended, which is
 its taken bit.
 
-Within one slot the post takes its header directly: when both miss and the
+Within one slot the post takes its header directly. When both miss and the
 header would be stored, the header is not appended and the post completes
 with it. When UMQ parity injection is armed the header is appended instead,
 with bad parity, and the post resolves one cycle later, whether it matches
 the header or not. It then finds the header in the tail row as a bad entry
-and removes it with a parity-error completion, as the sequential rules
-require: a stored entry with bad parity is removed by the first younger
-search that reaches it. Between slots the same holds without a wait, because
-a tail lane with bad parity is a candidate whatever its hit.
+and removes it with a parity-error completion. This is what the sequential
+rules require, since a stored entry with bad parity is removed by the first
+younger search that reaches it. Between slots the same holds without a wait,
+because a tail lane with bad parity is a candidate whatever its hit.
 
 Walks and compaction
 ~~~~~~~~~~~~~~~~~~~~
@@ -253,27 +253,28 @@ Walks and compaction
 A walk starts from the ring head and reads one occupied row a cycle, each
 read issued while the row before it is being compared. The searcher compares
 each row as it arrives and loads it into the walk register with its hits and
-parity flags. A walked row with a candidate pauses the walk: the candidate is
-resolved, a read in flight is dropped, and the walk goes on after that row.
-The walk ends when no occupied row is left before the ring tail, and the
-request then resolves on the tail row. A full-list miss takes about one cycle
-per occupied row, 256 cycles at four lanes.
+parity flags. A walked row with a candidate pauses the walk. The candidate
+is resolved, a read in flight is dropped, and the walk goes on after that
+row. The walk ends when no occupied row is left before the ring tail, and
+the request then resolves on the tail row. A full-list miss takes about one
+cycle per occupied row, 256 cycles at four lanes.
 
 Compaction starts when an append needs a new tail row, the tail row cannot be
 written because no SRAM row is free, and fewer than 1,024 entries are valid.
 It waits while the read of a free next row is due, because that row's landing
 would move the ring head past the first word that the compaction writes. An
 early read can still be issued in the cycle in which the compaction starts,
-since the start is decided late; its data is dropped and the row is compacted
-with the others.
-It reads the occupied rows in ring order into the walk register, moves one
-entry a cycle into a four-entry word, and writes each full word from the
-word of the ring head onwards; the last word may be partial. An entry only
-ever moves to a lower position, so the fourth entry of a word comes from the
-second row of that word or a later one, and a word is written only after
-both of its rows have been read. With fewer than 1,024 entries at least one
-row is free afterwards. Compaction of a full list takes about two cycles per
-row and one per entry, about 1,800 cycles.
+since the start is decided late. Its data is dropped and the row is
+compacted with the others.
+
+The compaction reads the occupied rows in ring order into the walk register,
+moves one entry a cycle into a four-entry word, and writes each full word
+from the word of the ring head onwards. The last word may be partial. An
+entry only ever moves to a lower position, so the fourth entry of a word
+comes from the second row of that word or a later one, and a word is written
+only after both of its rows have been read. With fewer than 1,024 entries at
+least one row is free afterwards. Compaction of a full list takes about two
+cycles per row and one per entry, about 1,800 cycles.
 
 While a compaction runs, the entries in its walk and word registers belong to
 rows that no longer count as occupied. The list therefore treats the SRAM rows
@@ -289,23 +290,24 @@ The resolve stage holds its slot, and the compare and order stages hold
 theirs behind it, while:
 
 * the completion queue has no room for two more completions after those
-  already on their way;
-* a bad entry was removed and the request resolves again;
-* the post waits for the header of its slot;
-* a request waits for its next row to arrive from the SRAM;
-* a walk or a compaction runs (these are the long stalls of ordering rule 3);
-* an append waits for the tail row to be written out.
+  already on their way
+* a bad entry was removed and the request resolves again
+* the post waits for the header of its slot
+* a request waits for its next row to arrive from the SRAM
+* a walk or a compaction runs (the long stalls of ordering rule 3)
+* an append waits for the tail row to be written out
 
 Parity
 ~~~~~~
 
-A key holds even parity over bits 31:0 (bit 62) and over bits 61:32
-(bit 63). Every row register keeps a parity flag per lane, computed from the
-key exactly as it is stored: for an append from the key built by the matcher
-(with bit 62 inverted when injection is armed for that list), for an SRAM row
-from the key as read. The two parity bits of a request's own key are computed
-when it enters the resolve stage, so an append only inverts bit 62. The flag moves with the row, and a walked row is checked
-as it arrives. Injection is armed by ``cfg_inject_prq`` or ``cfg_inject_umq``
+A key holds even parity over bits 31:0 (bit 62) and over bits 61:32 (bit
+63). Every row register keeps a parity flag per lane, computed from the key
+exactly as it is stored. For an append the flag comes from the key built by
+the matcher (with bit 62 inverted when injection is armed for that list),
+and for an SRAM row from the key as read. The two parity bits of a request's
+own key are computed when it enters the resolve stage, so an append only
+inverts bit 62. The flag moves with the row, and a walked row is checked as
+it arrives. Injection is armed by ``cfg_inject_prq`` or ``cfg_inject_umq``
 through an input register, and the flag clears with the next append to that
 list.
 
@@ -350,9 +352,9 @@ Clock gating
 
 Pointers, counters and the valid bits of the row registers are plain flops.
 Because the functional flops reset synchronously, a gate whose registers
-reset has reset in its enable. Every gate takes
-``scan_en`` as its test enable. The scan outputs are tied to 0 in RTL and the
-chains are stitched in layout.
+reset has reset in its enable. Every gate takes ``scan_en`` as its test
+enable. The scan outputs are tied to 0 in RTL and the chains are stitched in
+layout.
 
 Timing
 ~~~~~~
@@ -419,7 +421,7 @@ Lanes
 an SRAM word and the ring has 512 rows. The descriptor SRAM has no write
 mask, so a tail row written into the second half of a word rewrites the
 first half from the previous write, which always went to that word while the
-first half is in use; a write into the first half needs both rows of the
+first half is in use. A write into the first half needs both rows of the
 word free. Compaction writes whole words in both cases. Any other value of
 ``LANES`` stops elaboration, because only two and four divide the four key
 SRAMs.

@@ -25,14 +25,14 @@ Function
 
 The dispatcher sends each header and each posted receive to one matcher,
 chosen by folding the 12-bit context to three bits
-(``ctx[2:0] ^ ctx[5:3] ^ ctx[8:6] ^ ctx[11:9]``). Wildcards never cross a
-context, so each matcher owns its contexts and the eight matchers never need
-to agree on anything.
+(``ctx[2:0] ^ ctx[5:3] ^ ctx[8:6] ^ ctx[11:9]``). Wildcards do not cross a
+context, so each matcher serves its contexts alone and the eight matchers
+need not agree on anything.
 
 Each matcher keeps two ordered lists of at most 1,024 valid entries:
 
-* the PRQ holds posted receives and is searched by headers;
-* the UMQ holds unexpected messages and is searched by posts.
+* The PRQ holds posted receives and is searched by headers.
+* The UMQ holds unexpected messages and is searched by posts.
 
 A header scans the PRQ oldest first and removes the first receive whose
 context is equal and whose source and tag are equal or wildcarded by the
@@ -40,7 +40,7 @@ receive. A hit returns a "receive matched" completion, and a miss appends the
 header to the UMQ. A post does the same against the UMQ and appends to the
 PRQ on a miss. A miss whose append list already holds 1,024 valid entries
 returns an "overflow" completion, and nothing is stored. An entry whose
-parity is wrong never matches: the search that reaches it drops it and
+parity is wrong never matches. The search that reaches it drops it and
 returns a "parity error" completion. Each matcher behaves exactly as if it
 executed its requests one at a time in the order the top accepted them, with
 the header first when a header and a post are accepted in the same cycle.
@@ -144,11 +144,12 @@ request bus the loop is:
    4     the same credit loads the next request
    ====  ===================================================================
 
-The completion loop is the same length: the matcher spends a credit as it
-loads ``cpl_valid`` (edge 0), the collector writes its buffer (1), pops it
-into the ``cpl`` port register and sets ``cpl_credit`` (2), the matcher's
-credit input register captures the pulse (3), and the credit loads the next
-completion (4). Four credits therefore keep each bus at full rate.
+The completion loop has the same length. The matcher spends a credit as it
+loads ``cpl_valid`` (edge 0), and the collector writes its buffer (1). The
+collector then pops the entry into the ``cpl`` port register and sets
+``cpl_credit`` (2), the matcher's credit input register captures the pulse
+(3), and the credit loads the next completion (4). Four credits therefore
+keep each bus at full rate.
 
 The shared package sets ``HDR_DEPTH``, ``POST_DEPTH`` and ``CPL_CREDITS`` to 6,
 and each receiving buffer has exactly that many entries: the header and post
@@ -163,8 +164,8 @@ header and post accepted in one cycle) waits until every part has a credit
 on its matcher's bus and the send engine has room, and younger slots wait
 behind it. A matcher that stops taking requests (a long walk or a
 compaction) therefore holds back all traffic once its FIFO is full. This is
-intended: it keeps the order simple and the rate limits below are stated for
-traffic that resolves in the head and next rows.
+intended. It keeps the order simple, and the rate limits below are stated
+for traffic that resolves in the head and next rows.
 
 
 Matcher
@@ -291,7 +292,7 @@ Matcher floorplan
 -----------------
 
 The matcher holds ten SRAMs (eight ``fakeram_256x64`` of 16.72 x 42.0 um and
-two ``fakeram_256x128`` of 16.72 x 84.0 um) in four columns of 126 um: a
+two ``fakeram_256x128`` of 16.72 x 84.0 um) in four columns of 126 um. A
 column holds three 256x64, or one 256x64 and the 256x128. The west edge
 column (mirrored, pins east) and the inner-left column (pins west) face the
 PRQ channel. The inner-right column (mirrored) and the east edge column face
@@ -380,7 +381,7 @@ distance from the driver to one of those pins.
    total                    12,766     7,923         4,648
    ================  =====  =========  ============  ========  ==========  ==================
 
-The count fits the wire lengths. On the kit's average signal wire (32
+The count fits the wire lengths. On the PDK's average signal wire (32
 ohm/um and 0.17 fF/um) a small buffer reaches the 320 ps slew limit at
 about 200 um, and the delay-optimal spacing of repeaters is near 30 um. The
 buses get one repeater every 80 um (request) to 110 um (completion), which
@@ -392,9 +393,9 @@ are hold delay cells that the ECO adds on short paths in the strip.
 Two changes could save repeaters. Long buses on M6 and M7 (12 ohm/um)
 would need about 40% fewer repeaters, but the router takes one layer range
 for every signal net and one for clocks, so the buses can't be held to
-those layers alone. Repeater sites in the channels are already used: the
-channels carry soft blockages that keep logic out and let repair place
-buffers there. Neither change was tried.
+those layers alone. Repeater sites in the channels are already used,
+because the channels carry soft blockages that keep logic out and let repair
+place buffers there. Neither change was tried.
 
 
 Clocks
@@ -466,9 +467,9 @@ and to drop a pending snapshot that the reset has lost.
 
 The resend of the configuration after a core reset does not lengthen the
 reset either. The core raises ``config_request`` when its reset ends and
-holds it until the configuration message has landed, and ``nh_ready`` and ``hp_ready`` stay low
-until then, so no request is accepted with a stale threshold however long the
-ring takes to answer.
+holds it until the configuration message has landed, and ``nh_ready`` and
+``hp_ready`` stay low until then, so no request is accepted with a stale
+threshold however long the ring takes to answer.
 
 .. table:: Ring reset, ``ring_rst_n`` low for at least 8 ``ring_clk`` cycles
 
@@ -607,20 +608,25 @@ BUFx12f_ASAP7_75t_R, about 1.3 ps per fF at SS. Twelve buffer inputs of at
 most 2.2 fF and 100 um of wire (17 fF) make about 43 fF, or about 70 ps
 before the wire's own delay.
 
-The budget follows from mode ``shift``. At the top ``scan_en`` reaches the
-flops and clock gates of both clocks, so it is bound from its pin like the
-resets, and sign-off's limits allow no bound above one core period:
-every sink of either clock, inside the matchers too, must settle within
-1,142.8 ps of the pin, less the SE setup time (at most 61 ps at SS). Each
-level's tree is given 1,000 ps from its own pin at SS, and the two trees in
-series must stay within the 1,142.8 ps. In the matcher alone ``scan_en``
-is an input with the mode's 4 ns port budget. Hold in the same mode is checked at FF against the SE
-hold time, up to 60 ps with slow slews, which the tree's shortest path
-covers. The placement stage measures the insertion delay and slew of every
-sink, and stops if a sink misses 1,000 ps or 160 ps, if a net has more loads
-than its bound (24 on a leaf, 12 above it, one on the pin's net), or if a
-sink of ``scan_en`` is not on the tree. It first runs the check on figures
-with one sink planted over the budget, which must fail.
+The budget follows from mode ``shift``. In the matcher ``scan_en`` is left
+free in that mode and timed as an input with the mode's 4 ns port budget,
+so it must settle at every sink within 10,000 - 4,000 - 30 = 5,970 ps less
+the SE setup time (at most 61 ps at SS). Each level's tree is given
+1,000 ps from its own pin at SS, so the two trees in series use at most
+2,000 ps. At the top ``scan_en`` also reaches the ring node's flops on
+``ring_clk``. Timed as a free input there, it falls under the crossing
+bound of one core period, which counts the 4 ns input budget, and
+sign-off's limits allow no longer bound, so it failed by 4.8 ns. Bound
+from the pin instead, the bound counted the clock tree's 916 ps of
+reference latency and failed by 0.35 ns. The top's shift mode therefore
+still holds ``scan_en`` at 1, and at the top the tree is timed only by the
+placement stage's check below. Hold in the same mode is checked at FF
+against the SE hold time, up to 60 ps with slow slews, which the tree's
+shortest path covers. The placement stage measures the insertion delay and
+slew of every sink, and stops if a sink misses 1,000 ps or 160 ps, if a net
+has more loads than its bound (24 on a leaf, 12 above it, one on the pin's
+net), or if a sink of ``scan_en`` is not on the tree. It first runs the
+check on figures with one sink planted over the budget, which must fail.
 
 .. table:: Scan enable tree on the final databases (run r13)
 
@@ -638,32 +644,32 @@ with one sink planted over the budget, which must fail.
    top      planned   FF      305 ps     133 ps     213 ps     24      5-8
    =======  ========  ======  =========  =========  =========  ======  =====
 
-The figures are on extracted wires, and depth counts cells from the pin.
-The top's insertion ends at the matchers' pins, where each matcher's own
-tree begins, so the path from the top's pin to a matcher's flop takes
-less than 492 + 442 = 934 ps of the 1,142.8 ps. The rows of repair's tree are the same level's layout built
-without the planned tree. At the top the clock stage moves some clock gates
-up to 141 um after the tree is built, so 50 sinks of leaves that hold such
-a gate end between 160 and 263 ps at SS, under the library's limit but over
-the tree's own. The same gate read 240 ps on repair's tree.
+The figures are on extracted wires, and depth counts cells from the pin. The
+top's insertion ends at the matchers' pins, where each matcher's own tree
+begins, so the path from the top's pin to a matcher's flop takes less than
+492 + 442 = 934 ps. The rows of repair's tree are the same
+level's layout built without the planned tree. At the top the clock stage
+moves some clock gates up to 141 um after the tree is built, so 50 sinks of
+leaves that hold such a gate end between 160 and 263 ps at SS, under the
+library's limit but over the tree's own. The same gate read 240 ps on
+repair's tree.
 
 In mode ``shift`` the matcher's paths from ``scan_en`` had 5,290 ps of
 setup slack at SS and 86 ps of hold slack at FF in the flow's timing on
 the final database (r13), and sign-off's run of the matcher read 5,510 ps.
-The top's bound from the pin is judged by its sign-off run (r15).
 
 Power and IR drop
 =================
 
-The IR-drop limit is 2.5% per rail, and the drops of the two levels add, so
-it is shared: 0.7% inside the matcher and 1.8% at the top.
+The IR-drop limit is 2.5% per rail. The drops of the two levels add, so the
+limit is shared, with 0.7% inside the matcher and 1.8% at the top.
 
-The SRAMs are the largest known load. At full load each ``fakeram_256x64`` adds 1.5 mW and each
-``fakeram_256x128`` adds 2.5 mW on top of the kit Liberty's access energy,
-17 mW per matcher and 136 mW for the die. That Liberty charges 1.345 pJ on
-each clock edge, 2.35 mW for an SRAM clocked every cycle, so each SRAM clock
-is gated to the cycles that access it. The activity for power comes from the
-top testbench's workload run.
+The SRAMs are the largest known load. At full load each ``fakeram_256x64``
+adds 1.5 mW and each ``fakeram_256x128`` adds 2.5 mW on top of the PDK
+Liberty's access energy, 17 mW per matcher and 136 mW for the die. That
+Liberty charges 1.345 pJ on each clock edge, 2.35 mW for an SRAM clocked
+every cycle, so each SRAM clock is gated to the cycles that access it. The
+activity for power comes from the top testbench's workload run.
 
 The matcher's grid has rails on M1 and M2 and straps up to M5, where its
 supply pins are. The top has an M8 and M9 mesh with via stacks down to the
@@ -675,24 +681,24 @@ the mesh around it. Sign-off's ir check measures both levels against their
 shares.
 
 Sign-off's analysis at the top feeds each matcher's whole current into the
-centre row of its M5 straps, so the drop read at a matcher is set by the
-path from the mesh to that row: along 0.12 um straps (about 3.9 ohm a
-micron) and through the stack's cuts. With M8 straps of 1.8 um every
+centre row of its M5 straps. The drop read at a matcher is therefore set
+by the path from the mesh to that row, along 0.12 um straps (about 3.9 ohm
+a micron) and through the stack's cuts. With M8 straps of 1.8 um every
 12.5 um on each rail and four rows of cuts a stack, the centre rows lay up
 to 8 um from a stack, and the drop read 3.1% there against 0.8% at the
 top's own cells. The grid therefore has:
 
 * M8 straps of 1.2 um, 1.0 um apart, at a pitch per rail that divides the
   distance between the two matcher rows' centres by 32 (6.193 um), placed
-  so that a VDD and a VSS strap lie 1.1 um either side of each centre row.
-  The grid script stops if they do not;
+  so that a VDD and a VSS strap lie 1.1 um either side of each centre row
+  (the grid script stops if they do not)
 * seven rows of cuts in each M5 to M8 stack, whose M6 landing (0.52 um)
-  stays under M6's 0.64 um width limit;
+  stays under M6's 0.64 um width limit
 * M9 straps of 1.8 um with one of each rail every 6.25 um, two or three of
-  them under each bump's pad.
+  them under each bump's pad
 
 On that grid a trial read 1.46% on VDD and 1.35% on VSS at the matchers and
-0.39% at the top's own cells, against the 1.8% share; the matcher's own run
+0.39% at the top's own cells, against the 1.8% share. The matcher's own run
 reads 0.152% against its 0.7%.
 
 
@@ -700,11 +706,11 @@ Cell library and audit
 ======================
 
 Yield has restricted the cell list for first silicon. A build script derives
-the restricted Liberty and LEF views from the installed kit, removing:
+the restricted Liberty and LEF views from the installed PDK, removing:
 
-* every xp33 drive strength;
-* the 333-family AO, OA, AOI and OAI gates;
-* SLVT flops, latches and clock gates.
+* every xp33 drive strength
+* the 333-family AO, OA, AOI and OAI gates
+* SLVT flops, latches and clock gates
 
 Synthesis, placement, clock tree, repair and sign-off all use these views.
 Flops and clock gates are RVT or LVT. The audit script reads the final
@@ -738,11 +744,12 @@ from one.
 The matcher's budgets come from the top's bus timing. A path from a bus
 register in the south strip to a matcher's input flop has one period less
 the setup uncertainty, 1,142.8 - 30 = 1,112.8 ps. The longest bus wire runs
-from the middle of the south strip to a pin of a north-row corner matcher:
-about 250 um across (half the die less half a column) and about 190 um up
-(from the strip to the row channel), so up to about 450 um on M6 and M7.
+from the middle of the south strip to a pin of a north-row corner matcher.
+It goes about 250 um across (half the die less half a column) and about
+190 um up (from the strip to the row channel), so up to about 450 um on M6
+and M7.
 
-.. table:: Matcher input arrival, estimated from the SS Liberty of the kit
+.. table:: Matcher input arrival, estimated from the SS Liberty of the PDK
 
    ==========================================================  ========
    term                                                        ps
@@ -799,7 +806,7 @@ the top's skew limit covers only the top's own registers (41 ps). After
 routing, the north-row matchers are clocked 54 to 66 ps before the top's
 mean and the south row 4 to 16 ps before, although the tree stage had
 balanced every matcher to within 8 to 18 ps on estimated wires. Every
-boundary path sees this offset: a bus into a north-row matcher loses it
+boundary path sees this offset. A bus into a north-row matcher loses it
 for setup, and a bus out of it loses it for hold. The 550 ps budgets assume
 one edge at both ends and don't cover it, but the top's sign-off does,
 because the model counts from the ``clk`` pin. The worst bus arrives at
@@ -815,17 +822,17 @@ The reference model (``tme_ref_pkg``, class ``tme_ref_matcher``) implements
 the matching rules of the interface specification for one matcher, one
 request at a time. Both testbenches use it to predict every completion, send
 header and status value. Testbenches take their expected values from this
-specification, never from the RTL's package.
+specification, not from the RTL's package.
 
 Two Murphi models check the matcher's order and bypass logic with
-``make model`` (outside CI): the matching rules with two
+``make model`` (outside CI). The first holds the matching rules with two
 lists at the smallest size at which requests collide, where a message that a
-state does not expect is an error, and the matcher pipeline cycle by cycle
-with its tables and only the stalls and bypasses stated here (full lists and
-compaction included). They check ownership of each entry, data, order and
-deadlock, and their sizes, what they leave out and their results are
-recorded with the models. Each counterexample is a directed case for the
-matcher testbench (``murphi_inflight_parity``, ``murphi_freed_row``,
+state does not expect is an error. The second runs the matcher pipeline
+cycle by cycle with its tables and only the stalls and bypasses stated here
+(full lists and compaction included). They check ownership of each entry,
+data, order and deadlock, and their sizes, what they leave out and their
+results are recorded with the models. Each counterexample is a directed case
+for the matcher testbench (``murphi_inflight_parity``, ``murphi_freed_row``,
 ``murphi_overflow_inflight`` and ``murphi_taken_twice``).
 
 .. table:: Matcher testbench runs
@@ -905,19 +912,19 @@ matcher testbench (``murphi_inflight_parity``, ``murphi_freed_row``,
    ``+seed=2``, ``+seed=3``        on ``sh`` and ``cpl``
    ==============================  ===========================================================
 
-Sign-off runs both benches on the RTL (check ``bench``) and on the netlists
-(``gatesim``), with ``coverage`` of at least 90% of lines and branches and
-the ``mutants`` bars (26 of 30 over all modules, 14 of 20 in control logic).
-The project's own checks add a short four-state simulation of each level
-from X, in which no control output is unknown after reset (``make
-check-fourstate``), the cell-list audit of both netlists and the floorplan
-check of utilization, keep-outs, pin sides, macro orientation, chains and
-routing layers, and a scan shift simulation that flushes zeros, a marker
-and two patterns through every chain of both placed netlists (``make
-check-scan``). The flat timing of the whole die (``make flat-timing``)
-links the top with eight matcher netlists and their parasitics and times
-both modes at SS and FF, with the paths across the partition boundaries
-reported apart.
+Sign-off runs both testbenches on the RTL (check ``bench``) and on the
+netlists (``gatesim``), with ``coverage`` of at least 90% of lines and
+branches and the ``mutants`` bars (26 of 30 over all modules, 14 of 20 in
+control logic). The project's own checks add a short four-state simulation
+of each level from X, in which no control output is unknown after reset
+(``make check-fourstate``), the cell-list audit of both netlists and the
+floorplan check of utilization, keep-outs, pin sides, macro orientation,
+chains and routing layers, and a scan shift simulation that flushes zeros, a
+marker and two patterns through every chain of both placed netlists
+(``make check-scan``). The flat timing of the whole die
+(``make flat-timing``) links the top with eight matcher netlists and their
+parasitics and times both modes at SS and FF, with the paths across the
+partition boundaries reported apart.
 
 Bound checkers
 --------------
@@ -934,12 +941,12 @@ the RTL (``make check-checkers``) and in the four-state runs, and ``make
 check-checkers-selftest`` shows each one fire on a planted fault.
 
 Sign-off's configuration can't list them. Its design check counts any
-``bind`` in the bench's files as the bench reaching inside the design, and
-its mutant run simulates the RTL flattened, where no module is left to bind
-to. Sign-off's bench, gatesim and mutant figures are therefore made without
-the checkers. The three top mutants that they catch (a clock gate's test
-enable stuck at 1, and an address bit inverted at a key and at a descriptor
-SRAM) remain survivors in sign-off's mutant run.
+``bind`` in the testbench's files as the testbench reaching inside the
+design, and its mutant run simulates the RTL flattened, where no module is
+left to bind to. Sign-off's bench, gatesim and mutant figures are therefore
+made without the checkers. The three top mutants that they catch (a clock
+gate's test enable stuck at 1, and an address bit inverted at a key and at a
+descriptor SRAM) remain survivors in sign-off's mutant run.
 
 Mutant survivors
 ----------------
@@ -967,8 +974,8 @@ matcher's walk run), and bounded model checking must find the
 counterexample. It also feeds the gate conversion a gate it cannot read,
 which must stop it.
 
-The ``take_walk`` mutant is proved: a walked row holds candidates only
-while its walk is active. The other two stay survivors, and the script
+The ``take_walk`` mutant is proved, because a walked row holds candidates
+only while its walk is active. The other two stay survivors, and the script
 fails on them. PDR did not decide them within 15 minutes, because their
 invariants reach across the matcher. A UMQ compaction runs only while the
 header that started it waits for its append with its PRQ miss unchanged,
@@ -979,22 +986,22 @@ all 256 rows to the ring pointers.
 Reset cases
 -----------
 
-Every top run starts with both resets low from time zero and releases
-each after exactly its minimum length, ``rst_n`` after 48 ``clk`` cycles
-and ``ring_rst_n`` after 8 ``ring_clk`` cycles, so the core comes out first
-and must hold ``nh_ready`` and ``hp_ready`` low until the ring is back and
-the configuration has landed. The matcher's ``rst`` is a registered copy of
-the core reset and has the same minimum of 48 cycles. Its bench resets for
-16 cycles in most places, which is shorter than the minimum and asks more
-of the design.
+Every top run starts with both resets low from time zero and releases each
+after exactly its minimum length, ``rst_n`` after 48 ``clk`` cycles and
+``ring_rst_n`` after 8 ``ring_clk`` cycles, so the core comes out first and
+must hold ``nh_ready`` and ``hp_ready`` low until the ring is back and the
+configuration has landed. The matcher's ``rst`` is a registered copy of the
+core reset and has the same minimum of 48 cycles. Its testbench resets for
+16 cycles in most places, which is shorter than the minimum and asks more of
+the design.
 
 The RTL runs start from zeros. Sign-off's ``gatesim`` check repeats every
-run of both benches on the synthesized and the final netlists, from three
-random start states and from all ones, so every case below also runs on the
-netlists, and the start-up reset is then taken from a random state. The
-four-state check starts the RTL from X but applies only a start-up reset,
-and the scan shift runs hold both resets inactive. In the table the core
-reset is ``rst_n``, the ring reset ``ring_rst_n`` and the matcher reset
+run of both testbenches on the synthesized and the final netlists, from
+three random start states and from all ones, so every case below also runs
+on the netlists, and the start-up reset is then taken from a random state.
+The four-state check starts the RTL from X but applies only a start-up
+reset, and the scan shift runs hold both resets inactive. In the table the
+core reset is ``rst_n``, the ring reset ``ring_rst_n`` and the matcher reset
 ``rst``, and a reset in a transfer falls in each ring cycle of it in turn.
 
 .. table:: Reset cases and the runs that cover them

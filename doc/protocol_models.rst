@@ -27,13 +27,13 @@ records which entries of its own list its key matches, and which older
 requests of the other kind are still in flight and match. At resolve, in
 arrival order, it takes the oldest list entry that it matched and that is
 still there. After a miss of its whole list it may take the oldest in-flight
-request that was stored and not taken (the architecture, section Ordering,
-rule 2). Otherwise it is appended, or it overflows. Compare may happen at
-any time between arrival and resolve, so every window of up to three
-requests in flight is covered, not only the pipeline's timing. The ghost
-runs the same request at its resolve, and a consumer process takes each
-completion from a three-slot channel and compares it with the ghost's next
-one.
+request that was stored and not taken (the specification, section Matcher,
+ordering rule 2). Otherwise it is appended, or it overflows. Compare may
+happen at any time between arrival and resolve, so every window of up to
+three requests in flight is covered, not only the pipeline's timing. The
+ghost runs the same request at its resolve, and a consumer process takes
+each completion from a three-slot channel and compares it with the ghost's
+next one.
 
 The model checks ownership (a completion may only name an entry that its
 list holds, an in-flight request only when it is in no list), data (each
@@ -106,8 +106,9 @@ finished state loops on itself.
    completion FIFO             3      resolve waits unless two entries are free
    ==========================  =====  ==========================================
 
-Three rows were tried first. Then every row past the head and next rows is
-the tail row, so no walk ever happens, and the walk probe proved it.
+Three rows were tried first. With three rows every row past the head and
+next rows is the tail row, so no walk ever happens, and the walk probe
+proved it.
 
 .. table:: Pipeline reachability probes (each must stop the run)
 
@@ -130,27 +131,27 @@ What the models leave out
 =========================
 
 Neither model has more than one context or any source field. Context and
-source are compared like the tag, and a wildcard source has the same form
-as a wildcard tag, so one tag field with one wildcard stands for all three.
-The pipeline model leaves out parity, which the rules model covers only at
-the level of whole entries, so the parity check of each compare source
-(head, next and tail registers, SRAM rows) is left to the testbench. It also
-leaves out the input FIFOs and credits. Requests enter the order stage directly whenever
-the pipeline moves, and the completion FIFO drains one entry every cycle.
-A compaction takes one step, because nothing else moves while it runs.
+source are compared like the tag, and a wildcard source has the same form as
+a wildcard tag, so one tag field with one wildcard stands for all three. The
+pipeline model leaves out parity, which the rules model covers only at the
+level of whole entries, so the parity check of each compare source (head,
+next and tail registers, SRAM rows) is left to the testbench. It also leaves
+out the input FIFOs and credits. Requests enter the order stage directly
+whenever the pipeline moves, and the completion FIFO drains one entry every
+cycle. A compaction takes one step, because nothing else moves while it
+runs.
 
 The pipeline model keeps one ring of SRAM row addresses behind the head,
 next and tail registers. It does not free a row's address when a register
 takes the row, nor assign the tail's address late (design review, finding
-14).
-That change decides when the list compacts, not what a search sees, but
+14). That change decides when the list compacts, not what a search sees, but
 the freed-row rule below applies to it as well.
 
 Lists start from twelve shapes per list rather than from every reachable
 state, and a run has four requests. With five requests the pipeline model
 was cut at the five-minute limit after about 11 million states, with no
 error found up to then. The rules model stops at six requests for the same
-reason: with seven it was cut after about 73 million states, also with no
+reason. With seven it was cut after about 73 million states, also with no
 error up to then.
 
 
@@ -189,26 +190,26 @@ Findings
    request taken twice            both models, seeded fault                 ``murphi_taken_twice``
    =============================  ========================================  ==============================
 
-**In-flight parity.** With the in-flight rule as the architecture states it,
-the rules model fails in eight steps. A post is appended to the PRQ while
-injection is armed, so it is stored with a flipped parity bit. A header of
-the next cycle saw it in flight and takes it. The sequential rules instead
-remove the entry with a parity-error completion and store the header. The
-rule is now: an in-flight request whose append took the injection is, for
-every younger request that reaches it, a stored entry with bad parity. It
-is removed with a kind 3 completion in scan order and is never taken.
+**In-flight parity.** With the in-flight rule as first written, the rules
+model fails in eight steps. A post is appended to the PRQ while injection is
+armed, so it is stored with a flipped parity bit. A header of the next cycle
+saw it in flight and takes it. The sequential rules instead remove the entry
+with a parity-error completion and store the header. The rule is now that an
+in-flight request whose append took the injection is, for every younger
+request that reaches it, a stored entry with bad parity. It is removed with
+a kind 3 completion in scan order and is never taken.
 
 **Freed row.** We wrote the pipeline model with this rule and checked it by
 taking it out. When the head moves past a row at the clock edge, the next
 append can make that row the tail. A post that compared the old head row one
 cycle earlier, and resolves after the header of its own pair, then finds a
 valid entry where its hit bit points, which is the header just appended. In
-the model it took the header although the keys differ. The rule is: when a
-row is freed, the hits held for that row by every request waiting to
+the model it took the header although the keys differ. The rule is that when
+a row is freed, the hits held for that row by every request waiting to
 resolve are cleared. Keeping a freed row from reuse until those requests
 have resolved should do as well, but the model does not check it. The case
-needs a full ring with one entry in the
-head row's lane 0 and fewer than the list's capacity.
+needs a full ring with one entry in the head row's lane 0 and fewer than the
+list's capacity.
 
 **Review finding 1.** The two cases of the design review's first finding
 come back as soon as either check is removed. Without the taken bit, two
@@ -250,7 +251,7 @@ fifteen verifiers. State counts of the runs that stop vary a little from run
 to run with the threads' timing, and times with the machine's load (a
 second run took 127 s and 97 s for the two design runs).
 
-.. table:: Seeded faults (the ``BUG`` constant; ``run.sh`` sets it in a copy)
+.. table:: Seeded faults (the ``BUG`` constant, set by ``run.sh`` in a copy)
 
    =====  ============================================  ============================================
    value  matching-rules model                          pipeline model

@@ -25,6 +25,5 @@ clock-gate enables in one cycle. The top was larger than planned because the
 collector was then built from eight 128-bit FIFOs of six entries on a generic
 FIFO with a read multiplexer each.
 
-What followed: the top's collector buffers were rebuilt with one-hot pointers
-and one shared select (r02), and the matcher's row search was restructured
-(r03).
+The top's collector buffers were then rebuilt with one-hot pointers and one
+shared select (r02), and the matcher's row search was restructured (r03).

@@ -8,7 +8,7 @@ Synthesis at SS of the matcher as first written missed 875 MHz by 225 ps
 next occupied row into the SRAM address pins, the SRAM clock-gate enables and
 the valid bits.
 
-The search was rewritten to work per group of 16 rows: only the start and
+The search was rewritten to work per group of 16 rows. Only the start and
 stop groups get row masks, and the first occupied row of every group is found
 while the first group is being chosen. The search range (start, stop, wrap)
 is now computed one cycle ahead into flops. The SRAM clock gates open on a

@@ -1,18 +1,20 @@
 r05: scan ports beside their chains, matcher clock tree
 =======================================================
 
-The top's scan ports now sit on the edge nearest each matcher's scan pins:
-south-row matchers on the south edge at the x of their own pins, between
-the groups of the four wide interfaces, which stay contiguous and in bit
-order; north-row matchers 5 to 7 on the north edge above their pins. Matcher
-4 (north row, west column) has no channel to its west, and its ports on the
-north edge missed by 871 ps because the repeaters detoured about 530 um
-through the next channel, so its ports are on the west edge in the row
-channel beside its pins. Three further changes were needed at the top: the
-status counters get a region in the middle of the south strip (they had been
-pulled up a channel and missed by 308 ps), the core reset synchronizer sits
-beside ``rst_n``, and delay cells stay out of placement repair (they had
-built a 16-stage chain on one completion bus, -119 ps).
+The top's scan ports now sit on the edge nearest each matcher's scan pins.
+The ports of the south-row matchers are on the south edge at the x of their
+own pins, between the groups of the four wide interfaces, which stay
+contiguous and in bit order. Those of north-row matchers 5 to 7 are on the
+north edge above their pins. Matcher 4 (north row, west column) has no
+channel to its west, and its ports on the north edge missed by 871 ps
+because the repeaters detoured about 530 um through the next channel, so
+its ports are on the west edge in the row channel beside its pins.
+
+Three further changes were needed at the top. The status counters get a
+region in the middle of the south strip (they had been pulled up a channel
+and missed by 308 ps), the core reset synchronizer sits beside ``rst_n``,
+and delay cells stay out of placement repair (they had built a 16-stage
+chain on one completion bus, -119 ps).
 
 Placement at SS, ideal clocks, on the RTL of the compaction fix:
 
@@ -33,7 +35,7 @@ at the top.
 The matcher's clock tree uses LVT buffers with the skew bounded at 30 ps and
 the clock wires estimated on M5. Insertion delay is 348 to 410 ps at SS and
 204 to 244 ps at FF (the tree builder's own figure is 382 to 391 ps, 8.8 ps
-of skew). The SRAM clock pins stay on their own gated branches: taken off
+of skew). The SRAM clock pins stay on their own gated branches. Taken off
 and hung on the register tree after CTS, they were clocked 300 ps after the
 registers and needed about 150 more hold buffers. After the tree and repair:
 

@@ -34,6 +34,6 @@ routing, which fell from 8,894 violations to 6 and stayed there. Those six
 are M4 spacing faults at SRAM pin edges where two stacked SRAMs meet, which
 also points at the floorplan. That run's figures are not used.
 
-The cause is the floorplan: the inner columns need a routing channel between
+The cause is the floorplan. The inner columns need a routing channel between
 them or above them, and the logic that serves both lists belongs in the south
 strip. That is the next change to the matcher floorplan.

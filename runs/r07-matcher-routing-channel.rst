@@ -6,12 +6,14 @@ columns now stop 10.18 um below the core's top edge, and the rows there are
 removed, so a channel with no cells, taps or M1/M2 rails runs above all four
 columns. Its width comes from the 370 nets that must cross between the list
 channels, over the M2 and M4 track pitches at the route's 25% capacity
-reduction. Stacked SRAMs get a gap of ten M4 tracks with every lower edge on
-the M4 grid, which removes the six spacing faults of r06, and the joints of
-the two inner columns line up into a 2.4 um passage. A vertical gap between
-the inner columns would not help: the SRAMs block M1 to M4 over their whole
-area and M5 already passes over them. 324 cells whose inputs or outputs
-reach both lists within a few gates are held in the south strip by a
+reduction.
+
+Stacked SRAMs get a gap of ten M4 tracks with every lower edge on the M4
+grid, which removes the six spacing faults of r06, and the joints of the two
+inner columns line up into a 2.4 um passage. A vertical gap between the
+inner columns would not help, because the SRAMs block M1 to M4 over their
+whole area and M5 already passes over them. 324 cells whose inputs or
+outputs reach both lists within a few gates are held in the south strip by a
 placement region, and the clock tree's sink clusters are limited to 33 um,
 just under the width of the inner columns, so no leaf net spans both
 channels.
@@ -34,7 +36,7 @@ channels.
 
 The routed figures come from extracted parasitics in the flow, with no
 repair after routing yet. The worst setup path is ``u_prq.search_next_hit``
-with the UMQ key-SRAM address pins close behind; the worst hold paths are
+with the UMQ key-SRAM address pins close behind. The worst hold paths are
 the reset at SS and a scan input at FF. Those are left for a post-route
 repair and an ECO stage. The matcher's outline grew, so the top was placed
 again on it (r08).

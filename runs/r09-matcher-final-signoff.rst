@@ -23,8 +23,8 @@ list, which were all still marked as not run:
 A first try of the ECO with the scan enable left free, so that repair would
 see it, timed ``scan_en`` at 875 MHz and read -1,568 ps on its buffer chain
 (17 stages to the list's clock gates). The enable stays held in the ECO, as
-in the functional mode; the scan inputs' hold checks are there in that mode
-as well. The chain is slow but meets the shift mode's 10 ns.
+in the functional mode, and the scan inputs' hold checks are there in that
+mode as well. The chain is slow but meets the shift mode's 10 ns.
 
 .. table::
 
@@ -47,13 +47,26 @@ threads, about 26 minutes) ended::
     PASS  mutants      2 of 2 items passed, 1530 s
     SIGNOFF PASS tme_matcher: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
 
-Its figures: die 168.966 x 186.03 um, core 168.426 x 175.23 um,
-utilisation 51.5%, 48,188 placed cells, IR drop 0.152% (1.06 mV, limit
-0.7%), power 27.97 mW, clock latency 371 ps and skew 29 ps at SS, port skew
-20 ps, clock slew 27.3 ps, setup +24.7 ps at SS, hold +12.9 ps at FF in
-both modes, 444,736 um of wire on M2 to M5, 23,187 stock DRC markers of the
-kit's deck and none other. runs/signoff.csv holds the recorded figures; the
-command writes it.
+.. table:: Figures of the second run
+
+   ===========================  ==================================================
+   figure                       value
+   ===========================  ==================================================
+   die                          168.966 x 186.03 um
+   core                         168.426 x 175.23 um
+   utilization                  51.5%
+   placed cells                 48,188
+   IR drop                      0.152% (1.06 mV, limit 0.7%)
+   power                        27.97 mW
+   clock latency and skew, SS   371 ps, 29 ps
+   port skew                    20 ps
+   clock slew                   27.3 ps
+   setup at SS, hold at FF      +24.7 ps, +12.9 ps, in both modes
+   wire                         444,736 um on M2 to M5
+   DRC markers                  23,187 stock markers of the PDK's deck, none other
+   ===========================  ==================================================
+
+The command writes the recorded figures to runs/signoff.csv.
 
 After the matchers' internal assertions were taken out of the RTL (r10),
 the whole run was repeated with ``--record`` on the same layout::

@@ -4,8 +4,8 @@ r10: the top routed with eight matchers, and its first whole sign-off run
 The top was taken from placement through the clock tree, routing, the ECO
 stage, GDS (eight copies of the matcher's signed-off GDS) and its views.
 The tree is built from the north entry and balanced against the insertion
-delay that the matcher's final timing model states (369 to 412 ps at SS):
-the matchers' registers came within -30 to +29 ps of the top's mean. The
+delay that the matcher's final timing model states (369 to 412 ps at SS),
+and the matchers' registers came within -30 to +29 ps of the top's mean. The
 collector's corner of the south strip kept one or two gcell edges a single
 track over capacity in global route. The gate allows three such edges and
 none over by more; the run that went on to the first sign-off had none.
@@ -26,9 +26,19 @@ about 100 minutes, DRC taking the last 40) ended::
     FAIL  levels       0 of 1 items passed, 0 s
     SIGNOFF FAIL tme_top (not signed off): 23 passed; failed: gatesim, crossings, ir, drc, electrical, levels, record
 
-Its figures: die 712.422 x 449.01 um, 41,202 placed cells, power 232 mW,
-clock latency 870 ps and skew 40 ps at SS, port skew 22 ps, setup +23.6 ps
-and hold +5.8 ps, 1,034,273 um of wire.
+.. table:: Figures of the first run
+
+   ===========================  ====================
+   figure                       value
+   ===========================  ====================
+   die                          712.422 x 449.01 um
+   placed cells                 41,202
+   power                        232 mW
+   clock latency and skew, SS   870 ps, 40 ps
+   port skew                    22 ps
+   setup, hold                  +23.6 ps, +5.8 ps
+   wire                         1,034,273 um
+   ===========================  ====================
 
 Causes and what was changed after it:
 
@@ -44,7 +54,7 @@ Causes and what was changed after it:
   limits with the enable free.
 - drc: the M5 to M8 stacks landed on M6 as wide as the 1.6 um M8 strap. At
   most four rows of cuts cleared M6.W.2 in a window of the grid run through
-  the kit's deck; V7.M7.EN.1 was not seen there and is not judged yet.
+  the PDK's deck. V7.M7.EN.1 was not seen there and is not judged yet.
 - ir: the whole 28 mW of each matcher enters the top's grid at one point
   in this analysis, and that point read the worst drop. The mesh was made
   denser (1.8 um straps every 12.5 um on each rail). A trial layout with it
@@ -54,10 +64,10 @@ Causes and what was changed after it:
 
 The top was rebuilt with these changes (setup +28.7 ps and hold +10.4 ps
 in the flow, 0 router violations) and its flat timing passes (below), but
-no whole run of the rebuilt top has been made; signoff/pending keeps the
+no whole run of the rebuilt top has been made, so signoff/pending keeps the
 rows. The ECO stage's first version also put two delay cells as slew
 repeaters on the path to ``cpl_data[79]``, which missed the flat timing's
-port budget by 9.3 ps; setup and limits are now repaired without them.
+port budget by 9.3 ps. Setup and limits are now repaired without them.
 
 Flat timing (``make flat-timing``, the top and eight matchers with their
 SPEF, about a minute) on the rebuilt top::

@@ -3,7 +3,7 @@ r12: the matcher's timing model against flat timing of the die
 
 Sign-off read the top at +51.8 ps of setup at SS in r11, and flat timing
 of the whole die read +8.1 ps. The layout here is r11's, rebuilt from
-commit 54e22fa, and both figures came out again: sign-off's slack check
+commit 54e22fa, and both figures came out again. Sign-off's slack check
 gave setup +51.761 ps (func, SS) and hold +9.615 ps (func, FF), and
 ``make flat-timing`` gave 8.1 and 9.1 ps.
 
@@ -17,15 +17,15 @@ holds only the matcher's pins. The matcher's own flow report reads the same
 8.1 ps, and the matcher's sign-off reads +24.7 ps (on ``find_start[4]``),
 because sign-off extracts the wires afresh.
 
-To compare like with like we added a model view to the flat timing check:
-the top timed with the matcher's Liberty, on the same top SPEF, and the
-slack of every register path through each matcher pin tabulated in both
+To compare like with like we added a model view to the flat timing check.
+It times the top with the matcher's Liberty on the same top SPEF and
+tabulates the slack of every register path through each matcher pin in both
 views. On the flow's parasitics the model reads within -6.7 to +6.3 ps of
 flat timing, and within 1.5 ps at the pins of least slack. The clock
 latency in the model, the boundary wire, the derates on the shared clock
 path and CRPR all agree (the worst top-to-matcher path has 22.5 ps of CRPR
 flat and 23.4 ps in sign-off). The driving cell on the data inputs is not
-counted into the arcs either: models written with no ``set_driving_cell``
+counted into the arcs either. Models written with no ``set_driving_cell``
 at all are byte for byte the present ones at SS, TT and FF, for the matcher
 and for the top.
 
@@ -53,12 +53,13 @@ Fix
 The views SDCs of both levels now read the functional SDC without its two
 ``set_driving_cell`` lines, and stop if they don't find exactly two. The
 written SDC of the matcher's views session holds 265 driving cells before
-and none after, and the models did not change. A trial session wrote the matcher's model from sign-off's extraction
-instead. That cut the optimism to 10.8 ps and matched flat timing within
-0.2 ps at the worst setup pin and at the two worst hold pins. It is not
-part of the flow, because sign-off's matcher SPEF exists only after the
-matcher's whole sign-off run, and the top is built before it. The hold
-optimism of the present model stays a known limit.
+and none after, and the models did not change. A trial session wrote the
+matcher's model from sign-off's extraction instead. That cut the optimism to
+10.8 ps and matched flat timing within 0.2 ps at the worst setup pin and at
+the two worst hold pins. It is not part of the flow, because sign-off's
+matcher SPEF exists only after the matcher's whole sign-off run, and the top
+is built before it. The hold optimism of the present model stays a known
+limit.
 
 ``make flat-timing`` now also runs the model view at SS and FF and fails
 when a pin's model slack exceeds its flat slack by more than 8 ps::
@@ -192,6 +193,6 @@ Not checked
 * The bound holds on the flow's parasitics only. On sign-off's, even the
   model written from sign-off's extraction reads up to 10.8 ps above flat
   for hold, on ``u_matcher_5/post_data[52]``, ``[53]`` and ``[37]`` and
-  ``u_matcher_6/cpl_data[84]``, each with at least 237 ps of slack. That residue was
-  not traced.
+  ``u_matcher_6/cpl_data[84]``, each with at least 237 ps of slack. That
+  residue was not traced.
 * Shift mode was not compared, since the model is written in mode func.

@@ -27,7 +27,7 @@ Most of the work went into routing. Built anywhere before the last
 legalization, the tree moved the functional placement, and each of five
 such placements overflowed the matcher's global route by one or two gcell
 edges (the flow stops on any). Three of the overflows had causes of the
-tree's own, which were fixed on the way: a branch that joined clock gates
+tree's own, which were fixed on the way. A branch that joined clock gates
 of both list channels crossed the inner columns, repeaters on a straight
 line fell on the SRAMs and also crossed them, and buffers pushed out of
 the crowded pin rows by the legalizer landed in the soft keep-out at the

@@ -29,7 +29,7 @@ every M8 strap those tracks can't carry a long horizontal wire.
 Fix
 ---
 
-The stacks in the strips and channels now have three rows of cuts; those
+The stacks in the strips and channels now have three rows of cuts. Those
 onto the matchers keep seven, which the matchers' IR drop needs. M6 gained
 about 20,000 routing resources and the overflow went away.
 
@@ -52,7 +52,7 @@ Port buffers
 
 ``cpl_data[104]`` ended 2% over its library's slew limit in the flow's
 report. Its port buffer, a BUFx2 kept from repair, stood at x = 522.8 um,
-where the tool had inserted it next to the collector's output logic, and
+where it had been inserted next to the collector's output logic, and
 drove 155 um to its pin at x = 677.7 um. The buffers are now moved to
 their pins after insertion and legalized there, so that the long wire lies
 on the logic's side, where repair buffers it. The trial's final reports at
@@ -77,11 +77,11 @@ What went unchecked
 
 * The trial's top read +9.5 ps of setup in the flow's final report, against
   +51.7 ps on the r11 layout. The worst path ends at the collector's
-  ``read_pointer_q``, from ``cpl_ready``, with two hold delay cells on it;
-  every stage's inputs had changed, so the placement differs throughout.
+  ``read_pointer_q``, from ``cpl_ready``, with two hold delay cells on it.
+  Every stage's inputs had changed, so the placement differs throughout.
   No sign-off ran on the trial.
-* The IR drop with three-row stacks in the strips was not measured here;
-  the whole sign-off run that follows measures it.
+* The IR drop with three-row stacks in the strips was not measured here.
+  The whole sign-off run that follows measures it.
 * Neither planned change for fewer repeaters (buses held to M6 and M7,
   repeater sites in the channels) was tried, for the reasons given in the
   specification.
