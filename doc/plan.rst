@@ -366,29 +366,32 @@ follows every buffer tree from its driver to the pins it finally reaches,
 and sorts the trees by what they connect. Reach is the largest Manhattan
 distance from the driver to one of those pins.
 
-.. table:: Repeaters of the placed top (run r14)
+.. table:: Repeaters of the placed top (run r15)
 
    ================  =====  =========  ============  ========  ==========  ==================
    class             nets   repeaters  south strip   channels  mean reach  repeaters / 100 um
    ================  =====  =========  ============  ========  ==========  ==================
-   request buses     1,542  4,552      3,466         1,086     240 um      1.23
-   completion buses  1,077  4,015      1,235         2,780     420 um      0.89
-   input ports       35     40         17            23        111 um      1.03
-   output ports      279    324        304           19        77 um       1.52
-   scan enable       1      285        262           23        619 um      46
-   high fanout       59     262        257           5         110 um      4.0
-   strip logic       1,724  3,288      2,382         712       107 um      1.78
-   total                    12,766     7,923         4,648
+   request buses     1,542  4,560      3,468         1,092     235 um      1.26
+   completion buses  1,100  4,169      1,290         2,879     412 um      0.92
+   input ports       40     48         22            26        120 um      1.00
+   output ports      279    326        305           20        71 um       1.65
+   scan enable       1      499        467           24        619 um      81
+   high fanout       59     235        230           5         105 um      3.8
+   strip logic       1,655  3,212      2,316         723       114 um      1.71
+   total                    13,049     8,098         4,769
    ================  =====  =========  ============  ========  ==========  ==================
 
-The count fits the wire lengths. On the PDK's average signal wire (32
-ohm/um and 0.17 fF/um) a small buffer reaches the 320 ps slew limit at
-about 200 um, and the delay-optimal spacing of repeaters is near 30 um. The
-buses get one repeater every 80 um (request) to 110 um (completion), which
-lies between the two, so repair buffers them to meet the 550 ps budgets and
-no further. The north-row buses account for most of the repeaters in the
-channels. The routed top has about 28,000 repeaters, of which about 11,800
-are hold delay cells that the ECO adds on short paths in the strip.
+The north strip holds the other 182. The count fits the wire lengths. On
+the PDK's average signal wire (32 ohm/um and 0.17 fF/um) a small buffer
+reaches the 320 ps slew limit at about 200 um, and the delay-optimal
+spacing of repeaters is near 30 um. The buses get one repeater every 80 um
+(request) to 110 um (completion), which lies between the two, so repair
+buffers them to meet the 550 ps budgets and no further. The north-row
+buses account for most of the repeaters in the channels. The scan enable
+tree's 499 buffers serve about 9,900 sinks, so its rate per length says
+nothing of its wire. The routed top has 22,715 repeaters, of which 8,143
+are hold delay cells that the ECO adds, most of them on short paths in the
+strip (r15).
 
 Two changes could save repeaters. Long buses on M6 and M7 (12 ohm/um)
 would need about 40% fewer repeaters, but the router takes one layer range
