@@ -12,11 +12,17 @@ Both levels are closed on ASAP7 under the restricted cell list, with the
 core clock ``clk`` at 875 MHz (1,142.8 ps) and the ring clock ``ring_clk``
 at 100 MHz.
 
-The figures come from the recorded runs, r09 for the matcher and r11 for
-the top, and each names its run. Pin and strap positions, the clock
-insertion delays of the timing views and the scan chain inversions were read
-off the build of commit 54e22fa, whose layout gave the same flow figures as
-r11 (setup +51.7 ps, hold +11.0 ps in the top's 6_final timing report). The
+The figures come from the recorded runs, and each names its run. Most
+come from r15, a whole sign-off run from a clean checkout of commit
+712b0fb, which built both levels, their views and hand-off folders, and
+ran the project's own checks and the sign-off command on each level. The
+matcher's sign-off and every one of the project's checks passed in r15.
+The top's sign-off run had not ended when these notes were written, so the
+top's sign-off figures (slack, clock tree, power and IR drop) are still
+those of r11, on the earlier layout of the top. That layout differs from
+r15's in its scan enable tree (r13) and in the strips' via stacks and the
+port buffers (r14). r12 to r14 give the figures on the timing models, the
+scan enable trees, the top's grid and the GDS. The
 ports, formats and rules behind these notes are in the interface
 specification (Joist-TME interfaces), and the sizes and budgets are derived
 in the specification (Joist-TME specification).
@@ -41,6 +47,8 @@ so its core is the rows' extent.
    ``tme_matcher``  168.966 x 186.03    168.426 x 175.23    (0.27, 0.27)  r09
    ===============  ==================  ==================  ============  =====
 
+r15 built both levels to the same outlines.
+
 .. table:: Layers
 
    ===============  ======================  ===============================  ==================  ===========
@@ -63,7 +71,7 @@ on the M4 grid (0.048 um). We place the matchers in the top with their
 origins on multiples of 0.048 um for that reason, and the chip should place
 ``tme_top`` the same way.
 
-.. table:: Matcher origins in the top (build of 54e22fa, tme_top 6_final.def)
+.. table:: Matcher origins in the top (r15, tme_top 6_final.def)
 
    ================  ====================  ================  ====================
    south row         origin (um)           north row         origin (um)
@@ -84,7 +92,8 @@ Pins
 All signal pins of the top are 0.024 x 0.084 um shapes on M5 at the south
 and north edges, and 0.084 x 0.024 um on M4 at the west edge. The east edge
 has none. Positions below are pin centres along the edge, in um from the
-die origin, read from the final DEF of the build of commit 54e22fa. The
+die origin, read from the final DEF of r15. Against the build of commit
+54e22fa only the ports of the top's own chains 16 to 19 moved. The
 direction and meaning of every port are in Joist-TME interfaces, section
 Top ports.
 
@@ -107,18 +116,19 @@ west end of its column, and so separate the groups.
    south  M5     183.420 to 184.572   0.384    ``scan_in[2]``, ``scan_in[3]``, ``scan_out[2]``,
                                                ``scan_out[3]`` (matcher 1)
    south  M5     188.604 to 355.788   1.296    ``sh_valid``, ``sh_ready``, ``sh_data[0]`` to ``[127]``
-   south  M5     362.364, 363.996     \-       ``scan_en``, ``scan_out[16]``
+   south  M5     362.364              \-       ``scan_en``
    south  M5     364.380 to 365.532   0.384    ``scan_in[4]``, ``scan_in[5]``, ``scan_out[4]``,
                                                ``scan_out[5]`` (matcher 2)
+   south  M5     368.796, 369.180     0.384    ``scan_in[17]``, ``scan_out[16]``
    south  M5     369.564 to 536.748   1.296    ``hp_valid``, ``hp_ready``, ``hp_data[0]`` to ``[127]``
-   south  M5     537.132 to 537.900   0.384    ``scan_in[17]``, ``scan_out[17]``, ``scan_in[18]``
+   south  M5     537.132, 537.516     0.384    ``scan_out[17]``, ``scan_in[18]``
    south  M5     545.340 to 546.492   0.384    ``scan_in[6]``, ``scan_in[7]``, ``scan_out[6]``,
                                                ``scan_out[7]`` (matcher 3)
    south  M5     550.140              \-       ``scan_out[18]``
    south  M5     550.524 to 705.324   1.200    ``cpl_valid``, ``cpl_ready``, ``cpl_data[0]`` to ``[127]``
    north  M5     183.420 to 184.572   0.384    ``scan_in[10]``, ``scan_in[11]``, ``scan_out[10]``,
                                                ``scan_out[11]`` (matcher 5)
-   north  M5     315.468, 315.852     0.384    ``scan_out[19]``, ``scan_in[19]``
+   north  M5     308.892, 315.852     \-       ``scan_out[19]``, ``scan_in[19]``
    north  M5     316.236 to 351.516   1.008    ``ring_clk``, ``ring_rst_n``, ``ring_in_valid``,
                                                ``ring_in_data[0]`` to ``[15]``, ``ring_out_valid``,
                                                ``ring_out_data[0]`` to ``[15]``
@@ -142,17 +152,18 @@ first and last flop, which is why chain 16 enters on the north edge and
 leaves on the south.
 
 The supply pins are the M9 straps themselves. ``VDD`` and ``VSS`` each have
-114 vertical straps, 1.8 um wide, running from y = 0.261 to 448.749 um.
+114 vertical straps, 1.8 um wide, running from y = 0.261 to 448.749 um
+(r15).
 The ``VDD`` straps are centred at x = 5.07 + 6.25k um and the ``VSS`` straps
 at x = 2.27 + 6.25k um, for k = 0 to 113.
 
 The matcher's 423 signal pins are on its south edge on M5, west to east in
 the order of the interface specification's matcher port table, at a pitch of
 0.384 um. Its supply pins are its M5 straps, 32 for each rail, 0.12 um wide,
-from y = 0.261 to 185.769 um, with ``VDD`` at x = 0.762 + 5.4k um and
-``VSS`` at x = 0.570 + 5.4k um.
+from y = 0.261 (``VDD``) or 0.247 um (``VSS``) to 185.769 um, with ``VDD``
+at x = 0.762 + 5.4k um and ``VSS`` at x = 0.570 + 5.4k um (r15).
 
-.. table:: ``tme_matcher`` pins on the south edge (build of 54e22fa, tme_matcher 6_final.def)
+.. table:: ``tme_matcher`` pins on the south edge (r15, tme_matcher 6_final.def)
 
    ===========================================================  ===================
    ports                                                        centres (um)
@@ -176,8 +187,11 @@ Supply connection
 
 The chip feeds the block from bumps straight onto the top's M9 straps. The
 top's grid carries the current down through M8 to the M5 straps of the
-strips and channels, the M1 and M2 rails of the top's rows, and, through
-via stacks of seven rows of cuts, onto each matcher's M5 straps.
+strips and channels, the M1 and M2 rails of the top's rows, and onto each
+matcher's M5 straps. The via stacks from M8 onto the matchers' straps have
+seven rows of cuts, which the matchers' IR drop needs. Those from M5 to M8
+in the strips and channels have three, so that each blocks fewer of the
+M6 tracks along its M8 strap, where the strip's long buses run (r14).
 
 .. table:: Supply grid of the top (r11 layout)
 
@@ -227,7 +241,7 @@ workload. Currents are the power divided by 0.7 V.
    ==============================  ==========  ============  ======================
    part                            power (mW)  current (mA)  run
    ==============================  ==========  ============  ======================
-   one matcher                     27.97       40.0          r09
+   one matcher                     27.95       39.9          r15
    eight matchers                  223.7       319.6         r11
    top's own cells                 8.3         11.8          r11 (232.0 less 223.7)
    ``tme_top``                     232.0       331.5         r11
@@ -248,14 +262,17 @@ levels add, so it is shared between them.
    ====================  =======  ===================================  ===================================  ===========
    level                 share    VDD                                  VSS                                  run
    ====================  =======  ===================================  ===================================  ===========
-   ``tme_matcher``       0.7%     0.152% (1.06 mV)                     not recorded apart                   r09
+   ``tme_matcher``       0.7%     0.14% (1.00 mV)                      0.152% (1.06 mV)                     r15
    ``tme_top``           1.8%     1.456% (10.2 mV) at ``u_matcher_3``  1.354% (9.48 mV) at ``u_matcher_4``  r11
                                   (627.63, 143.511)                    (84.558, 341.696)
-   both levels           2.5%     1.61%                                1.51%                                r09 + r11
+   both levels           2.5%     1.60%                                1.51%                                r15 + r11
    ====================  =======  ===================================  ===================================  ===========
 
-Sign-off records one drop figure for the matcher, and the sums take it for
-both rails.
+Sign-off's report records one drop figure for the matcher, that of the
+worse rail, and its analysis logs give each rail (r15). The top's r11
+figures were measured with seven rows of cuts in the strips' stacks as
+well. The top's drop with three rows there is measured by r15's top run,
+which had not ended when these notes were written.
 
 The top's figure is a bound rather than a map, because the analysis puts a
 matcher's whole current into one row of its straps, and the worst points are
@@ -282,32 +299,65 @@ bounded to 30 ps.
    ===================================  ===============  ===============  ==========
    figure                               ``tme_top``      ``tme_matcher``  run
    ===================================  ===============  ===============  ==========
-   latency of the level's registers     849 ps           371 ps           r11, r09
-   skew of the level's registers        41 ps            29 ps            r11, r09
-   skew of the port registers           24 ps            20 ps            r11, r09
-   clock slew                           33 ps            27.3 ps          r11, r09
+   latency of the level's registers     849 ps           371.7 ps         r11, r15
+   skew of the level's registers        41 ps            24.6 ps          r11, r15
+   skew of the port registers           24 ps            16.3 ps          r11, r15
+   clock slew                           33 ps            26.4 ps          r11, r15
    ===================================  ===============  ===============  ==========
 
-The flat timing of the whole die puts the latency of every register at 759
-to 847 ps at SS, a spread of 88.4 ps, with at most 26.4 ps within one
-matcher (r11).
+The flat timing of the whole die puts the latency of every register at
+779.8 to 856.8 ps at SS, a spread of 77.0 ps, with at most 24.5 ps within
+one matcher (r15). In r11 and r12 the spread was 88.4 ps. Sign-off's skew
+of the top, 41 ps (r11), counts only the top's own registers, which flat
+timing spreads over 48.2 ps in r15 and 40.0 ps in r12. The rest of the
+spread lies between the matcher rows and the top.
+
+.. table:: Mean register clock arrival at SS in flat timing, against the top's mean of 842.0 ps (r15)
+
+   ================  ========  ==============  ================  ========  ==============
+   south row         mean      before the top  north row         mean      before the top
+   ================  ========  ==============  ================  ========  ==============
+   ``u_matcher_0``   822.1 ps  19.9 ps         ``u_matcher_4``   789.7 ps  52.3 ps
+   ``u_matcher_1``   824.5 ps  17.5 ps         ``u_matcher_5``   797.1 ps  44.9 ps
+   ``u_matcher_2``   836.4 ps  5.6 ps          ``u_matcher_6``   808.5 ps  33.5 ps
+   ``u_matcher_3``   815.9 ps  26.1 ps         ``u_matcher_7``   820.1 ps  21.9 ps
+   ================  ========  ==============  ================  ========  ==============
+
+On the r11 layout the north row was 54 to 66 ps before the top's mean and
+the south row 4 to 16 ps before, although the clock stage had balanced
+every matcher to 8 to 18 ps below the mean on estimated wires (r12).
+
+Every boundary path between the top and a matcher sees this offset. A bus
+into a north-row matcher loses it for setup, and a bus out of one loses it
+for hold. The matchers' 550 ps budgets assume one edge at both ends and do
+not cover it, but the top's sign-off does, because the matcher's model
+counts from its ``clk`` pin. On the r11 layout the worst bus, into
+``u_matcher_6``, arrived 738 ps after the mean clock edge of that matcher's
+registers and met by 55.7 ps only because the matcher's side takes 249 ps
+of the 562.8 ps left to it (r12). That path was not traced on the r15
+layout.
+
+For the chip the offset stays inside the block. The port budgets count from the top's own port registers, so the chip's paths do
+not see it. It does mean that the buses into the north row keep their
+margin only because the matcher's side uses less than its budget, and that
+a matcher rebuilt to use its whole input budget would fail at the top.
 
 The timing views state the insertion delay as a table over the slew at the
 clock pin. The values below are for a rising edge with 20 ps of slew.
 
-.. table:: Insertion delay in the Liberty views, min to max (build of 54e22fa, views written from 6_final)
+.. table:: Insertion delay in the Liberty views, min to max (r15, views written from 6_final)
 
    ======================  ==================  ==================  ==================
    clock pin               SS                  TT                  FF
    ======================  ==================  ==================  ==================
-   ``tme_top/clk``         739.9 to 848.6 ps   553.9 to 631.5 ps   446.5 to 508.3 ps
-   ``tme_top/ring_clk``    64.5 to 73.2 ps     49.8 to 57.1 ps     40.9 to 47.8 ps
-   ``tme_matcher/clk``     331.5 to 371.5 ps   247.7 to 274.4 ps   198.5 to 219.9 ps
+   ``tme_top/clk``         757.8 to 855.6 ps   567.0 to 632.1 ps   455.3 to 510.5 ps
+   ``tme_top/ring_clk``    64.2 to 73.9 ps     49.5 to 58.2 ps     40.7 to 49.0 ps
+   ``tme_matcher/clk``     330.2 to 369.2 ps   247.5 to 273.0 ps   198.9 to 219.9 ps
    ======================  ==================  ==================  ==================
 
 The skew of the routed top at FF was not recorded by sign-off. The clock
-stage's own estimate on placement wires is 22.2 ps over the top's 9,651
-``clk`` registers (build of 54e22fa, tme_top 4_cts log).
+stage's own estimate on placement wires is 25.9 ps over the top's 9,651
+``clk`` registers (r15, tme_top 4_cts log).
 
 What the chip must balance to
 -----------------------------
@@ -333,9 +383,12 @@ held until the far side has taken it. The two reset inputs pass through
 ``tme_reset_sync`` in their own domains. Each crossing and each reset input
 is bounded by ``set_max_delay -ignore_clock_latency`` to one core period
 (1,142.8 ps), with no hold check, and the chip's constraints must keep these
-exceptions. Sign-off's crossing check passed all 7 items (r11).
+exceptions. Sign-off's crossing check passed all 7 items (r11, and again in
+r15's top run).
 
-In mode ``shift`` both clocks run at 100 MHz (10 ns), still unrelated.
+In mode ``shift`` both clocks run at 100 MHz (10 ns), still unrelated,
+and the crossings and resets keep their bound. At the top ``scan_en`` is
+held at 1 in that mode (see Port budgets below).
 
 
 Resets
@@ -425,7 +478,9 @@ cell and net delays. The SRAMs have a typical timing view only, so their
 cell delays are derated by 10% (0.90 and 1.10) at every corner instead.
 Inputs are driven by ``BUFx2_ASAP7_75t_R``. Outputs are loaded with 4 fF,
 and ``hp_ready``, ``cpl_valid`` and ``cpl_data`` with 10 fF for the host
-queue block. Sign-off's slew limit on the nets is 0.32 ns.
+queue block. Sign-off's slew limit on the nets is 0.32 ns. The timing views
+are written from the functional constraints without any
+``set_driving_cell`` (r12).
 
 Port budgets
 ------------
@@ -447,21 +502,31 @@ external delay is 0 everywhere.
    ``hp_*``, ``cpl_*``                 host queue block   570 ps, ``clk``  4 ns, ``clk``
    ``ring_in_*``, ``ring_out_*``       register ring      4 ns,            4 ns,
                                                           ``ring_clk``     ``ring_clk``
-   ``scan_en``, chains 0 to 18         scan               570 ps, ``clk``  4 ns, ``clk``
+   chains 0 to 18                      scan               570 ps, ``clk``  4 ns, ``clk``
    chain 19                            scan               570 ps,          4 ns,
                                                           ``ring_clk``     ``ring_clk``
+   ``scan_en``                         scan               held at 0        held at 1
    ``rst_n``, ``ring_rst_n``           asynchronous       1,142.8 ps       1,142.8 ps
    ==================================  =================  ===============  ===============
 
 ``clk`` has a period of 1,142.8 ps in ``func`` and 10 ns in ``shift``, and
 ``ring_clk`` 10 ns in both. A chain's budget applies to its ``scan_in``
 and ``scan_out`` ports. The reset inputs are bounded to one core period
-from the pin to the first synchronizer stage, inside the block. In
-``func`` ``scan_en`` is held at 0 by case analysis, and in ``shift`` at 1.
+from the pin to the first synchronizer stage, inside the block.
+
+At the top ``scan_en`` is held by case analysis, at 0 in ``func`` and at 1
+in ``shift`` as in r11, so sign-off does not time the top's scan enable
+tree. Left free, its arrival into the ring node's flops on ``ring_clk``
+falls under the crossing bound of one core period, and sign-off's limits
+allow no longer bound. Both ways of timing it failed the top's sign-off
+(Joist-TME specification, section Scan enable distribution).
 
 Inside the top each matcher's ports have 550 ps in ``func`` and 4 ns in
 ``shift``, which the specification derives from the bus registers of the
-south strip and the longest wire to a north-row corner matcher.
+south strip and the longest wire to a north-row corner matcher. In the
+matcher timed alone ``scan_en`` is held at 0 in ``func``. In ``shift`` it is
+left free there and timed as an input with the 4 ns budget, so that every
+flop's scan and functional inputs are timed at 100 MHz.
 
 Results
 -------
@@ -471,18 +536,35 @@ Results
    ======================================  ================  =================  =====
    analysis                                setup             hold               run
    ======================================  ================  =================  =====
-   ``tme_matcher`` sign-off, both modes    +24.7 ps (SS)     +12.9 ps (FF)      r09
+   ``tme_matcher`` sign-off, both modes    +14.2 ps (SS)     +13.4 ps (FF)      r15
    ``tme_top`` sign-off, both modes        +51.8 ps (SS)     +9.6 ps (FF)       r11
-   whole die flat, ``func`` at SS          +8.1 ps           +27.5 ps           r11
-   whole die flat, ``func`` at FF          +273.2 ps         +9.1 ps            r11
-   whole die flat, ``shift`` at SS         +202.2 ps         +27.5 ps           r11
-   whole die flat, ``shift`` at FF         +592.7 ps         +9.1 ps            r11
+   whole die flat, ``func`` at SS          +6.5 ps           +29.8 ps           r15
+   whole die flat, ``func`` at FF          +281.4 ps         +10.3 ps           r15
+   whole die flat, ``shift`` at SS         +182.1 ps         +29.8 ps           r15
+   whole die flat, ``shift`` at FF         +584.2 ps         +10.3 ps           r15
    ======================================  ================  =================  =====
 
 Sign-off times the top on the matcher's Liberty view, so the paths inside a
 matcher and the pairing of the two levels' budgets are covered only by the
 flat timing, which links the top with eight matcher netlists and their
-extracted wires. The worst slack of each port group was not recorded apart.
+extracted wires. The flat figure lies below the top's for reasons of
+scope. In r12 all ten worst flat setup paths ended inside the matchers,
+which the top's timing never sees. In r15 the worst flat setup path again
+lies inside a matcher, at the +6.5 ps that the matcher's own flow report
+reads, while the matcher's sign-off, which extracts the wires afresh, reads
++14.2 ps. The top's sign-off figure of r11 belongs to the earlier layout of
+the top. The worst slack of each port group was not recorded apart.
+
+Flat timing also compares the matcher's model with flat timing at every
+matcher pin, at SS and FF, for setup and hold, with both views on the same
+extraction. On the flow's parasitics the model reads within 8 ps of flat
+timing at every pin, -7.2 to +7.4 ps at the 2,776 timed pins (r15, and
+-6.7 to +6.3 ps in r12), and the check fails beyond that. On sign-off's parasitics the model is up to 26.4 ps optimistic for
+hold, at pins with at least 74.7 ps of hold slack at FF (r12), because its
+arcs are written from the flow's extraction. Sign-off's extraction of the
+matcher exists only after the matcher's whole run, and the top is built
+before it, so the model stays on the flow's. The flat timing bounds the
+model's optimism at 8 ps on the flow's parasitics only.
 
 Estimates
 ---------
@@ -494,8 +576,9 @@ Estimates
 * The SPEF of each level comes from the router's extraction with the
   platform's one rule set, read for both corners, and the Liberty views are
   written from it. Sign-off times at its own maximum and minimum RC.
-* The Liberty views are boundary models of one corner each. The flat timing
-  is the reference for paths that cross into a matcher.
+* The Liberty views are boundary models of one corner each, written from
+  the flow's extraction. The flat timing is the reference for paths that
+  cross into a matcher.
 * Power rests on the specification's SRAM figures, not on a characterized
   SRAM.
 
@@ -511,38 +594,90 @@ so a chain inverts its data when the count of its inversions is odd, as the
 table states. Matcher m (0 to 7) owns chains 2m and 2m + 1, whose ports are
 placed beside it as the pin table shows.
 
-.. table:: Scan chains (lengths r11, inversion from the build of 54e22fa, 6_final.v)
+.. table:: Scan chains (r15, traced from the final netlists)
 
    ==========  ==========================  ============  ==========  =========  =====
    chain       ports                       domain        length      inverting  run
    ==========  ==========================  ============  ==========  =========  =====
-   2m          matcher m's chain 0         ``clk``       4,447       yes        r11
-   2m + 1      matcher m's chain 1         ``clk``       4,448       no         r11
-   16          in north, out south         ``clk``       3,217       yes        r11
-   17, 18      south edge                  ``clk``       3,217 each  yes        r11
-   19          north edge                  ``ring_clk``  177         yes        r11
+   2m          matcher m's chain 0         ``clk``       4,447       yes        r15
+   2m + 1      matcher m's chain 1         ``clk``       4,448       no         r15
+   16          in north, out south         ``clk``       3,217       yes        r15
+   17, 18      south edge                  ``clk``       3,217 each  yes        r15
+   19          north edge                  ``ring_clk``  177         yes        r15
    ==========  ==========================  ============  ==========  =========  =====
 
 A matcher holds 8,895 scan flops and the top's own logic 9,828 (9,651 on
 ``clk`` and 177 on ``ring_clk``), 80,988 in all. Shift runs at 100 MHz on
-both clocks with ``scan_en`` at 1, so a load of the longest chain takes
-4,448 cycles, 44.5 us.
+both clocks, so a load of the longest chain takes 4,448 cycles, 44.5 us.
+At the top mode ``shift`` holds ``scan_en`` at 1 and times the shift
+itself. In the matcher it leaves ``scan_en`` free, so that every flop's
+scan and functional inputs are timed at 100 MHz, and with them the change
+of ``scan_en`` into and out of capture.
+
+Scan enable
+-----------
 
 ``scan_en`` is one input, held at 0 in function, that drives every scan
-flop's SE pin and the test enable of every clock gate through a buffer tree
-that starts at its pin in the middle of the south edge. Each clock gate
+flop's SE pin and the test enable of every clock gate. Each clock gate
 (``tme_clock_gate``, an RVT or LVT ``ICG`` cell, 67 in each matcher and 76
-at the top in the final netlists of the build of 54e22fa) takes
-``scan_en`` on its SE pin, so every gate is open in shift and each SRAM
-clock runs. The matcher's branch of the
-tree is a 17-stage chain, which is timed only at the shift mode's 10 ns.
+at the top in the final netlists of r15) takes ``scan_en`` on its SE pin,
+so every gate is open in shift and each SRAM clock runs.
 
-The scan shift check (r11) traced every chain of both final netlists from
+At each level ``scan_en`` reaches its sinks through a planned tree, which
+the placement stage builds on free sites once the cells are legal
+(Joist-TME specification, section Scan enable distribution). The sinks are
+sorted by region, grouped by location into leaves of at most 24 sinks
+within 30 um, and joined twelve at a time up to one head a region. A trunk
+from the pin drives the heads, with a repeater every 100 um. At the top
+the tree ends at the eight matchers' ``scan_en`` pins, where each matcher's
+own tree begins. The trees' cells and nets are dont_touch, so later repair
+leaves them as built.
+
+.. table:: ``scan_en`` trees on the final databases, extracted wires (r13)
+
+   ===============  ======  ================  ===============  ===========  ======  =====
+   level            corner  insertion, worst  insertion, best  slew, worst  fanout  depth
+   ===============  ======  ================  ===============  ===========  ======  =====
+   ``tme_matcher``  SS      442 ps            194 ps           134 ps       24      4-7
+   ``tme_matcher``  FF      265 ps            117 ps           111 ps       24      4-7
+   ``tme_top``      SS      492 ps            225 ps           263 ps       24      5-8
+   ``tme_top``      FF      305 ps            133 ps           213 ps       24      5-8
+   ===============  ======  ================  ===============  ===========  ======  =====
+
+The largest fanout is that of the leaves, and depth counts cells from the
+pin. The top's insertion ends at the matchers' pins, so the path from the
+top's pin to a flop in a matcher takes less than 492 + 442 = 934 ps at SS.
+At the top the clock stage moves some clock gates after the tree is built,
+and 50 sinks end with 160 to 263 ps of slew at SS, over the tree's own
+bound of 160 ps and under the library's 320 ps (r13).
+
+The placement stage of each level measures every sink of its tree and
+stops if one misses 1,000 ps of insertion or 160 ps of slew at SS, so the
+two trees in series are held to 2,000 ps. In the matcher's ``shift`` mode
+``scan_en`` must settle at every sink within 10,000 - 4,000 - 30 =
+5,970 ps, less the SE setup time. There its paths had +5,290 ps of setup
+at SS and +86 ps of hold at FF in the flow's timing of the final database,
+and the matcher's sign-off read +5,510 ps of setup (r13). In r15 the
+matcher's sign-off read a worst setup slack of +5,289.9 ps in that mode at
+SS and a worst hold slack of +13.4 ps at FF. At the top the tree is timed
+only by the placement stage's check, since sign-off holds ``scan_en`` at 1.
+
+Checks
+------
+
+The scan shift check (r15) traced every chain of both final netlists from
 ``scan_out`` back to ``scan_in`` and shifted zeros, a marker and two
-patterns through all 20 chains at once, from an unknown state. That
-simulation has no delays, and shift timing is covered by sign-off's
-``shift`` mode and the flat timing above. No capture or at-speed mode is
-constrained, and no test pattern set or fault coverage is on record.
+patterns through all 20 chains at once, from an unknown state. Every scan
+flop was on a chain (8,895 in the matcher, 9,828 in the top's own logic),
+and every chain shifted without an error. Since the layouts hold the
+planned trees, ``scan_en`` reaches every scan flop through them. That
+simulation has no delays. Shift timing
+is covered by sign-off's ``shift`` mode. The flat timing's ``shift``
+session holds the scan flops' SE pins at 1 itself, so it times the shift
+paths but not the ``scan_en`` trees.
+
+No capture mode of its own and no at-speed mode is constrained, and no
+test pattern set or fault coverage is on record.
 
 
 Register ring
@@ -579,19 +714,20 @@ Cell list and audit
 Both levels use a restricted copy of the kit's Liberty and LEF, without
 every xp33 drive strength, the 333-family AO, OA, AOI and OAI gates, and the
 SLVT flops, latches and clock gates. It holds 471 cells at each corner
-(build of 54e22fa). Synthesis, placement, the clock tree, repair and
+(r15). Synthesis, placement, the clock tree, repair and
 sign-off all use it, and flops and clock gates are RVT or LVT.
 
 The audit reads each final netlist, clock tree and hold buffers included,
-and the top's audit leaves the matchers to their own.
+and the top's audit leaves the matchers to their own. Its report is
+``LEVEL.audit.txt`` in the hand-off folder.
 
-.. table:: Cell-list audit of the final netlists (r11)
+.. table:: Cell-list audit of the final netlists (r15)
 
    ===============  ================  ================  ============================  ==========
    level            standard cells    outside the list  SLVT share                    limit
    ===============  ================  ================  ============================  ==========
-   ``tme_matcher``  48,188            0                 1.86% (895 cells)             35%
-   ``tme_top``      41,306            0                 4.57% (1,887 cells)           35%
+   ``tme_matcher``  48,183            0                 0.41% (196 cells)             35%
+   ``tme_top``      39,402            0                 4.22% (1,661 cells)           35%
    ===============  ================  ================  ============================  ==========
 
 
@@ -601,39 +737,95 @@ Views
 ``make views`` collects each level's views from its final database in
 build/handoff/LEVEL, with a checksum manifest. The chip needs the
 ``tme_top`` folder. The ``tme_matcher`` folder serves flat timing, where the
-matcher's netlist and SPEF are linked into each of the eight instances.
+matcher's netlist and SPEF are linked into each of the eight instances, and
+the top's read-back and chain trace, which take the matcher from it.
 
-.. table:: Hand-off of each level
+.. table:: Files of build/handoff/LEVEL
 
-   ==============================  ==================================================================
-   view                            how it is made
-   ==============================  ==================================================================
-   ``LEVEL.gds``                   streamed from the final DEF with the kit's cell layouts. The top
-                                   takes each matcher from the matcher's own GDS. The kit's SRAMs
-                                   have no layout and stay empty cells
-   ``LEVEL.lef``                   abstract of the final database, every occupied layer blocked over
-                                   the whole outline, pins and supply straps as in the layout
-   ``LEVEL_CORNER.lib``            timing models for SS, TT and FF, written from the final database
-                                   and its SPEF, one corner a session, from an SDC that sets no
-                                   driving cell on the clocks
-   ``LEVEL.v``                     the final netlist with the scan flops and chains, the clock
-                                   trees, repair and hold buffers. It also holds the fillers and
-                                   taps, which are physical only and are dropped before timing
-   ``LEVEL.spef``                  the router's extraction of the final layout
-   ``LEVEL.MODE.sdc``              the project's constraints of modes ``func`` and ``shift`` as
-                                   written. They take the mean clock arrival from a procedure of
-                                   the sign-off command (``at_mean_arrival``), so they read only
-                                   where that command is installed
-   self-contained SDC, each mode   constraints written from the final database, with every delay
-                                   resolved against the built clock tree, which read without the
-                                   sign-off command
-   cell-list audit report          the audit of the level's final netlist, as in the table above
-   scan chain table                each chain's ports, clock, length and inversion, traced from the
-                                   final netlist
-   read-back check                 a check that reads every view of the folder back before it is
-                                   handed over
-   ``manifest.txt``                SHA-256 of every file in the folder
-   ==============================  ==================================================================
+   ===============================  ==================================================================
+   file                             content and how it is made
+   ===============================  ==================================================================
+   ``LEVEL.gds``                    streamed from the final DEF with the kit's cell layouts. The top
+                                    takes each matcher from the matcher's own GDS. The kit's SRAMs
+                                    have no layout and stay empty cells. It is written without
+                                    timestamps, and two streams of one DEF gave equal files (r14)
+   ``LEVEL.lef``                    abstract of the final database, every occupied layer blocked over
+                                    the whole outline, pins and supply straps as in the layout
+   ``LEVEL_CORNER.lib``             timing models for SS, TT and FF, written from the final database
+                                    and its SPEF, one corner a session, from the functional
+                                    constraints without any ``set_driving_cell`` (r12)
+   ``LEVEL.v``                      the final netlist with the scan flops and chains, the clock
+                                    trees, the ``scan_en`` tree, repair and hold buffers. It also
+                                    holds the fillers and taps, which are physical only and are
+                                    dropped before timing
+   ``LEVEL.spef``                   the router's extraction of the final layout
+   ``LEVEL.func.sdc``,              the constraints of each mode resolved on the final database at
+   ``LEVEL.shift.sdc``              SS and FF, in a session of their own. Every port delay counts
+                                    from the clock pin of one register of the built tree, which the
+                                    file's header names with the mean tree arrival at SS and FF. The
+                                    files read without the sign-off command
+   ``LEVEL.audit.txt``              the cell-list audit of the final netlist, which must end in
+                                    AUDIT PASS. The top's audit leaves the matchers to their own
+   ``LEVEL.scan_chains.txt``        each chain traced from the final netlist, with its length, the
+                                    flops it takes in each matcher, its inversion and its clock, and
+                                    the count of scan flops on no chain
+   ``LEVEL.scan_chains.plusargs``   each chain's length and inversion as plusargs of the scan shift
+                                    bench
+   ``manifest.txt``                 SHA-256 of every other file in the folder, written only when the
+                                    audit and the chain trace have passed
+   ===============================  ==================================================================
+
+The project's own constraints (constraints/LEVEL.MODE.sdc) are not in the
+folder. They take the mean clock arrival from a procedure of the sign-off
+command (``at_mean_arrival``), so they read only where that command is
+installed. The folder's SDC is what the timer writes after that procedure
+has run on the final database, and the session that writes it stops if a
+line still needs the procedure.
+
+Two checks judge the folder, each with a self-test. All four passed in
+r15.
+
+.. table:: Checks of the hand-off
+
+   ======================================  ======================================================================
+   check                                   what it does
+   ======================================  ======================================================================
+   ``make check-handoff-sdc``              times every endpoint of each level and mode on the final database,
+                                           setup at SS and hold at FF, once with the flow's constraints and once
+                                           with the hand-off SDC in a session that cannot see the sign-off
+                                           installation. The two must time the same endpoints, and every
+                                           endpoint's slack must agree within 0.1 ps
+   ``make check-handoff-sdc-selftest``     the check must fail on a copy of the top's functional SDC with one
+                                           output delay 20 ps longer and name that port, and a hand-off session
+                                           that can see the sign-off installation must stop
+   ``make check-views-readback``           checks each folder against its manifest, loads every LEF and Liberty
+                                           view (the top's with the matcher's) and compares their pins, times
+                                           tests/cases/tme_top_wrapper.v on the top's Liberty views at SS, TT and
+                                           FF, and links each netlist, fillers and taps left out, to the
+                                           restricted library and the matcher's views. It also requires the audit
+                                           to have passed and every scan flop to be on a chain
+   ``make check-views-readback-selftest``  three damaged copies must each fail the read-back for their own
+                                           reason: the matcher's SS Liberty view with its cell renamed, read with
+                                           the matcher's views and with the top's netlist, and the top's LEF cut
+                                           in half
+   ======================================  ======================================================================
+
+.. table:: Hand-off SDC against the flow's constraints (r15)
+
+   ===============  =====  ================  ===============  =========  ========================
+   level            mode   worst setup, SS   worst hold, FF   endpoints  largest difference
+   ===============  =====  ================  ===============  =========  ========================
+   ``tme_matcher``  func   +6.5 ps           +14.3 ps         18,872     0.0000 ps
+   ``tme_matcher``  shift  +5,290.2 ps       +14.3 ps         27,834     0.0000 ps
+   ``tme_top``      func   +58.5 ps          +10.3 ps         21,689     0.0000 ps
+   ``tme_top``      shift  +155.6 ps         +10.3 ps         21,689     0.0000 ps
+   ===============  =====  ================  ===============  =========  ========================
+
+These are the flow's own timing of the final databases, not sign-off's,
+which extracts the wires afresh. The endpoint count is that of setup, and
+the top's hold check times 21,566 endpoints. The read-back found 423 signal pins in the
+matcher's LEF and each of its Liberty views, 599 in the top's, and linked
+both netlists with no cell left unresolved (r15).
 
 The tools that run each step are listed in the tools notes
 (tools/README.rst).
@@ -643,32 +835,57 @@ Known limits
 ============
 
 These are the project's known limits, as the project overview lists them
-(Joist-TME, section Known limits).
+(Joist-TME, section Known limits). They are what sign-off does not judge
+here, or judges in part, and the weaknesses found so far.
 
-* The IR drop at the top is a bound, since sign-off feeds each matcher's
-  whole current into the centre row of its M5 straps. The real current
-  spreads over the straps.
+* The IR drop at the top is a bound. Sign-off's analysis feeds each
+  matcher's whole current into the centre row of its M5 straps. The top's
+  grid is laid out for that, with M8 straps either side of each centre row
+  (Joist-TME specification, section Power and IR drop). The real current
+  of a matcher spreads over its straps, so the figure at the matchers is a
+  bound rather than a map of the drop.
 * DRC at the top ran on 648 of the die's 3,240 windows, as sign-off draws
-  them for a design of this size. The matcher's ran whole.
+  them for a design of this size. Another seed draws others. The matcher's
+  ran whole.
 * ASAP7 has no LVS deck. Sign-off traced the GDS's metal and vias to the
   cells' pins and extracted no device.
-* Six mutant survivors (matcher 18, 95 and 106, top 10, 14 and 17) were
-  argued harmless from the RTL and from simulations, not proved.
-* The matchers' internal RTL assertions were removed. The testbenches check
-  the ports.
-* The matcher's ``scan_en`` tree is a 17-stage chain, timed only in mode
-  ``shift``.
-* Flat timing of the whole die is the project's own script. It passes with
-  8.1 ps of setup and 9.1 ps of hold (r11).
-* The port buffer of ``cpl_data[104]`` ends 2% over its library's slew
-  limit in the flow's own report. Sign-off's 0.32 ns limit passes it (worst
-  0.295 ns).
-* The top's global-route gate accepts up to three gcell edges one track over
-  capacity. Detailed routing cleared them, and r11 had none.
-* All levels hold about 330,500 cells against about 190,000 in the
-  description, and each level's size check passes.
-* The GDS carries timestamps, so a rebuild gives a new file from the same
-  DEF.
+* Mutant survivors are matcher 18, 95 and 106 and top 10, 14 and 17 in
+  sign-off's mutant runs. Matcher 95 is proved equal to the RTL under every
+  reachable state (checks/proofs/mutant_proofs.sh). For 18 and 106 the
+  proof was still undecided after 900 s each, and they stay argued, not
+  proved. The bound checkers catch top 10, 14 and 17 in the project's own
+  runs (``make check-checkers-selftest``), but sign-off's bench can't list
+  them, since its design check counts a ``bind`` as the bench reaching
+  inside the design.
+* The internal assertions live in bound checkers (tb/checkers), which run
+  in the project's RTL runs of both benches and in the four-state runs,
+  not in sign-off's bench, gate-level simulation or mutant runs.
+* The top's bench runs take about 44 s together, over sign-off's 40 s aim.
+  This is a note, not a failure.
+* The matcher's timing model is written from the layout flow's extraction.
+  Against flat timing on sign-off's parasitics it is up to 26.4 ps
+  optimistic for hold, at pins with at least 74.7 ps of hold slack (r12).
+  Flat timing bounds the model's optimism at 8 ps on the flow's parasitics
+  only.
+* At the top, the clock stage moves some clock gates after the scan enable
+  tree is built, and 50 of its sinks end with 160 to 263 ps of slew at SS,
+  over the tree's own 160 ps bound and under the library's 320 ps (r13).
+* At the top, mode ``shift`` still holds ``scan_en`` at 1, so sign-off
+  does not time the top's scan enable tree. Left free, its arrival on
+  ``ring_clk`` falls under the one-period crossing bound, which no longer
+  bound may replace. The tree is timed at the top only by the placement
+  stage's own check of every sink against 1,000 ps and 160 ps at SS. The
+  matcher's shift mode times it as a 4 ns input.
+* The matcher's global route is at its limit. Trial placements that
+  changed the functional placement overflowed by one or two edges (r13).
+  The flow is repeatable at its pinned thread counts.
+* The hand-off SDC is written by the timer, which drops the comments of
+  the exceptions.
+* Flat timing of the whole die is the project's own script. Sign-off times
+  the top on the matcher's Liberty view.
+* All levels hold about 330,500 cells (sign-off's all_levels_cells)
+  against about 190,000 in the description, and each level's size check
+  passes.
 
 Two more points follow from the kit. The SRAMs are empty cells in the GDS,
 so the chip must merge a layout of the memories before tape-out checks. The
