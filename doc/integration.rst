@@ -17,11 +17,8 @@ come from r15, a whole sign-off run from a clean checkout of commit
 712b0fb, which built both levels, their views and hand-off folders, and
 ran the project's own checks and the sign-off command on each level. The
 matcher's sign-off and every one of the project's checks passed in r15.
-The top's sign-off run had not ended when these notes were written, so the
-top's sign-off figures (slack, clock tree, power and IR drop) are still
-those of r11, on the earlier layout of the top. That layout differs from
-r15's in its scan enable tree (r13) and in the strips' via stacks and the
-port buffers (r14). r12 to r14 give the figures on the timing models, the
+The top's whole run passed as well (SIGNOFF PASS, 29 checks).
+r12 to r14 give the figures on the timing models, the
 scan enable trees, the top's grid and the GDS. The
 ports, formats and rules behind these notes are in the interface
 specification (Joist-TME interfaces), and the sizes and budgets are derived
@@ -242,9 +239,9 @@ workload. Currents are the power divided by 0.7 V.
    part                            power (mW)  current (mA)  run
    ==============================  ==========  ============  ======================
    one matcher                     27.95       39.9          r15
-   eight matchers                  223.7       319.6         r11
-   top's own cells                 8.3         11.8          r11 (232.0 less 223.7)
-   ``tme_top``                     232.0       331.5         r11
+   eight matchers                  223.6       319.5         r15
+   top's own cells                 8.2         11.7          r15 (231.8 less 223.6)
+   ``tme_top``                     231.8       331.1         r15
    ==============================  ==========  ============  ======================
 
 Power at SS and FF, and the matcher's logic under the top's workload, were
@@ -263,16 +260,13 @@ levels add, so it is shared between them.
    level                 share    VDD                                  VSS                                  run
    ====================  =======  ===================================  ===================================  ===========
    ``tme_matcher``       0.7%     0.14% (1.00 mV)                      0.152% (1.06 mV)                     r15
-   ``tme_top``           1.8%     1.456% (10.2 mV) at ``u_matcher_3``  1.354% (9.48 mV) at ``u_matcher_4``  r11
-                                  (627.63, 143.511)                    (84.558, 341.696)
-   both levels           2.5%     1.60%                                1.51%                                r15 + r11
+   ``tme_top``           1.8%     1.455% (10.2 mV)                     1.35% (9.47 mV)                      r15
+   both levels           2.5%     1.60%                                1.50%                                r15
    ====================  =======  ===================================  ===================================  ===========
 
 Sign-off's report records one drop figure for the matcher, that of the
-worse rail, and its analysis logs give each rail (r15). The top's r11
-figures were measured with seven rows of cuts in the strips' stacks as
-well. The top's drop with three rows there is measured by r15's top run,
-which had not ended when these notes were written.
+worse rail, and its analysis logs give each rail (r15). The top's figures
+are measured with three rows of cuts in the strips' stacks (r14).
 
 The top's figure is a bound rather than a map, because the analysis puts a
 matcher's whole current into one row of its straps, and the worst points are
@@ -299,16 +293,16 @@ bounded to 30 ps.
    ===================================  ===============  ===============  ==========
    figure                               ``tme_top``      ``tme_matcher``  run
    ===================================  ===============  ===============  ==========
-   latency of the level's registers     849 ps           371.7 ps         r11, r15
-   skew of the level's registers        41 ps            24.6 ps          r11, r15
-   skew of the port registers           24 ps            16.3 ps          r11, r15
-   clock slew                           33 ps            26.4 ps          r11, r15
+   latency of the level's registers     859 ps           371.7 ps         r15
+   skew of the level's registers        50.4 ps          24.6 ps          r15
+   skew of the port registers           27.3 ps          16.3 ps          r15
+   clock slew                           36.8 ps          26.4 ps          r15
    ===================================  ===============  ===============  ==========
 
 The flat timing of the whole die puts the latency of every register at
 779.8 to 856.8 ps at SS, a spread of 77.0 ps, with at most 24.5 ps within
 one matcher (r15). In r11 and r12 the spread was 88.4 ps. Sign-off's skew
-of the top, 41 ps (r11), counts only the top's own registers, which flat
+of the top, 50.4 ps (r15), counts only the top's own registers, which flat
 timing spreads over 48.2 ps in r15 and 40.0 ps in r12. The rest of the
 spread lies between the matcher rows and the top.
 
@@ -367,7 +361,7 @@ registers. The chip's tree should therefore take ``tme_top/clk`` as a sink
 with the insertion delay of the view (``max_clock_tree_path``), so that the
 transport engine's and the host queue block's registers get their edge at
 the same time as the block's port registers. Sign-off measured a port skew
-of 24 ps around that mean (r11), against its limit of 30 ps. Any skew on the chip's side between its own
+of 27.3 ps around that mean (r15), against its limit of 30 ps. Any skew on the chip's side between its own
 registers and that arrival comes out of the budgets below. ``ring_clk`` is
 balanced the same way against the ring ports, but its 4 ns budgets leave
 ample room.
@@ -537,7 +531,7 @@ Results
    analysis                                setup             hold               run
    ======================================  ================  =================  =====
    ``tme_matcher`` sign-off, both modes    +14.2 ps (SS)     +13.4 ps (FF)      r15
-   ``tme_top`` sign-off, both modes        +51.8 ps (SS)     +9.6 ps (FF)       r11
+   ``tme_top`` sign-off, both modes        +50.1 ps (SS)     +9.2 ps (FF)       r15
    whole die flat, ``func`` at SS          +6.5 ps           +29.8 ps           r15
    whole die flat, ``func`` at FF          +281.4 ps         +10.3 ps           r15
    whole die flat, ``shift`` at SS         +182.1 ps         +29.8 ps           r15
@@ -552,8 +546,7 @@ scope. In r12 all ten worst flat setup paths ended inside the matchers,
 which the top's timing never sees. In r15 the worst flat setup path again
 lies inside a matcher, at the +6.5 ps that the matcher's own flow report
 reads, while the matcher's sign-off, which extracts the wires afresh, reads
-+14.2 ps. The top's sign-off figure of r11 belongs to the earlier layout of
-the top. The worst slack of each port group was not recorded apart.
++14.2 ps. The worst slack of each port group was not recorded apart.
 
 Flat timing also compares the matcher's model with flat timing at every
 matcher pin, at SS and FF, for setup and hold, with both views on the same

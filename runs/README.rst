@@ -6,9 +6,8 @@ file. Timing is at SS with 5% derates and 30 ps of setup uncertainty; hold
 at FF. Synthesis figures are synthesis' own estimate with ideal clocks.
 The DRC column is the router's own count up to r08; from r09 on it is the
 sign-off command's count of markers beyond a stock block's.
-runs/signoff.csv is the sign-off command's record of the recorded whole
-runs (the matcher's repeat of r09 and the top's r11); the command writes
-it with ``--record``.
+runs/signoff.csv is the sign-off command's record of the last recorded
+whole runs, both levels of r15; the command writes it with ``--record``.
 
 .. table::
 
@@ -39,9 +38,12 @@ it with ``--record``.
    r13   tme_matcher  scan enable tree, sign-off    +14.2      0        +13.4   0         \-     slack, electrical PASS
    r13   tme_top      scan enable tree, final       +64.4      0        +10.3   0         0      flow report
    r14   tme_top      strip stacks, final (trial)   +9.5       0        +11.7   0         0      flow report
+   r15   tme_matcher  clean checkout, sign-off      +14.2      0        +13.4   0         0      0.152% IR, SIGNOFF PASS
+   r15   tme_top      clean checkout, sign-off      +50.1      0        +9.2    0         0      1.45% IR, SIGNOFF PASS
+   r15   both         flat timing                   +6.5       0        +10.3   \-        \-     flat timing PASS
    ====  ===========  ===========================  =========  =======  ======  ========  =====  ==========================
 
-The pictures tme_matcher_place.png and tme_top_place.png are of the r07
-and r11 placements; tme_matcher_final.png and tme_top_final.png are of the
-routed matcher of r09 and the routed top of r11, with the top's M8 and M9
-mesh left out.
+The pictures tme_matcher_place.png, tme_top_place.png,
+tme_matcher_final.png and tme_top_final.png are of the placed and routed
+levels of r15, with the top's M8 and M9 mesh left out of the routed
+picture (``make pictures``).

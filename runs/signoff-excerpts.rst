@@ -68,3 +68,33 @@ The top's whole run of r11 ended::
     PASS  levels       1 of 1 items passed, 0 s
     PASS  goals        2 of 2 items passed, 0 s
     SIGNOFF PASS tme_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Run r15, one ``make signoff RECORD=1`` from a clean checkout of commit
+712b0fb. The matcher's whole run ended::
+
+    PASS  slack        36 of 36 items passed, 352 s
+    PASS  gatesim      24 of 24 items passed, 1314 s
+    SIGNOFF PASS tme_matcher: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The top's whole run ended::
+
+    PASS  slack        36 of 36 items passed, 4828 s
+            note: timed by the project's Liberty views as given, not flat: tme_matcher
+    PASS  ir           2 of 2 items passed, 5288 s
+            note: static, with ideal supplies: VDD at the 1890 points of power.sources; VSS at the 1560 points of power.sources
+    PASS  routing      6 of 6 items passed, 6304 s
+    PASS  drc          3 of 3 items passed, 6428 s
+            note: the deck ran on 648 of the die's 3240 windows; --seed draws others
+            note: 222331 markers lie in 12 rules that stock blocks break too, and are not judged
+    SIGNOFF PASS tme_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+and the script's summary::
+
+    tme_matcher: SIGNOFF PASS tme_matcher: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    tme_top: SIGNOFF PASS tme_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    19 passed, 0 failed
+
+In r15 the mutant survivors were unchanged. Matcher 95 is since proved
+equal to the RTL under every reachable state (checks/proofs), 18 and 106
+stay undecided, and top 10, 14 and 17 are caught by the bound checkers in
+the project's own runs.

@@ -30,23 +30,23 @@ tme_matcher,bench_walk_prq_three_misses_cycles,774
 tme_matcher,bench_walk_umq_hit_cycles,262
 tme_matcher,bench_walk_umq_holes_saved_cycles,7
 tme_matcher,bench_walk_umq_three_misses_cycles,774
-tme_matcher,cell_area_um2,6647.37
+tme_matcher,cell_area_um2,6701.64
 tme_matcher,core_area_um2,29513.3
 tme_matcher,die_area_um2,31432.7
 tme_matcher,excepted_endpoints,0
-tme_matcher,exceptions,2
-tme_matcher,hold_slack_ns,0.012887
+tme_matcher,exceptions,1
+tme_matcher,hold_slack_ns,0.0134
 tme_matcher,period_ns,1.1428
-tme_matcher,power_mw,27.9663
-tme_matcher,setup_slack_ns,0.024677
+tme_matcher,power_mw,27.9546
+tme_matcher,setup_slack_ns,0.014239
 tme_matcher,synth_cells,38995
-tme_matcher,timed_endpoints,37744
-tme_matcher,wire_length_um,444736
+tme_matcher,timed_endpoints,46706
+tme_matcher,wire_length_um,447417
 tme_top,bench_after_both_resets_rate_pct,100
 tme_top,bench_after_core_reset_rate_pct,100
 tme_top,bench_before_both_resets_rate_pct,100
 tme_top,bench_before_core_reset_rate_pct,100
-tme_top,bench_cycles,9610
+tme_top,bench_cycles,9584
 tme_top,bench_drain_one_matcher_pct,100
 tme_top,bench_drain_rate_pct,100
 tme_top,bench_drain_spread_pct,100
@@ -54,16 +54,16 @@ tme_top,bench_hit_latency_cycles,9
 tme_top,bench_hit_rate_pct,100
 tme_top,bench_hit_rate_several_pct,100
 tme_top,bench_hit_rate_single_pct,100
-tme_top,cell_area_um2,6358.66
+tme_top,cell_area_um2,6223.71
 tme_top,core_area_um2,319258
 tme_top,die_area_um2,319885
 tme_top,excepted_endpoints,492
 tme_top,exceptions,14
-tme_top,hold_slack_ns,0.009615
+tme_top,hold_slack_ns,0.009157
 tme_top,max_delays_ns,1.1428
 tme_top,period_ns,1.1428
-tme_top,power_mw,232.018
-tme_top,setup_slack_ns,0.051761
-tme_top,synth_cells,19016
+tme_top,power_mw,231.805
+tme_top,setup_slack_ns,0.050087
+tme_top,synth_cells,18988
 tme_top,timed_endpoints,43148
-tme_top,wire_length_um,1.05138e+06
+tme_top,wire_length_um,1.0264e+06
