@@ -3,6 +3,8 @@
 ifndef ECO_MK
 ECO_MK := 1
 
+include flow/lib.mk
+
 ECO_LEVEL   := tme_top_1_1
 ECO_DIR     := $(BUILD)/$(ECO_LEVEL)
 ECO_SRC     := $(ECO_DIR)/src
@@ -23,5 +25,20 @@ $(ECO_SRC)/applied.txt: $(BUILD)/hash/eco_sources.sha
 	mv $@.new $@
 
 eco-sources: $(ECO_SRC)/applied.txt
+
+# The changed cone: the gates of the resynthesized top between the
+# threshold and the host port register, and the registers that they feed
+ECO_SYNTH   := $(ECO_DIR)/1_synth.v
+ECO_CONE    := $(ECO_DIR)/eco_cone.tcl
+ECO_LEFS    := $(foreach vt,R L SL,$(ASAP7_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+               $(ASAP7_PLATFORM)/lef/fakeram_256x64.lef $(ASAP7_PLATFORM)/lef/fakeram_256x128.lef
+ECO_SOURCES_OF_CONE := u_status.threshold_q* u_host_in.u_buffer.port_data_q*
+
+$(eval $(call hash,eco_cone,flow/tme_top/eco_cone.py $(ECO_SYNTH) $(BUILD)/tme_matcher/views/tme_matcher.lef))
+$(ECO_CONE): $(BUILD)/hash/eco_cone.sha
+	python3 flow/tme_top/eco_cone.py --netlist $(ECO_SYNTH) --lef $(ECO_LEFS) $(BUILD)/tme_matcher/views/tme_matcher.lef \
+	  --source $(foreach source,$(ECO_SOURCES_OF_CONE),'$(source)') --prefix eco_1_1_ --out $@.new > $(ECO_DIR)/eco_cone.log
+	cat $(ECO_DIR)/eco_cone.log
+	mv $@.new $@
 
 endif

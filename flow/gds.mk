@@ -32,3 +32,11 @@ $(BUILD)/tme_top/6_final.gds: $(BUILD)/hash/top_gds.sha
 	$(call stream_gds,$(BUILD)/tme_top/6_final.def,$(GDS_CELL_LEFS) $(BUILD)/tme_matcher/views/tme_matcher.lef,$(GDS_CELL_GDS) $(BUILD)/tme_matcher/6_final.gds)
 
 gds-top: $(BUILD)/tme_top/6_final.gds
+
+# GDS of the patched top, streamed as the 1.0 top's
+$(eval $(call hash,eco_gds,flow/common/stream.py $(BUILD)/tme_top_1_1/6_final.def $(GDS_CELL_GDS) $(BUILD)/tme_matcher/6_final.gds $(BUILD)/tme_matcher/views/tme_matcher.lef))
+$(BUILD)/tme_top_1_1/6_final.gds: $(BUILD)/hash/eco_gds.sha
+	$(call stream_gds,$(BUILD)/tme_top_1_1/6_final.def,$(GDS_CELL_LEFS) $(BUILD)/tme_matcher/views/tme_matcher.lef,$(GDS_CELL_GDS) $(BUILD)/tme_matcher/6_final.gds)
+
+.PHONY: gds-eco
+gds-eco: $(BUILD)/tme_top_1_1/6_final.gds
