@@ -30,6 +30,15 @@ foreach corner $corners {
 }
 report_corner_timing 6_eco_start $corners
 
+proc report_changed_registers {stage} {
+  upvar #0 eco_sinks eco_sinks
+  set pins [lmap sink $eco_sinks { get_pins "[lindex $sink 0]/[lindex $sink 1]" }]
+  set setup [tcl::mathfunc::min {*}[lmap pin $pins { get_property $pin slack_max }]]
+  set hold [tcl::mathfunc::min {*}[lmap pin $pins { get_property $pin slack_min }]]
+  puts [format "eco: %s: the changed registers' worst setup slack %.1f ps, hold slack %.1f ps" $stage $setup $hold]
+}
+report_changed_registers "1.0, signed-off wires"
+
 # Start cells
 # Every cell of the start is counted with its place, so that the removed,
 # added and moved cells are known by name at the end. Fillers are left out,
@@ -575,3 +584,4 @@ foreach corner $corners {
 }
 check_constrained
 report_corner_timing 6_final $corners
+report_changed_registers "1.1, extracted wires"
