@@ -32,6 +32,44 @@ names = [
 ]
 reason = "reserved request fields that the specification has the top ignore"
 
+# The routed 1.0 top, from which the ECO starts. Only the old compare cone
+# may go: its gates and the hold buffers in front of the five changed
+# registers (the ECO stage's change report lists the same names).
+[frozen]
+start = "build/tme_top/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+except = [
+  "_27489_", "_27490_", "_27491_", "_27492_", "_27493_", "_27494_", "_27495_", "_27496_", "_27497_", "_27498_",
+  "_27499_", "_27500_", "_27501_", "_27502_", "_27503_", "_27504_", "_27505_", "_27506_", "_27507_", "_27508_",
+  "_27509_", "_27510_", "_27511_", "_27512_", "_27513_", "_27514_", "_27515_", "_27516_", "_27517_", "_27518_",
+  "_27519_", "_27520_", "_27521_", "_27522_", "_27523_", "_27524_", "_27525_", "_27526_", "_27527_", "_27528_",
+  "_27529_", "_27530_", "_27531_", "_27532_", "_27533_", "_27534_", "_27535_", "_27536_", "_27537_", "_27538_",
+  "_27539_", "_27540_", "_27541_", "_27542_", "_27543_", "_27668_", "hold30161", "hold34452", "hold35007", "hold37807",
+  "hold38447",
+]
+reason = "gates and hold buffers of the 1.0 classification compare, between the threshold and port length registers and the five registers that it feeds, swept once those registers took the new cone"
+
+# Targets of the ECO, from the resynthesized cone (plan, release 1.1): the
+# cone's 87 gates are all that is added, the 61 cells of the old cone all
+# that goes, no start cell moves, and at most twice the 160 nets whose pins
+# the ECO changed are routed again, the neighbours that the router takes up
+# included
+[[goal]]
+figure = "cells_added"
+max = 87
+
+[[goal]]
+figure = "cells_removed"
+max = 61
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 320
+
 # Crossings between clk and ring_clk (specification, Clocks and Resets)
 [[crossing]]
 scheme = "synchroniser"
