@@ -200,9 +200,19 @@ bits       field
 [127:96]   length in bytes
 =========  ==================================================
 
-A send is eager when its length is at most the threshold (32-bit unsigned
-compare) and rendezvous otherwise. The threshold resets to 0x0000_1000, so a
-send of 4,096 bytes is eager and one of 4,097 bytes is rendezvous.
+The threshold is the smallest length that is sent by rendezvous. A send is
+rendezvous when its length is at least the threshold (32-bit unsigned
+compare), and eager otherwise. The threshold resets to 0x0000_1000, so a
+send of 4,095 bytes is eager and one of 4,096 bytes is rendezvous.
+Threshold 0 sends every message by rendezvous, a zero-length send included.
+Threshold 0xFFFF_FFFF leaves only a send of 0xFFFF_FFFF bytes rendezvous.
+
+This is the rule of release 1.1. Release 1.0 compared the other way round,
+with the threshold as the largest eager length: a send was eager when its
+length was at most the threshold, so at the reset value a send of 4,096
+bytes was eager and one of 4,097 bytes rendezvous, and a zero-length send
+was always eager. Nothing else at the ports or registers differs between
+the two releases.
 
 Completion (``cpl_data``)
 -------------------------
@@ -389,8 +399,8 @@ All registers are 16 bits.
    addr   name               access      reset     meaning
    =====  =================  ==========  ========  ===================================================
    0x00   ``ID``             R           0x544D    constant
-   0x01   ``THRESH_LO``      RW          0x1000    eager threshold, bits 15:0
-   0x02   ``THRESH_HI``      RW          0x0000    eager threshold, bits 31:16
+   0x01   ``THRESH_LO``      RW          0x1000    rendezvous threshold, bits 15:0
+   0x02   ``THRESH_HI``      RW          0x0000    rendezvous threshold, bits 31:16
    0x03   ``INJECT``         W, reads 0  \-        bit 0 arms PRQ injection in every matcher, bit 1
                                                    arms UMQ injection
    0x04   ``SNAPSHOT``       W, R        0         a write of any value asks the core for a status

@@ -45,8 +45,11 @@ returns a "parity error" completion. Each matcher behaves exactly as if it
 executed its requests one at a time in the order the top accepted them, with
 the header first when a header and a post are accepted in the same cycle.
 
-Sends never enter a matcher. A send whose length is at most the threshold is
-eager, otherwise rendezvous. Send headers leave in acceptance order.
+Sends never enter a matcher. A send whose length is at least the threshold is
+rendezvous, otherwise eager. Release 1.0 sent a message by rendezvous only
+when its length was above the threshold, and release 1.1 changed that by an
+ECO on the routed top (see the section on release 1.1 below). Send headers
+leave in acceptance order.
 
 
 Units
