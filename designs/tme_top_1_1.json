@@ -64,7 +64,7 @@
       "+test=reset_core",
       "+test=reset_ring",
       "+test=reset_both",
-      "+test=threshold",
+      "+test=threshold_edge +next=threshold",
       "+test=parity",
       "+test=overflow",
       "+test=drain",
