@@ -23,7 +23,8 @@ proc require_file {path} {
 set level [setting READBACK_LEVEL]
 set part [setting READBACK_PART]
 set handoff [setting READBACK_DIR]
-set folder $handoff/$level
+# A later release of a level keeps the design's name in a folder of its own
+set folder $handoff/[expr {[info exists ::env(READBACK_FOLDER)] && $::env(READBACK_FOLDER) ne "" ? $::env(READBACK_FOLDER) : $level}]
 set corners {SS TT FF}
 source [file join [file dirname [info script]] .. flow common libraries.tcl]
 set_thread_count [setting READBACK_THREADS]

@@ -5,8 +5,9 @@ ifndef HANDOFF_MK
 HANDOFF_MK := 1
 
 include flow/lib.mk
+include flow/eco.mk
 
-.PHONY: views
+.PHONY: views check-handoff-eco-selftest
 
 HANDOFF         := $(BUILD)/handoff
 HANDOFF_SDC_DIR := $(BUILD)/handoff_sdc
@@ -16,6 +17,20 @@ HANDOFF_CORNERS := SS TT FF
 # Files of a level's folder, manifest aside
 handoff_files = $(1).gds $(1).lef $(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).lib) $(1).v $(1).spef \
 	$(foreach mode,$(HANDOFF_MODES),$(1).$(mode).sdc) $(1).audit.txt $(1).scan_chains.txt $(1).scan_chains.plusargs
+
+# Each folder holds one design, taken from one build folder. Release 1.1 is
+# the top after its ECO, so its folder keeps the design's name tme_top.
+HANDOFF_FOLDERS := $(LEVELS) $(ECO_LEVEL)
+
+HANDOFF_DESIGN_tme_matcher    := tme_matcher
+HANDOFF_DESIGN_tme_top        := tme_top
+HANDOFF_DESIGN_$(ECO_LEVEL)   := tme_top
+HANDOFF_SOURCE_tme_matcher    := $(BUILD)/tme_matcher
+HANDOFF_SOURCE_tme_top        := $(BUILD)/tme_top
+HANDOFF_SOURCE_$(ECO_LEVEL)   := $(ECO_DIR)
+HANDOFF_SDC_OUT_tme_matcher   := $(HANDOFF_SDC_DIR)
+HANDOFF_SDC_OUT_tme_top       := $(HANDOFF_SDC_DIR)
+HANDOFF_SDC_OUT_$(ECO_LEVEL)  := $(HANDOFF_SDC_DIR)/$(ECO_LEVEL)
 
 # The top's audit leaves the matchers to their own, and its chain trace takes
 # the matcher's chains from the matcher's folder
@@ -29,37 +44,97 @@ HANDOFF_VIEWS_tme_matcher  :=
 HANDOFF_VIEWS_tme_top      := $(BUILD)/tme_matcher/views/tme_matcher.lef \
 	$(foreach corner,$(HANDOFF_CORNERS),$(BUILD)/tme_matcher/views/tme_matcher_$(corner).lib)
 
-# Resolved constraints of a level and mode, written in a session of their own
+HANDOFF_AUDIT_$(ECO_LEVEL)  := $(HANDOFF_AUDIT_tme_top)
+HANDOFF_CHAINS_$(ECO_LEVEL) := $(HANDOFF_CHAINS_tme_top)
+HANDOFF_BLOCK_$(ECO_LEVEL)  := $(HANDOFF_BLOCK_tme_top)
+HANDOFF_VIEWS_$(ECO_LEVEL)  := $(HANDOFF_VIEWS_tme_top)
+
+# The matcher files that release 1.1 builds on, each as its name in the
+# matcher's folder and the file that the 1.1 build read. Each must still
+# have the hash of the matcher's manifest, and the 1.1 manifest lists them
+# as ../tme_matcher/NAME, so that a check of the folder covers them too.
+HANDOFF_BASIS_$(ECO_LEVEL) := tme_matcher.gds:$(BUILD)/tme_matcher/6_final.gds \
+	tme_matcher.lef:$(BUILD)/tme_matcher/views/tme_matcher.lef \
+	$(foreach corner,$(HANDOFF_CORNERS),tme_matcher_$(corner).lib:$(BUILD)/tme_matcher/views/tme_matcher_$(corner).lib) \
+	tme_matcher.v:$(BUILD)/tme_matcher/6_final.v tme_matcher.spef:$(BUILD)/tme_matcher/6_final.spef \
+	tme_matcher.scan_chains.plusargs:$(HANDOFF)/tme_matcher/tme_matcher.scan_chains.plusargs
+
+# $(call handoff_basis,NAME:FILE ...,MATCHER_MANIFEST,MANIFEST) appends each
+# matcher file to MANIFEST after comparing it with the matcher's manifest.
+# It sets the shell variables pair, name, file, listed and hash.
+handoff_basis = for pair in $(1); do \
+	  name=$${pair%%:*}; file=$${pair\#*:}; \
+	  listed=$$(awk -v name="$$name" '$$2 == name { print $$1 }' $(2)); \
+	  [ -n "$$listed" ] || { echo "hand-off: $$name is not listed in $(2)"; exit 1; }; \
+	  [ -f "$$file" ] || { echo "hand-off: missing $$file"; exit 1; }; \
+	  read -r hash rest < <(sha256sum "$$file"); \
+	  [ "$$hash" = "$$listed" ] || { echo "hand-off: $$file differs from $$name of $(2)"; exit 1; }; \
+	  echo "$$listed  ../tme_matcher/$$name" >> $(3); \
+	done
+
+# Resolved constraints of a folder and mode, written in a session of their own
+# $(call handoff_sdc_rule,FOLDER,MODE,DESIGN,SOURCE,SDC_DIR)
 define handoff_sdc_rule
-$(eval $(call hash,handoff_sdc_$(1)_$(2),flow/handoff_sdc.tcl flow/$(1)/setup.tcl $(sort $(wildcard flow/common/*.tcl)) \
-	constraints/$(1).$(2).sdc /opt/signoff/sdc.tcl \
-	$(BUILD)/$(1)/6_final.odb $(BUILD)/$(1)/6_final.spef $(HANDOFF_VIEWS_$(1)) $(LIB_ALLOWED)))
-$(HANDOFF_SDC_DIR)/$(1).$(2).sdc: $(BUILD)/hash/handoff_sdc_$(1)_$(2).sha
-	$$(call handoff_sdc_session,$(1),$(2),$$@)
+$(eval $(call hash,handoff_sdc_$(1)_$(2),flow/handoff_sdc.tcl flow/$(3)/setup.tcl $(sort $(wildcard flow/common/*.tcl)) \
+	constraints/$(3).$(2).sdc /opt/signoff/sdc.tcl \
+	$(4)/6_final.odb $(4)/6_final.spef $(HANDOFF_VIEWS_$(1)) $(LIB_ALLOWED)))
+$(5)/$(3).$(2).sdc: $(BUILD)/hash/handoff_sdc_$(1)_$(2).sha
+	$$(call handoff_sdc_session,$(3),$(2),$$@,$(4))
 endef
-$(foreach level,$(LEVELS),$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_sdc_rule,$(level),$(mode)))))
+handoff_sdc_rules = $(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_sdc_rule,$(1),$(mode),$(HANDOFF_DESIGN_$(1)),$(HANDOFF_SOURCE_$(1)),$(HANDOFF_SDC_OUT_$(1)))))
+$(foreach folder,$(HANDOFF_FOLDERS),$(call handoff_sdc_rules,$(folder)))
 
 # The audit and the chain trace must pass, or the folder gets no manifest
+# $(call handoff_rule,FOLDER,DESIGN,SOURCE,SDC_DIR)
 define handoff_rule
-$(HANDOFF)/$(1)/manifest.txt: $(BUILD)/$(1)/6_final.gds $(BUILD)/$(1)/views/$(1).lef \
-    $(foreach corner,$(HANDOFF_CORNERS),$(BUILD)/$(1)/views/$(1)_$(corner).lib) $(BUILD)/$(1)/6_final.v $(BUILD)/$(1)/6_final.spef \
-    $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_SDC_DIR)/$(1).$(mode).sdc) \
-    $(LIB_ALLOWED) checks/cell_audit.tcl checks/scan_chains.tcl $(if $(HANDOFF_BLOCK_$(1)),$(HANDOFF)/tme_matcher/manifest.txt)
+$(HANDOFF)/$(1)/manifest.txt: $(3)/6_final.gds $(3)/views/$(2).lef \
+    $(foreach corner,$(HANDOFF_CORNERS),$(3)/views/$(2)_$(corner).lib) $(3)/6_final.v $(3)/6_final.spef \
+    $(foreach mode,$(HANDOFF_MODES),$(4)/$(2).$(mode).sdc) \
+    $(LIB_ALLOWED) checks/cell_audit.tcl checks/scan_chains.tcl $(if $(HANDOFF_BLOCK_$(1)),$(HANDOFF)/tme_matcher/manifest.txt) \
+    $(filter-out $(HANDOFF)/%,$(foreach pair,$(HANDOFF_BASIS_$(1)),$(lastword $(subst :, ,$(pair)))))
 	rm -rf $$(@D)
 	mkdir -p $$(@D)
-	cp $(BUILD)/$(1)/6_final.gds $$(@D)/$(1).gds
-	cp $(BUILD)/$(1)/views/$(1).lef $(foreach corner,$(HANDOFF_CORNERS),$(BUILD)/$(1)/views/$(1)_$(corner).lib) $$(@D)/
-	cp $(BUILD)/$(1)/6_final.v $$(@D)/$(1).v
-	cp $(BUILD)/$(1)/6_final.spef $$(@D)/$(1).spef
-	cp $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_SDC_DIR)/$(1).$(mode).sdc) $$(@D)/
-	tclsh checks/cell_audit.tcl $(HANDOFF_AUDIT_$(1)) $(BUILD)/$(1)/6_final.v $(LIB_ALLOWED) > $$(@D)/$(1).audit.txt 2>&1 || \
-	  { cat $$(@D)/$(1).audit.txt; exit 1; }
-	tclsh checks/scan_chains.tcl $(BUILD)/$(1)/6_final.v $(HANDOFF_CHAINS_$(1)) $$(@D)/$(1).scan_chains.plusargs $(HANDOFF_BLOCK_$(1)) \
-	  > $$(@D)/$(1).scan_chains.txt 2>&1 || { cat $$(@D)/$(1).scan_chains.txt; exit 1; }
-	cd $$(@D) && sha256sum $(call handoff_files,$(1)) > manifest.txt.new && mv manifest.txt.new manifest.txt
+	cp $(3)/6_final.gds $$(@D)/$(2).gds
+	cp $(3)/views/$(2).lef $(foreach corner,$(HANDOFF_CORNERS),$(3)/views/$(2)_$(corner).lib) $$(@D)/
+	cp $(3)/6_final.v $$(@D)/$(2).v
+	cp $(3)/6_final.spef $$(@D)/$(2).spef
+	cp $(foreach mode,$(HANDOFF_MODES),$(4)/$(2).$(mode).sdc) $$(@D)/
+	tclsh checks/cell_audit.tcl $(HANDOFF_AUDIT_$(1)) $(3)/6_final.v $(LIB_ALLOWED) > $$(@D)/$(2).audit.txt 2>&1 || \
+	  { cat $$(@D)/$(2).audit.txt; exit 1; }
+	tclsh checks/scan_chains.tcl $(3)/6_final.v $(HANDOFF_CHAINS_$(1)) $$(@D)/$(2).scan_chains.plusargs $(HANDOFF_BLOCK_$(1)) \
+	  > $$(@D)/$(2).scan_chains.txt 2>&1 || { cat $$(@D)/$(2).scan_chains.txt; exit 1; }
+	cd $$(@D) && sha256sum $(call handoff_files,$(2)) > manifest.txt.new
+	$(if $(HANDOFF_BASIS_$(1)),$$(call handoff_basis,$(HANDOFF_BASIS_$(1)),$(HANDOFF)/tme_matcher/manifest.txt,$$(@D)/manifest.txt.new))
+	mv $$(@D)/manifest.txt.new $$(@D)/manifest.txt
 endef
-$(foreach level,$(LEVELS),$(eval $(call handoff_rule,$(level))))
+$(foreach folder,$(HANDOFF_FOLDERS),$(eval $(call handoff_rule,$(folder),$(HANDOFF_DESIGN_$(folder)),$(HANDOFF_SOURCE_$(folder)),$(HANDOFF_SDC_OUT_$(folder)))))
 
-views: $(foreach level,$(LEVELS),$(HANDOFF)/$(level)/manifest.txt)
+views: $(foreach folder,$(HANDOFF_FOLDERS),$(HANDOFF)/$(folder)/manifest.txt)
+
+# The comparison must fail on a copy of the matcher's manifest with the
+# LEF's hash changed, and on one without the SPEF, naming that file
+HANDOFF_ECO_SELFTEST := $(BUILD)/handoff_check_eco/selftest
+check-handoff-eco-selftest: $(HANDOFF)/tme_matcher/manifest.txt
+	@rm -rf $(HANDOFF_ECO_SELFTEST)
+	@mkdir -p $(HANDOFF_ECO_SELFTEST)
+	awk '$$2 == "tme_matcher.lef" { $$1 = substr($$1, 2) substr($$1, 1, 1) } { print $$1 "  " $$2 }' \
+	  $(HANDOFF)/tme_matcher/manifest.txt > $(HANDOFF_ECO_SELFTEST)/changed.txt
+	grep -v ' tme_matcher\.spef$$' $(HANDOFF)/tme_matcher/manifest.txt > $(HANDOFF_ECO_SELFTEST)/short.txt
+	@for case in changed short; do \
+	  [ "$$(diff $(HANDOFF)/tme_matcher/manifest.txt $(HANDOFF_ECO_SELFTEST)/$$case.txt | grep -c '^<')" -eq 1 ] || \
+	    { echo "hand-off self-test: expected one line of the $$case manifest to differ"; exit 1; }; \
+	done
+	@($(call handoff_basis,$(HANDOFF_BASIS_$(ECO_LEVEL)),$(HANDOFF)/tme_matcher/manifest.txt,$(HANDOFF_ECO_SELFTEST)/own.out)) || \
+	  { echo "hand-off self-test: the matcher's own manifest fails"; exit 1; }
+	@for case in changed:tme_matcher.lef.differs.from.tme_matcher.lef short:tme_matcher.spef.is.not.listed; do \
+	  IFS=: read -r copy message <<< "$$case"; \
+	  if ($(call handoff_basis,$(HANDOFF_BASIS_$(ECO_LEVEL)),$(HANDOFF_ECO_SELFTEST)/$$copy.txt,$(HANDOFF_ECO_SELFTEST)/$$copy.out)) \
+	      > $(HANDOFF_ECO_SELFTEST)/$$copy.log 2>&1; then \
+	    echo "hand-off self-test: the $$copy manifest passed"; exit 1; fi; \
+	  grep -q "$$message" $(HANDOFF_ECO_SELFTEST)/$$copy.log || \
+	    { cat $(HANDOFF_ECO_SELFTEST)/$$copy.log; echo "hand-off self-test: the $$copy manifest failed for another reason"; exit 1; }; \
+	  echo "hand-off self-test: $$(cat $(HANDOFF_ECO_SELFTEST)/$$copy.log)"; \
+	done
+	@echo "hand-off self-test: a changed and a short matcher manifest both failed the 1.1 folder"
 
 endif

@@ -9,7 +9,9 @@ LIB_KIT_FILES  := $(sort $(wildcard $(ASAP7_PLATFORM)/lib/NLDM/asap7sc7p5t_*VT_*
                     $(wildcard $(ASAP7_PLATFORM)/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
                     $(ASAP7_PLATFORM)/lib/NLDM/fakeram_256x64.lib $(ASAP7_PLATFORM)/lib/NLDM/fakeram_256x128.lib)
 
-.PHONY: lib check-audit check-audit-matcher check-audit-top check-audit-selftest
+.PHONY: lib check-audit check-audit-matcher check-audit-top check-audit-selftest check-audit-eco
+
+include flow/eco.mk
 
 # Restricted Liberty, per corner
 $(eval $(call hash,lib,flow/restricted_lib.tcl $(LIB_KIT_FILES)))
@@ -30,6 +32,13 @@ check-audit-matcher: $(LIB_ALLOWED)
 # The matchers are audited at their own level
 check-audit-top: $(LIB_ALLOWED)
 	tclsh checks/cell_audit.tcl -top tme_top -block tme_matcher $(BUILD)/tme_top/$(AUDIT_STAGE).v $(LIB_ALLOWED)
+
+# Release 1.1: the top's netlist of the ECO, audited as the 1.0 top is
+AUDIT_ECO_DIR := $(BUILD)/audit_eco
+
+check-audit-eco: $(LIB_ALLOWED) $(ECO_DIR)/$(AUDIT_STAGE).v
+	@mkdir -p $(AUDIT_ECO_DIR)
+	tclsh checks/cell_audit.tcl -top tme_top -block tme_matcher $(ECO_DIR)/$(AUDIT_STAGE).v $(LIB_ALLOWED) | tee $(AUDIT_ECO_DIR)/tme_top.txt
 
 # The audit must catch the planted faults, each for its own reason
 check-audit-selftest: $(LIB_ALLOWED)
