@@ -2,7 +2,9 @@
 ifndef CHECKERS_MK
 CHECKERS_MK := 1
 
-.PHONY: check-checkers check-checkers-selftest
+.PHONY: check-checkers check-checkers-selftest check-checkers-eco
+
+include flow/eco.mk
 
 CHECKERS_DIR     := $(BUILD)/checkers
 CHECKERS_FILES   := $(sort $(wildcard tb/checkers/*.sv))
@@ -10,12 +12,14 @@ CHECKERS_LEVELS  := tme_matcher tme_top
 CHECKERS_THREADS ?= 2
 CHECKERS_TIMEOUT ?= 300
 
-# $(call checkers_sim,LEVEL,RTL_DIR,PLUSARGS,LOG) runs one run of the level's
-# bench on the RTL of RTL_DIR with every checker bound
+# $(call checkers_sim,LEVEL,RTL_DIR,PLUSARGS,LOG,MODEL_DIR,BENCH_DIR) runs one
+# run of the level's bench on the RTL of RTL_DIR with every checker bound.
+# The model and bench come from model/ and tb/ unless the last two name
+# other folders.
 checkers_sim = timeout $(CHECKERS_TIMEOUT) poppy sim \
 	--threads $(CHECKERS_THREADS) --build-threads $(CHECKERS_THREADS) --timescale 1ns/1ps --seed 1 \
 	$(2)/tme_pkg.sv $$(find $(2) -maxdepth 1 -name '*.sv' ! -name tme_pkg.sv | sort) \
-	$$(ls tb/models/*.sv) model/tme_ref_model.sv tb/$(1)_tb.sv $(CHECKERS_FILES) \
+	$$(ls tb/models/*.sv) $(or $(5),model)/tme_ref_model.sv $(or $(6),tb)/$(1)_tb.sv $(CHECKERS_FILES) \
 	--top $(1)_tb $(3) +checkers_list > $(4) 2>&1
 
 # Runs of a level, one a line, as sign-off takes them from design.json
@@ -43,32 +47,53 @@ checkers_bound = awk -v matchers=$(CHECKERS_MATCHERS_$(1)) ' \
 	  }' $(2)
 
 # Every run of both benches passes with the checkers bound and silent
+# $(call checkers_level,LEVEL,DESIGN,RTL_DIR,DIR,MODEL_DIR,BENCH_DIR) runs
+# every run that designs/DESIGN.json lists, and adds each failed run to $$failed
+checkers_level = \
+	if ! runs=$$($(call checkers_runs,$(2))); then \
+	  echo "$(1): no runs read from designs/$(2).json"; failed="$$failed $(1)"; \
+	elif [ -z "$$runs" ]; then \
+	  echo "$(1): designs/$(2).json lists no runs"; failed="$$failed $(1)"; \
+	else \
+	  while read -r args; do \
+	    name=$$(tr -d '+' <<< "$$args" | tr ' =' ',='); \
+	    log=$(4)/$(1).$$name.log; \
+	    start=$$SECONDS; \
+	    status=0; \
+	    $(call checkers_sim,$(1),$(3),$$args,$$log,$(5),$(6)) || status=$$?; \
+	    fired=$$(grep -c '^\(ERROR\|FATAL\).*CHECKER [a-z_]*:' $$log || true); \
+	    if ! bound=$$($(call checkers_bound,$(1),$$log)); then \
+	      echo "$(1) $$args: FAILED, checkers missing (log $$log)"; echo "$$bound"; failed="$$failed $(1)/$$name"; \
+	    elif [ $$status -ne 0 ] || [ "$$(tail -n 1 $$log)" != "BENCH PASS" ] || [ $$fired -ne 0 ]; then \
+	      echo "$(1) $$args: FAILED in $$((SECONDS - start)) s, exit $$status, $$fired checker messages (log $$log)"; \
+	      grep -E '^(ERROR|FATAL):|BENCH FAIL' $$log | sed -E 's/ at [0-9.]+ ?[a-z]*s / /' | sort | uniq -c | sort -rn | head -n 10 || true; \
+	      failed="$$failed $(1)/$$name"; \
+	    else \
+	      echo "$(1) $$args: passed in $$((SECONDS - start)) s with $$(grep -c '^CHECKER bound' $$log) checkers"; \
+	    fi; \
+	  done <<< "$$runs"; \
+	fi
+
 check-checkers:
 	@mkdir -p $(CHECKERS_DIR)
 	@failed=""; \
 	for level in $(CHECKERS_LEVELS); do \
-	  runs=$$($(call checkers_runs,$${level})) || { echo "$$level: no runs read from designs/$$level.json"; failed="$$failed $$level"; continue; }; \
-	  [ -n "$$runs" ] || { echo "$$level: designs/$$level.json lists no runs"; failed="$$failed $$level"; continue; }; \
-	  while read -r args; do \
-	    name=$$(tr -d '+' <<< "$$args" | tr ' =' ',='); \
-	    log=$(CHECKERS_DIR)/$$level.$$name.log; \
-	    start=$$SECONDS; \
-	    status=0; \
-	    $(call checkers_sim,$${level},rtl,$$args,$$log) || status=$$?; \
-	    fired=$$(grep -c '^\(ERROR\|FATAL\).*CHECKER [a-z_]*:' $$log || true); \
-	    if ! bound=$$($(call checkers_bound,$${level},$$log)); then \
-	      echo "$$level $$args: FAILED, checkers missing (log $$log)"; echo "$$bound"; failed="$$failed $$level/$$name"; \
-	    elif [ $$status -ne 0 ] || [ "$$(tail -n 1 $$log)" != "BENCH PASS" ] || [ $$fired -ne 0 ]; then \
-	      echo "$$level $$args: FAILED in $$((SECONDS - start)) s, exit $$status, $$fired checker messages (log $$log)"; \
-	      grep -E '^(ERROR|FATAL):|BENCH FAIL' $$log | sed -E 's/ at [0-9.]+ ?[a-z]*s / /' | sort | uniq -c | sort -rn | head -n 10 || true; \
-	      failed="$$failed $$level/$$name"; \
-	    else \
-	      echo "$$level $$args: passed in $$((SECONDS - start)) s with $$(grep -c '^CHECKER bound' $$log) checkers"; \
-	    fi; \
-	  done <<< "$$runs"; \
+	  $(call checkers_level,$${level},$${level},rtl,$(CHECKERS_DIR)); \
 	done; \
 	if [ -n "$$failed" ]; then echo "checker runs failed:$$failed"; exit 1; fi; \
 	echo "checker runs passed: $(CHECKERS_LEVELS)"
+
+# Release 1.1: the top's runs from its own design file, on the patched copy
+# of the RTL, model and bench. The matcher is unchanged and is checked in
+# its own run.
+CHECKERS_ECO_DIR := $(BUILD)/checkers_eco
+
+check-checkers-eco: $(ECO_SRC)/applied.txt
+	@mkdir -p $(CHECKERS_ECO_DIR)
+	@failed=""; \
+	$(call checkers_level,tme_top,$(ECO_LEVEL),$(ECO_SRC)/rtl,$(CHECKERS_ECO_DIR),$(ECO_SRC)/model,$(ECO_SRC)/tb); \
+	if [ -n "$$failed" ]; then echo "checker runs of $(ECO_LEVEL) failed:$$failed"; exit 1; fi; \
+	echo "checker runs passed: $(ECO_LEVEL)"
 
 # Each checker must fire on its own planted fault in a copy of the RTL.
 # A fault is level, run, file, sed expression and the checker's message,

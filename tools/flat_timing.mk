@@ -1,5 +1,7 @@
 # Flat timing of the top with every matcher, in laypnr. See tools/README.rst.
 
+include flow/eco.mk
+
 LAYPNR               ?= laypnr
 FLAT_THREADS         := 4
 FLAT_DIR             ?= $(BUILD)/flat_timing
@@ -13,9 +15,11 @@ FLAT_SESSIONS        := func_SS func_FF shift_SS shift_FF
 
 # FLAT_TOP_SPEF=none times an unrouted top with ideal wires; every result
 # then reads PARTIAL and the target fails
-FLAT_INPUTS := $(FLAT_TOP_NETLIST) $(filter-out none,$(FLAT_TOP_SPEF)) $(FLAT_MATCHER_NETLIST) $(FLAT_MATCHER_SPEF) \
+# $(call flat_inputs,TOP_NETLIST,TOP_SPEF)
+flat_inputs = $(1) $(filter-out none,$(2)) $(FLAT_MATCHER_NETLIST) $(FLAT_MATCHER_SPEF) \
 	checks/flat_timing.tcl flow/common/libraries.tcl flow/common/constraints.tcl tools/flat_timing.mk \
 	$(wildcard constraints/tme_top.*.sdc constraints/tme_matcher.*.sdc) $(FLAT_LIB_DIR)/allowed_cells.txt
+FLAT_INPUTS := $(call flat_inputs,$(FLAT_TOP_NETLIST),$(FLAT_TOP_SPEF))
 
 # The top again with each matcher as its timing model, on the same top
 # SPEF, and the slack at every matcher pin compared with the flat view's.
@@ -25,18 +29,21 @@ FLAT_MATCHER_LIB     ?= $(BUILD)/tme_matcher/views/tme_matcher_CORNER.lib
 FLAT_MODEL_DIR       ?= $(FLAT_DIR)/model
 FLAT_MODEL_SESSIONS  := func_SS func_FF
 FLAT_MODEL_BOUND     ?= 8
-FLAT_MODEL_INPUTS := $(FLAT_TOP_NETLIST) $(filter-out none,$(FLAT_TOP_SPEF)) $(foreach corner,SS FF,$(subst CORNER,$(corner),$(FLAT_MATCHER_LIB))) \
+# $(call flat_model_inputs,TOP_NETLIST,TOP_SPEF)
+flat_model_inputs = $(1) $(filter-out none,$(2)) $(foreach corner,SS FF,$(subst CORNER,$(corner),$(FLAT_MATCHER_LIB))) \
 	checks/flat_timing.tcl flow/common/libraries.tcl flow/common/constraints.tcl tools/flat_timing.mk \
 	constraints/tme_top.func.sdc constraints/tme_matcher.func.sdc $(FLAT_LIB_DIR)/allowed_cells.txt
+FLAT_MODEL_INPUTS := $(call flat_model_inputs,$(FLAT_TOP_NETLIST),$(FLAT_TOP_SPEF))
 
-.PHONY: flat-timing flat-timing-selftest
+.PHONY: flat-timing flat-timing-selftest flat-timing-eco
 
 # One session a mode and corner, each with the whole hierarchy. The script
-# writes its messages to the log, which laypnr keeps.
-# $(call flat_session,MODE_CORNER,DIR,MATCHER_SPEF)
+# writes its messages to the log, which laypnr keeps. The top's netlist and
+# SPEF are FLAT_TOP_NETLIST and FLAT_TOP_SPEF unless the call names others.
+# $(call flat_session,MODE_CORNER,DIR,MATCHER_SPEF,TOP_NETLIST,TOP_SPEF)
 flat_session = mkdir -p $(2)/$(1) && \
 	FLAT_MODE=$(word 1,$(subst _, ,$(1))) FLAT_CORNER=$(word 2,$(subst _, ,$(1))) FLAT_OUT=$(2)/$(1) \
-	FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) \
+	FLAT_TOP_NETLIST=$(or $(4),$(FLAT_TOP_NETLIST)) FLAT_TOP_SPEF=$(or $(5),$(FLAT_TOP_SPEF)) \
 	FLAT_MATCHER_NETLIST=$(FLAT_MATCHER_NETLIST) FLAT_MATCHER_SPEF=$(3) \
 	FLAT_MATCHERS=$(FLAT_MATCHERS) LAYOUT_LIB_DIR=$(FLAT_LIB_DIR) \
 	$(LAYPNR) -threads $(FLAT_THREADS) -no_splash -exit -log $(2)/$(1).log checks/flat_timing.tcl > /dev/null
@@ -50,10 +57,10 @@ $(FLAT_DIR)/func_FF/result.txt: | $(FLAT_DIR)/func_SS/result.txt
 $(FLAT_DIR)/shift_SS/result.txt: | $(FLAT_DIR)/func_FF/result.txt
 $(FLAT_DIR)/shift_FF/result.txt: | $(FLAT_DIR)/shift_SS/result.txt
 
-# $(call model_session,MODE_CORNER,DIR)
+# $(call model_session,MODE_CORNER,DIR,TOP_NETLIST,TOP_SPEF)
 model_session = mkdir -p $(2)/$(1) && \
 	FLAT_VIEW=model FLAT_MODE=$(word 1,$(subst _, ,$(1))) FLAT_CORNER=$(word 2,$(subst _, ,$(1))) FLAT_OUT=$(2)/$(1) \
-	FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) FLAT_MATCHER_LIB=$(FLAT_MATCHER_LIB) \
+	FLAT_TOP_NETLIST=$(or $(3),$(FLAT_TOP_NETLIST)) FLAT_TOP_SPEF=$(or $(4),$(FLAT_TOP_SPEF)) FLAT_MATCHER_LIB=$(FLAT_MATCHER_LIB) \
 	FLAT_MATCHERS=$(FLAT_MATCHERS) LAYOUT_LIB_DIR=$(FLAT_LIB_DIR) \
 	$(LAYPNR) -threads $(FLAT_THREADS) -no_splash -exit -log $(2)/$(1).log checks/flat_timing.tcl > /dev/null
 
@@ -63,13 +70,42 @@ $(FLAT_MODEL_DIR)/%/result.txt: $(BUILD)/hash/flat_timing_model.sha | $(FLAT_DIR
 	$(call model_session,$*,$(FLAT_MODEL_DIR)) || { grep -v 'STA-1212' $(FLAT_MODEL_DIR)/$*.log | tail -n 20; exit 1; }
 $(FLAT_MODEL_DIR)/func_FF/result.txt: | $(FLAT_MODEL_DIR)/func_SS/result.txt
 
-flat_compare = FLAT_ROLE=compare FLAT_OUT=$(FLAT_DIR) FLAT_MODEL_OUT=$(1) FLAT_COMPARE_REPORT=$(2) \
+# $(call flat_compare,MODEL_DIR,REPORT,FLAT_DIR), FLAT_DIR by default
+flat_compare = FLAT_ROLE=compare FLAT_OUT=$(or $(3),$(FLAT_DIR)) FLAT_MODEL_OUT=$(1) FLAT_COMPARE_REPORT=$(2) \
 	FLAT_MODEL_BOUND=$(FLAT_MODEL_BOUND) tclsh checks/flat_timing.tcl
 
 flat-timing: $(foreach session,$(FLAT_SESSIONS),$(FLAT_DIR)/$(session)/result.txt) \
     $(foreach session,$(FLAT_MODEL_SESSIONS),$(FLAT_MODEL_DIR)/$(session)/result.txt)
 	FLAT_ROLE=summary FLAT_OUT=$(FLAT_DIR) tclsh checks/flat_timing.tcl
 	$(call flat_compare,$(FLAT_MODEL_DIR),$(FLAT_DIR)/model_against_flat.txt)
+
+# Release 1.1: the same sessions, summary and comparison on the top's netlist
+# and SPEF of the ECO, with the same matcher netlist, SPEF and model
+FLAT_ECO_DIR       := $(BUILD)/flat_timing_eco
+FLAT_ECO_MODEL_DIR := $(FLAT_ECO_DIR)/model
+FLAT_ECO_NETLIST   := $(ECO_DIR)/6_final.v
+FLAT_ECO_SPEF      := $(ECO_DIR)/6_final.spef
+
+$(eval $(call hash,flat_timing_eco,$(call flat_inputs,$(FLAT_ECO_NETLIST),$(FLAT_ECO_SPEF))))
+
+$(FLAT_ECO_DIR)/%/result.txt: $(BUILD)/hash/flat_timing_eco.sha
+	$(call flat_session,$*,$(FLAT_ECO_DIR),$(FLAT_MATCHER_SPEF),$(FLAT_ECO_NETLIST),$(FLAT_ECO_SPEF)) || \
+	  { grep -v 'STA-1212' $(FLAT_ECO_DIR)/$*.log | tail -n 20; exit 1; }
+$(FLAT_ECO_DIR)/func_FF/result.txt: | $(FLAT_ECO_DIR)/func_SS/result.txt
+$(FLAT_ECO_DIR)/shift_SS/result.txt: | $(FLAT_ECO_DIR)/func_FF/result.txt
+$(FLAT_ECO_DIR)/shift_FF/result.txt: | $(FLAT_ECO_DIR)/shift_SS/result.txt
+
+$(eval $(call hash,flat_timing_eco_model,$(call flat_model_inputs,$(FLAT_ECO_NETLIST),$(FLAT_ECO_SPEF))))
+
+$(FLAT_ECO_MODEL_DIR)/%/result.txt: $(BUILD)/hash/flat_timing_eco_model.sha | $(FLAT_ECO_DIR)/shift_FF/result.txt
+	$(call model_session,$*,$(FLAT_ECO_MODEL_DIR),$(FLAT_ECO_NETLIST),$(FLAT_ECO_SPEF)) || \
+	  { grep -v 'STA-1212' $(FLAT_ECO_MODEL_DIR)/$*.log | tail -n 20; exit 1; }
+$(FLAT_ECO_MODEL_DIR)/func_FF/result.txt: | $(FLAT_ECO_MODEL_DIR)/func_SS/result.txt
+
+flat-timing-eco: $(foreach session,$(FLAT_SESSIONS),$(FLAT_ECO_DIR)/$(session)/result.txt) \
+    $(foreach session,$(FLAT_MODEL_SESSIONS),$(FLAT_ECO_MODEL_DIR)/$(session)/result.txt)
+	FLAT_ROLE=summary FLAT_OUT=$(FLAT_ECO_DIR) tclsh checks/flat_timing.tcl
+	$(call flat_compare,$(FLAT_ECO_MODEL_DIR),$(FLAT_ECO_DIR)/model_against_flat.txt,$(FLAT_ECO_DIR))
 
 # The check must stop on a missing matcher SPEF and on one that lacks an
 # inner net, and write no result either time

@@ -46,6 +46,16 @@ check-floorplan-top: $(TOP_DIR)/3_place.def $(MATCHER_DIR)/views/tme_matcher.lef
 	CHECK_LEVEL=tme_top CHECK_DEF=$< CHECK_BLOCKS=$(MATCHER_DIR)/views/tme_matcher.lef \
 	  $(OPENROAD) -no_init -no_splash -exit checks/floorplan_targets.tcl
 
+# Release 1.1 has no placed DEF of its own, so its final DEF is checked. The
+# script serves it unchanged: fillers count as spacers, and the chain trace
+# passes the ECO's port buffers. The final DEF of 1.0 met every target.
+.PHONY: check-floorplan-eco
+FLOORPLAN_ECO_DIR := $(BUILD)/floorplan_eco
+check-floorplan-eco: $(ECO_DIR)/6_final.def $(MATCHER_DIR)/views/tme_matcher.lef
+	@mkdir -p $(FLOORPLAN_ECO_DIR)
+	CHECK_LEVEL=tme_top CHECK_DEF=$< CHECK_BLOCKS=$(MATCHER_DIR)/views/tme_matcher.lef \
+	  $(OPENROAD) -no_init -no_splash -exit checks/floorplan_targets.tcl | tee $(FLOORPLAN_ECO_DIR)/tme_top.log
+
 runs/tme_top_place.png: $(TOP_DIR)/3_place.def $(MATCHER_DIR)/views/tme_matcher.lef flow/common/picture.tcl
 	$(call picture_run,$<,$(MATCHER_DIR)/views/tme_matcher.lef,4800,M1 M2 M3 M4 M5 M6 M7 M8 V1 V2 V3 V4 V5 V6 V7 V8)
 

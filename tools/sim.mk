@@ -2,44 +2,61 @@
 ifndef SIM_MK
 SIM_MK := 1
 
-.PHONY: check-fourstate check-fourstate-selftest
+.PHONY: check-fourstate check-fourstate-selftest check-fourstate-eco
+
+include flow/eco.mk
 
 FOURSTATE_DIR     := $(BUILD)/fourstate
 FOURSTATE_LEVELS  := tme_matcher tme_top
 FOURSTATE_THREADS ?= 2
 FOURSTATE_TIMEOUT ?= 300
 
-# $(call fourstate_sim,LEVEL,RTL_DIR,LOG) runs the level's bench on the RTL of
-# RTL_DIR, package first. Every flop and memory starts at x, since poppy sim
-# runs in four states and nothing initializes them.
+# $(call fourstate_sim,LEVEL,RTL_DIR,LOG,BENCH_DIR) runs the level's bench
+# (from tb/ unless BENCH_DIR names another folder) on the RTL of RTL_DIR,
+# package first. Every flop and memory starts at x, since poppy sim runs in
+# four states and nothing initializes them.
 fourstate_sim = timeout $(FOURSTATE_TIMEOUT) poppy sim \
 	--threads $(FOURSTATE_THREADS) --build-threads $(FOURSTATE_THREADS) --timescale 1ns/1ps --seed 1 \
 	$(2)/tme_pkg.sv $$(find $(2) -maxdepth 1 -name '*.sv' ! -name tme_pkg.sv | sort) \
-	$$(ls tb/models/*.sv tb/checkers/*.sv) tb/$(1)_xcheck.sv --top $(1)_xcheck > $(3) 2>&1
+	$$(ls tb/models/*.sv tb/checkers/*.sv) $(or $(4),tb)/$(1)_xcheck.sv --top $(1)_xcheck > $(3) 2>&1
 
 # A level passes when poppy exits 0 and the bench's last line is its pass line
+# $(call fourstate_level,LEVEL,RTL_DIR,LOG,BENCH_DIR) adds a failed level to $$failed
+fourstate_level = start=$$SECONDS; \
+	status=0; \
+	$(call fourstate_sim,$(1),$(2),$(3),$(4)) || status=$$?; \
+	verdict="$$(tail -n 1 $(3))"; \
+	if [ $$status -eq 0 ] && [[ "$$verdict" == "FOURSTATE PASS $(1):"* ]]; then \
+	  echo "$(1): passed in $$((SECONDS - start)) s: $$verdict"; \
+	else \
+	  echo "$(1): FAILED in $$((SECONDS - start)) s, exit $$status (log $(3))"; \
+	  grep -E '^(ERROR|FATAL):' $(3) | sed -E 's/ = .*//' | sort | uniq -c | sort -rn | head -n 20 || true; \
+	  times=$$(grep -E '^ +Time: [0-9]+' $(3) | awk '{print $$2}' | sort -n | uniq); \
+	  [ -z "$$times" ] || echo "   errors from $$(head -n 1 <<< "$$times") ps to $$(tail -n 1 <<< "$$times") ps"; \
+	  echo "   bench: $$(grep -o 'FOURSTATE \(PASS\|FAIL\).*' $(3) | tail -n 1)"; \
+	  failed="$$failed $(1)"; \
+	fi
+
 check-fourstate:
 	@mkdir -p $(FOURSTATE_DIR)
 	@failed=""; \
 	for level in $(FOURSTATE_LEVELS); do \
 	  log=$(FOURSTATE_DIR)/$$level.log; \
-	  start=$$SECONDS; \
-	  status=0; \
-	  $(call fourstate_sim,$${level},rtl,$$log) || status=$$?; \
-	  verdict="$$(tail -n 1 $$log)"; \
-	  if [ $$status -eq 0 ] && [[ "$$verdict" == "FOURSTATE PASS $$level:"* ]]; then \
-	    echo "$$level: passed in $$((SECONDS - start)) s: $$verdict"; \
-	  else \
-	    echo "$$level: FAILED in $$((SECONDS - start)) s, exit $$status (log $$log)"; \
-	    grep -E '^(ERROR|FATAL):' $$log | sed -E 's/ = .*//' | sort | uniq -c | sort -rn | head -n 20 || true; \
-	    times=$$(grep -E '^ +Time: [0-9]+' $$log | awk '{print $$2}' | sort -n | uniq); \
-	    [ -z "$$times" ] || echo "   errors from $$(head -n 1 <<< "$$times") ps to $$(tail -n 1 <<< "$$times") ps"; \
-	    echo "   bench: $$(grep -o 'FOURSTATE \(PASS\|FAIL\).*' $$log | tail -n 1)"; \
-	    failed="$$failed $$level"; \
-	  fi; \
+	  $(call fourstate_level,$${level},rtl,$$log); \
 	done; \
 	if [ -n "$$failed" ]; then echo "four-state check failed:$$failed"; exit 1; fi; \
 	echo "four-state check passed at both levels"
+
+# Release 1.1: the top on the patched copy of the RTL and bench. The matcher
+# is unchanged and is checked in its own run.
+FOURSTATE_ECO_DIR := $(BUILD)/fourstate_eco
+
+check-fourstate-eco: $(ECO_SRC)/applied.txt
+	@mkdir -p $(FOURSTATE_ECO_DIR)
+	@failed=""; \
+	$(call fourstate_level,tme_top,$(ECO_SRC)/rtl,$(FOURSTATE_ECO_DIR)/tme_top.log,$(ECO_SRC)/tb); \
+	if [ -n "$$failed" ]; then echo "four-state check of $(ECO_LEVEL) failed"; exit 1; fi; \
+	echo "four-state check of $(ECO_LEVEL) passed"
 
 # The check must fail on a copy of the RTL in which the matcher's completion
 # queue count has lost its reset, at both levels, and for that reason.
@@ -79,7 +96,7 @@ endif
 ifndef SCAN_SIM_MK
 SCAN_SIM_MK := 1
 
-.PHONY: check-scan check-scan-selftest
+.PHONY: check-scan check-scan-selftest check-scan-eco
 
 ASAP7_PLATFORM ?= $(FLOW_HOME)/platforms/asap7
 SCAN_DIR       := $(BUILD)/scan
@@ -119,38 +136,59 @@ scan_sim = timeout $(SCAN_TIMEOUT) poppy sim \
 
 # A level passes when its chains trace, cover every scan flop, and the bench
 # shifts both patterns through every chain without a wrong or unknown bit
+# $(call scan_level,LEVEL,NETLISTS,TRACED,CHAINS,BLOCK_PLUSARGS,DIR) traces
+# the chains of the netlist TRACED and runs the bench on NETLISTS, and adds a
+# failed level to $$failed
+scan_level = start=$$SECONDS; \
+	rm -f $(6)/$(1).plusargs; \
+	if ! $(call scan_trace,$(3),$(4),$(6)/$(1).plusargs,$(5),$(6)/$(1).trace); then \
+	  echo "$(1): chain trace FAILED (log $(6)/$(1).trace)"; \
+	  grep '^scan:' $(6)/$(1).trace | head -n 20; \
+	  failed="$$failed $(1)"; \
+	else \
+	  grep '^scan:' $(6)/$(1).trace; \
+	  status=0; \
+	  $(call scan_sim,$(1),$(2),$(6)/$(1).plusargs,$(6)/$(1).log) || status=$$?; \
+	  verdict="$$(tail -n 1 $(6)/$(1).log)"; \
+	  grep '^SCAN chain' $(6)/$(1).log | sort -k3,3n || true; \
+	  if [ $$status -eq 0 ] && [[ "$$verdict" == "SCAN PASS $(1):"* ]]; then \
+	    echo "$(1): passed in $$((SECONDS - start)) s: $$verdict"; \
+	  else \
+	    echo "$(1): FAILED in $$((SECONDS - start)) s, exit $$status (log $(6)/$(1).log)"; \
+	    grep -E 'SCAN FAIL|^(ERROR|FATAL)' $(6)/$(1).log | head -n 20 || true; \
+	    failed="$$failed $(1)"; \
+	  fi; \
+	fi
+
 check-scan: $(SCAN_CELLS) $(SCAN_MATCHER) $(SCAN_TOP)
 	@mkdir -p $(SCAN_DIR)
 	@failed=""; \
 	for level in tme_matcher tme_top; do \
-	  start=$$SECONDS; \
 	  if [ $$level = tme_top ]; then \
 	    netlists="$(SCAN_MATCHER) $(SCAN_TOP)"; chains=20; block=$(SCAN_DIR)/tme_matcher.plusargs; \
 	  else \
 	    netlists="$(SCAN_MATCHER)"; chains=2; block=""; \
 	  fi; \
-	  rm -f $(SCAN_DIR)/$$level.plusargs; \
-	  if ! $(call scan_trace,$${netlists##* },$$chains,$(SCAN_DIR)/$$level.plusargs,$$block,$(SCAN_DIR)/$$level.trace); then \
-	    echo "$$level: chain trace FAILED (log $(SCAN_DIR)/$$level.trace)"; \
-	    grep '^scan:' $(SCAN_DIR)/$$level.trace | head -n 20; \
-	    failed="$$failed $$level"; \
-	    continue; \
-	  fi; \
-	  grep '^scan:' $(SCAN_DIR)/$$level.trace; \
-	  status=0; \
-	  $(call scan_sim,$${level},$$netlists,$(SCAN_DIR)/$$level.plusargs,$(SCAN_DIR)/$$level.log) || status=$$?; \
-	  verdict="$$(tail -n 1 $(SCAN_DIR)/$$level.log)"; \
-	  grep '^SCAN chain' $(SCAN_DIR)/$$level.log | sort -k3,3n || true; \
-	  if [ $$status -eq 0 ] && [[ "$$verdict" == "SCAN PASS $$level:"* ]]; then \
-	    echo "$$level: passed in $$((SECONDS - start)) s: $$verdict"; \
-	  else \
-	    echo "$$level: FAILED in $$((SECONDS - start)) s, exit $$status (log $(SCAN_DIR)/$$level.log)"; \
-	    grep -E 'SCAN FAIL|^(ERROR|FATAL)' $(SCAN_DIR)/$$level.log | head -n 20 || true; \
-	    failed="$$failed $$level"; \
-	  fi; \
+	  $(call scan_level,$${level},$$netlists,$${netlists##* },$$chains,$$block,$(SCAN_DIR)); \
 	done; \
 	if [ -n "$$failed" ]; then echo "scan shift check failed:$$failed"; exit 1; fi; \
 	echo "scan shift check passed at both levels"
+
+# Release 1.1: the top's netlist of the ECO with the matcher's, whose own
+# chains are traced first for their lengths. The matcher's netlist is
+# unchanged and shifts in its own run.
+SCAN_ECO_DIR := $(BUILD)/scan_eco
+SCAN_ECO_TOP := $(ECO_DIR)/$(SCAN_STAGE).v
+
+check-scan-eco: $(SCAN_CELLS) $(SCAN_MATCHER) $(SCAN_ECO_TOP)
+	@mkdir -p $(SCAN_ECO_DIR)
+	@rm -f $(SCAN_ECO_DIR)/tme_matcher.plusargs
+	@$(call scan_trace,$(SCAN_MATCHER),2,$(SCAN_ECO_DIR)/tme_matcher.plusargs,,$(SCAN_ECO_DIR)/tme_matcher.trace) || \
+	  { grep '^scan:' $(SCAN_ECO_DIR)/tme_matcher.trace | head -n 20; echo "tme_matcher: chain trace FAILED (log $(SCAN_ECO_DIR)/tme_matcher.trace)"; exit 1; }
+	@failed=""; \
+	$(call scan_level,tme_top,$(SCAN_MATCHER) $(SCAN_ECO_TOP),$(SCAN_ECO_TOP),20,$(SCAN_ECO_DIR)/tme_matcher.plusargs,$(SCAN_ECO_DIR)); \
+	if [ -n "$$failed" ]; then echo "scan shift check of $(ECO_LEVEL) failed"; exit 1; fi; \
+	echo "scan shift check of $(ECO_LEVEL) passed"
 
 # Each planted fault must fail both the trace and the bench, the bench for
 # the fault's own reason: level, kind, scan flop index, bench message
