@@ -824,6 +824,58 @@ The tools that run each step are listed in the tools notes
 (tools/README.rst).
 
 
+Release 1.1
+===========
+
+Release 1.1 is the top of release 1.0 after one functional ECO, and the
+chip takes it in place of 1.0 without any change to its floorplan, wiring
+or timing budgets. A send is now rendezvous when its length is at least
+the threshold, where 1.0 sent it by rendezvous only above the threshold
+(doc/interface.rst, send header).
+
+What the chip sees
+------------------
+
+The module is still ``tme_top``, with the same ports, pins, outline and
+supply connections. The ECO started from 1.0's routed database and kept
+every start cell in place, so the pin shapes, their layers and their order
+on each edge are those of 1.0. That includes the top's own scan ports of
+chains 16 to 19, which the placement stage of 1.0 placed beside their
+chains: sign-off's frozen check compares ports, pins, pin order, outline,
+clock tree and placement against 1.0 and found no change in any of them.
+
+.. table:: Files of build/handoff/tme_top_1_1 against 1.0's
+
+   ================================  ===========  ================================================
+   file                              against 1.0  why
+   ================================  ===========  ================================================
+   ``tme_top.gds``                   changed      87 new gates, 61 removed, 263 nets routed again
+   ``tme_top.lef``                   equal        the abstract sees only pins and blockages
+   ``tme_top_SS.lib``, TT, FF        changed      the port arcs follow the new extraction
+   ``tme_top.v``, ``tme_top.spef``   changed      the new cone
+   ``tme_top.func.sdc``, shift       equal        the clock tree is 1.0's, so the resolved port
+                                                  delays are too
+   ``tme_top.scan_chains.*``         equal        no register was added, removed or restitched
+   ``tme_top.audit.txt``             changed      the netlist's path and the SLVT count
+   ================================  ===========  ================================================
+
+The matcher is unchanged. Its folder is the one of 1.0, and the 1.1
+manifest lists the matcher files that 1.1 was built on with their hashes;
+``make views`` stops if any of them differs from the matcher's own
+manifest.
+
+Register programming
+--------------------
+
+``THRESH_LO`` and ``THRESH_HI`` hold the same bits at the same addresses,
+with the same reset value of 0x0000_1000, but the value now means the
+smallest rendezvous length. Software written for 1.0 that programmed the
+largest eager length N must program N + 1 to keep its behaviour (and can't
+express "everything eager", which 1.0 gave with 0xFFFF_FFFF, except for a
+send of exactly 0xFFFF_FFFF bytes). Software that wants every message sent
+by rendezvous programs 0.
+
+
 Known limits
 ============
 

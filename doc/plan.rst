@@ -1083,3 +1083,94 @@ the configuration message that follows a core reset, although
 matcher run sends a request in the cycle in which ``rst`` falls, which the
 specification leaves open, since the top sends nothing until the
 configuration has landed.
+
+
+Release 1.1
+===========
+
+Release 1.1 changes one rule. The host stack programs the threshold as the
+smallest length that it sends by rendezvous, and it needs a setting that
+sends every message by rendezvous, which 1.0 cannot give because a
+zero-length send is always eager there. From 1.1 a send is rendezvous when
+its length is at least the threshold. Nothing else changes, so the ports,
+formats, latency, rates, ring registers and matchers are those of 1.0.
+
+We made the change as an ECO on the routed top that release 1.0 signed off,
+so that the matchers, floorplan, clock trees and pins stay exactly as they
+were. The frozen RTL, model, testbench and layout scripts are untouched,
+and make still rebuilds 1.0's databases byte for byte (a second build of
+both levels from a clean checkout gave the same netlists, DEF and SPEF).
+The RTL, model and testbench changes are one patch, eco/rendezvous_threshold.patch,
+which make applies to a copy in build/tme_top_1_1/src.
+
+The changed cone
+----------------
+
+In the RTL the change is one operator in ``tme_send_engine``, whose compare
+classifies the send in the host port register. We synthesize the patched
+RTL as the 1.0 top was synthesized, then take from that netlist only the
+logic that changed. The compare is the one place where the threshold
+register (``u_status.threshold_q``) meets the host port register
+(``u_host_in.u_buffer.port_data_q``), so the changed registers are those
+that both reach through logic. They are five:
+
+========================================================  ==========================================
+register                                                  takes the class
+========================================================  ==========================================
+``u_host_in.u_buffer.port_mark_q``                        of the send in the port register
+``u_host_in.u_buffer.g_entry[0].mark_q``, ``[1]``          of a send held in the skid buffer
+``u_send_engine.u_queue.storage[0][124]``, ``[1][124]``    of a send waiting for the send port
+========================================================  ==========================================
+
+Their fan-in cone in the new netlist holds 87 gates and 87 nets, and its 73
+leaves are register outputs (no port). The ECO stage checks that the routed
+1.0 database gives the same five registers by the same rule before it
+changes anything.
+
+ECO targets
+-----------
+
+The targets follow from the cone. The stage adds the cone's 87 gates and no
+buffer, so at most 87 cells are added. It removes the 1.0 gates that fed
+only the five registers, which are 56 gates and five hold buffers, so at
+most 61 cells go, and these are the ones that the sign-off configuration
+excepts from the frozen placement by name. No start cell may move. The
+stage takes the wires of 160 nets (the 87 new nets and the 73 leaf nets
+whose loads changed), and the router may take up some neighbours to route
+them, so at most twice as many nets, 320, may be routed again.
+
+=====================  ======  ==========================================
+figure                 bound   reason
+=====================  ======  ==========================================
+``cells_added``        87      the resynthesized cone's gates
+``cells_removed``      61      the 1.0 cone's gates and hold buffers
+``cells_moved``        0       every start cell is locked while the new
+                               gates are legalized
+``nets_rerouted``      320     twice the 160 nets whose pins changed
+=====================  ======  ==========================================
+
+Placement, sizing and routing
+-----------------------------
+
+Release 1.0 has no spare cells, so this is an all-layer ECO in the south
+strip's free sites. Each new gate starts at the mean place of the cells
+that it connects, and the fillers are taken out. The new gates are then
+legalized with every start cell locked, and the gaps are filled again. In
+the window around the cone's first places (x 292.9 to 380.0 um, y 0 to
+33.0 um, beside the send engine and the host port), fillers held 144,492
+free sites, against 426 sites for the new gates. No gate moved more than
+7.6 um from its first place.
+
+Synthesis leaves the compare as a chain of about twenty small gates, timed
+without wires and without the 112 ps by which the clock tree reaches the
+port register later than the send queue. Placed, it missed setup by 553 ps.
+The router's timing repair resizes start cells as well, so the stage sizes
+the new gates alone. It first takes every new gate to SLVT at its own drive
+(+14.7 ps), then makes the one swap on the worst path that gains most, and
+repeats until the five registers meet with 20 ps in hand (+52.4 ps after
+one swap). The SLVT share of the top rises by 87 cells.
+
+The 160 nets lose their wires, and the router routes them again with every
+other wire in place. The first global route stopped on 13 congestion
+markers that the 1.0 database had kept from the first iterations of its
+own global route, so the stage clears those markers first.
