@@ -3,13 +3,14 @@
 ifndef ECO_MK
 ECO_MK := 1
 
-include flow/lib.mk
-
 ECO_LEVEL   := tme_top_1_1
 ECO_DIR     := $(BUILD)/$(ECO_LEVEL)
 ECO_SRC     := $(ECO_DIR)/src
 ECO_PATCH   := eco/rendezvous_threshold.patch
 ECO_FROZEN  := $(sort $(wildcard rtl/*.sv) model/tme_ref_model.sv $(wildcard tb/*.sv))
+ECO_SYNTH   := $(ECO_DIR)/1_synth.v
+
+include flow/lib.mk
 
 .PHONY: eco-sources
 
@@ -28,7 +29,6 @@ eco-sources: $(ECO_SRC)/applied.txt
 
 # The changed cone: the gates of the resynthesized top between the
 # threshold and the host port register, and the registers that they feed
-ECO_SYNTH   := $(ECO_DIR)/1_synth.v
 ECO_CONE    := $(ECO_DIR)/eco_cone.tcl
 ECO_LEFS    := $(foreach vt,R L SL,$(ASAP7_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
                $(ASAP7_PLATFORM)/lef/fakeram_256x64.lef $(ASAP7_PLATFORM)/lef/fakeram_256x128.lef
