@@ -4,10 +4,11 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-# Sign-off's function runs take THREADS jobs each. The top's starts at once,
-# beside two make lanes of four cores because layout and synthesis pin four,
-# and the matcher's follows the make lanes. THREADS=7 fills fifteen cores.
+# Sign-off's function runs of the two tops start at once, beside two make
+# lanes of four cores because layout and synthesis pin four, and share
+# THREADS. The matcher's follows the make lanes with THREADS jobs.
 threads="${THREADS:-7}"
+top_threads=$(( (threads + 3) / 2 ))
 lane_threads=4
 steps=build/ci/steps
 rm -rf "$steps"
@@ -35,8 +36,8 @@ passed() {
 }
 
 signoff_only() {
-  local config="$1" only="$2" out="$3"
-  signoff run "$config" --only "$only" --out "$out" -j "$threads" | tee "$out.log"
+  local config="$1" only="$2" out="$3" jobs="${4:-$threads}"
+  signoff run "$config" --only "$only" --out "$out" -j "$jobs" | tee "$out.log"
   local verdict
   verdict="$(tail -n 1 "$out.log")"
   [[ "$verdict" =~ ^SIGNOFF\ (PARTIAL|PASS|OPEN) ]]
@@ -97,14 +98,25 @@ layout_lane() {
   fi
 }
 
+# Release 1.1's function checks, on the patched copy of the RTL, model and
+# bench, with the new bench test seen to fail on the 1.0 RTL
+eco_lane() {
+  step eco-sources make eco-sources
+  step eco-bench make check-eco-bench
+  step eco-bench-selftest make check-eco-bench-selftest
+  step top-1-1-function signoff_only signoff/tme_top_1_1.toml lock,design,bench,mutants,coverage build/ci/top_1_1_function "$top_threads"
+}
+
 # Function checks on the RTL
-step top-function signoff_only signoff/tme_top.toml lock,design,bench,mutants,coverage build/ci/top_function &
+step top-function signoff_only signoff/tme_top.toml lock,design,bench,mutants,coverage build/ci/top_function "$top_threads" &
 top=$!
+eco_lane &
+eco=$!
 layout_lane
 step matcher-function signoff_only signoff/tme_matcher.toml lock,design,bench,mutants,coverage build/ci/matcher_function
-wait "$top"
+wait "$top" "$eco"
 
-names=(matcher-function top-function library audit-selftest matcher-place matcher-equivalence
+names=(matcher-function top-function eco-sources eco-bench eco-bench-selftest top-1-1-function library audit-selftest matcher-place matcher-equivalence
   floorplan-targets floorplan-selftest matcher-early matcher-views matcher-gds matcher-audit top-early
   checkers checkers-selftest)
 passed=0

@@ -1,8 +1,9 @@
 #!/usr/bin/env bash
-# Whole sign-off from the sources, outside CI: both levels built to GDS and
-# their hand-off views, the sign-off command on the matcher and then on the
-# top, and the project's own checks beside them. Every step runs; the script
-# fails if any step failed, and the sign-off verdicts are printed at the end.
+# Whole sign-off from the sources, outside CI: release 1.0 built to GDS, the
+# 1.1 ECO on its routed top, every hand-off, the sign-off command on the
+# matcher and then on both tops side by side, and the project's own checks
+# beside them. Every step runs; the script fails if any step failed, and the
+# sign-off verdicts are printed at the end.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -37,16 +38,25 @@ passed() {
 
 # The level's whole run; only SIGNOFF PASS passes the step
 signoff_level() {
-  local level="$1"
+  local level="$1" jobs="$2"
   local log="build/signoff/$level.log"
-  signoff run "signoff/$level.toml" -j "$threads" "${record[@]}" | tee "$log"
+  signoff run "signoff/$level.toml" -j "$jobs" "${record[@]}" | tee "$log"
   [[ "$(tail -n 1 "$log")" == "SIGNOFF PASS"* ]]
 }
 
-# The own checks take four cores and 2.6 GB at most beside a whole run's
-# THREADS. The light ones go beside the matcher's run, which needs up to
-# 30 GB. Scan shift and flat timing, the heaviest, wait for the top's run,
-# which needs about 18 GB.
+# The two tops need about 18 GB each and share the cores
+top_threads="${TOP_THREADS:-$(( (threads + 1) / 2 ))}"
+both_tops() {
+  step signoff-top signoff_level tme_top "$top_threads" &
+  local first=$!
+  step signoff-top-1-1 signoff_level tme_top_1_1 "$top_threads"
+  wait "$first"
+}
+
+# The own checks take four cores and 2.6 GB at most beside the sign-off
+# runs. The light ones go beside the matcher's run, which needs up to 30 GB.
+# Scan shift and flat timing, the heaviest, wait for it to end and run
+# beside the two tops.
 light_checks() {
   step four-state make check-fourstate FOURSTATE_THREADS=2
   step four-state-selftest make check-fourstate-selftest FOURSTATE_THREADS=2
@@ -56,6 +66,12 @@ light_checks() {
   step floorplan-selftest make check-floorplan-selftest
   step checkers make check-checkers CHECKERS_THREADS=2
   step checkers-selftest make check-checkers-selftest CHECKERS_THREADS=2
+  step eco-bench make check-eco-bench
+  step eco-bench-selftest make check-eco-bench-selftest
+  step four-state-1-1 make check-fourstate-eco FOURSTATE_THREADS=2
+  step audit-1-1 make check-audit-eco
+  step floorplan-1-1 make check-floorplan-eco
+  step checkers-1-1 make check-checkers-eco CHECKERS_THREADS=2
 }
 
 heavy_checks() {
@@ -67,6 +83,11 @@ heavy_checks() {
   step handoff-sdc-selftest make check-handoff-sdc-selftest
   step views-readback make check-views-readback
   step views-readback-selftest make check-views-readback-selftest
+  step scan-shift-1-1 make check-scan-eco SCAN_THREADS=4
+  step flat-timing-1-1 make flat-timing-eco
+  step handoff-sdc-1-1 make check-handoff-sdc-eco
+  step views-readback-1-1 make check-views-readback-eco
+  step handoff-1-1-selftest make check-handoff-eco-selftest
 }
 
 own_checks() {
@@ -82,18 +103,20 @@ step views make views THREADS="$threads"
 if passed views; then
   own_checks &
   own=$!
-  step signoff-matcher signoff_level tme_matcher
-  step signoff-top signoff_level tme_top
+  step signoff-matcher signoff_level tme_matcher "$threads"
+  both_tops
   wait "$own"
 else
-  step signoff-matcher signoff_level tme_matcher
-  step signoff-top signoff_level tme_top
+  step signoff-matcher signoff_level tme_matcher "$threads"
+  both_tops
   own_checks
 fi
 
-names=(views signoff-matcher signoff-top scan-shift scan-selftest four-state four-state-selftest
+names=(views signoff-matcher signoff-top signoff-top-1-1 scan-shift scan-selftest four-state four-state-selftest
   flat-timing flat-timing-selftest audit audit-selftest floorplan-targets floorplan-selftest
-  handoff-sdc handoff-sdc-selftest views-readback views-readback-selftest checkers checkers-selftest)
+  handoff-sdc handoff-sdc-selftest views-readback views-readback-selftest checkers checkers-selftest
+  eco-bench eco-bench-selftest scan-shift-1-1 four-state-1-1 flat-timing-1-1 audit-1-1 floorplan-1-1
+  handoff-sdc-1-1 views-readback-1-1 handoff-1-1-selftest checkers-1-1)
 passed=0
 failed=0
 failures=()
@@ -109,7 +132,7 @@ for name in "${names[@]}"; do
     failures+=("$name")
   fi
 done
-for level in tme_matcher tme_top; do
+for level in tme_matcher tme_top tme_top_1_1; do
   log="build/signoff/$level.log"
   echo "$level: $( [[ -f $log ]] && tail -n 1 "$log" || echo "no sign-off log")"
 done
