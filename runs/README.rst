@@ -41,6 +41,10 @@ whole runs, both levels of r15; the command writes it with ``--record``.
    r15   tme_matcher  clean checkout, sign-off      +14.2      0        +13.4   0         0      0.152% IR, SIGNOFF PASS
    r15   tme_top      clean checkout, sign-off      +50.1      0        +9.2    0         0      1.45% IR, SIGNOFF PASS
    r15   both         flat timing                   +6.5       0        +10.3   \-        \-     flat timing PASS
+   r16   tme_top_1_1  ECO trials on the 1.0 top     +64.4      0        +10.3   0         0      87 added, 61 removed, flow
+   r17   tme_top      clean checkout, sign-off      +50.1      0        +9.2    0         0      1.45% IR, SIGNOFF PASS
+   r17   tme_top_1_1  ECO, sign-off                 +50.1      0        +9.2    0         0      1.45% IR, SIGNOFF PASS
+   r17   both         flat timing, 1.1 top          +6.5       0        +7.8    \-        \-     flat timing PASS
    ====  ===========  ===========================  =========  =======  ======  ========  =====  ==========================
 
 The pictures tme_matcher_place.png, tme_top_place.png,

@@ -98,3 +98,18 @@ In r15 the mutant survivors were unchanged. Matcher 95 is since proved
 equal to the RTL under every reachable state (checks/proofs), 18 and 106
 stay undecided, and top 10, 14 and 17 are caught by the bound checkers in
 the project's own runs.
+
+Run r17, one ``make signoff RECORD=1`` from a clean checkout of commit
+a60035a, with the ECO of release 1.1. The 1.1 top's whole run gave::
+
+    PASS  frozen       7 of 7 items passed
+            note: placement: frozen.except allows 61 changes
+    PASS  goals        8 of 8 items passed
+    SIGNOFF PASS tme_top-1_1: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+and the script's summary::
+
+    tme_matcher: SIGNOFF PASS tme_matcher: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    tme_top: SIGNOFF PASS tme_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    tme_top_1_1: SIGNOFF PASS tme_top-1_1: 30 passed; not applicable: antenna, rebuilt, faults, record
+    31 passed, 0 failed

@@ -67,3 +67,28 @@ tme_top,setup_slack_ns,0.050087
 tme_top,synth_cells,18988
 tme_top,timed_endpoints,43148
 tme_top,wire_length_um,1.0264e+06
+tme_top-1_1,bench_after_both_resets_rate_pct,100
+tme_top-1_1,bench_after_core_reset_rate_pct,100
+tme_top-1_1,bench_before_both_resets_rate_pct,100
+tme_top-1_1,bench_before_core_reset_rate_pct,100
+tme_top-1_1,bench_cycles,9584
+tme_top-1_1,bench_drain_one_matcher_pct,100
+tme_top-1_1,bench_drain_rate_pct,100
+tme_top-1_1,bench_drain_spread_pct,100
+tme_top-1_1,bench_hit_latency_cycles,9
+tme_top-1_1,bench_hit_rate_pct,100
+tme_top-1_1,bench_hit_rate_several_pct,100
+tme_top-1_1,bench_hit_rate_single_pct,100
+tme_top-1_1,cell_area_um2,6225.03
+tme_top-1_1,core_area_um2,319258
+tme_top-1_1,die_area_um2,319885
+tme_top-1_1,excepted_endpoints,492
+tme_top-1_1,exceptions,14
+tme_top-1_1,hold_slack_ns,0.009157
+tme_top-1_1,max_delays_ns,1.1428
+tme_top-1_1,period_ns,1.1428
+tme_top-1_1,power_mw,231.83
+tme_top-1_1,setup_slack_ns,0.050087
+tme_top-1_1,synth_cells,18947
+tme_top-1_1,timed_endpoints,43148
+tme_top-1_1,wire_length_um,1.02762e+06
