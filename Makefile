@@ -7,8 +7,6 @@ BUILD       ?= build
 THREADS     ?= 4
 # RECORD=1: make signoff writes each whole run's figures to runs/signoff.csv
 RECORD      ?= 0
-# Jobs of each top's sign-off run, the two side by side; half of THREADS if empty
-TOP_THREADS ?=
 LEVELS      := tme_matcher tme_top
 
 .PHONY: all test model signoff views clean FORCE
@@ -46,10 +44,10 @@ early-top: $(BUILD)/tme_top/1_synth.v
 # database, the audit and the scan chains
 include flow/handoff.mk
 
-# Whole sign-off of the matcher, both top releases and the project's own
-# checks, outside CI
+# Whole sign-off of release 1.2 at both levels and the project's own checks
+# of every release, outside CI
 signoff:
-	THREADS=$(THREADS) TOP_THREADS=$(TOP_THREADS) RECORD=$(RECORD) bash checks/signoff.sh
+	THREADS=$(THREADS) RECORD=$(RECORD) bash checks/signoff.sh
 
 # Protocol models, outside CI
 model:

@@ -4,11 +4,11 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-# Sign-off's function runs of the two tops start at once, beside two make
-# lanes of four cores because layout and synthesis pin four, and share
-# THREADS. The matcher's follows the make lanes with THREADS jobs.
+# Sign-off's function run of the top starts at once, beside two make lanes
+# of four cores because layout and synthesis pin four, with THREADS jobs.
+# The matcher's follows the make lanes with THREADS jobs.
 threads="${THREADS:-7}"
-top_threads=$(( (threads + 3) / 2 ))
+top_threads=$threads
 lane_threads=4
 steps=build/ci/steps
 rm -rf "$steps"
@@ -98,25 +98,24 @@ layout_lane() {
   fi
 }
 
-# Release 1.1's function checks, on the patched copy of the RTL, model and
-# bench, with the new bench test seen to fail on the 1.0 RTL
+# The released function: release 1.1's rule, whose patched copy of the RTL,
+# model and bench release 1.2 keeps, with the new bench test seen to fail
+# on the 1.0 RTL. The 1.0 rule stands signed off at its own commit.
 eco_lane() {
   step eco-sources make eco-sources
   step eco-bench make check-eco-bench
   step eco-bench-selftest make check-eco-bench-selftest
-  step top-1-1-function signoff_only signoff/tme_top_1_1.toml lock,design,bench,mutants,coverage build/ci/top_1_1_function "$top_threads"
+  step top-function signoff_only signoff/tme_top_1_2.toml lock,design,bench,mutants,coverage build/ci/top_function "$top_threads"
 }
 
 # Function checks on the RTL
-step top-function signoff_only signoff/tme_top.toml lock,design,bench,mutants,coverage build/ci/top_function "$top_threads" &
-top=$!
 eco_lane &
 eco=$!
 layout_lane
-step matcher-function signoff_only signoff/tme_matcher.toml lock,design,bench,mutants,coverage build/ci/matcher_function
-wait "$top" "$eco"
+step matcher-function signoff_only signoff/tme_matcher_1_2.toml lock,design,bench,mutants,coverage build/ci/matcher_function
+wait "$eco"
 
-names=(matcher-function top-function eco-sources eco-bench eco-bench-selftest top-1-1-function library audit-selftest matcher-place matcher-equivalence
+names=(matcher-function eco-sources eco-bench eco-bench-selftest top-function library audit-selftest matcher-place matcher-equivalence
   floorplan-targets floorplan-selftest matcher-early matcher-views matcher-gds matcher-audit top-early
   checkers checkers-selftest)
 passed=0

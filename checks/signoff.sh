@@ -1,9 +1,11 @@
 #!/usr/bin/env bash
 # Whole sign-off from the sources, outside CI: release 1.0 built to GDS, the
-# 1.1 ECO on its routed top, every hand-off, the sign-off command on the
-# matcher and then on both tops side by side, and the project's own checks
-# beside them. Every step runs; the script fails if any step failed, and the
-# sign-off verdicts are printed at the end.
+# 1.1 ECO on its routed top, the 1.2 spares in the routed matcher and top,
+# every hand-off, the sign-off command on the 1.2 matcher and then on the
+# 1.2 top, and the project's own checks of every release beside them. The
+# sign-offs of 1.0 and 1.1 stand at those releases' commits. Every step
+# runs; the script fails if any step failed, and the sign-off verdicts are
+# printed at the end.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -44,19 +46,11 @@ signoff_level() {
   [[ "$(tail -n 1 "$log")" == "SIGNOFF PASS"* ]]
 }
 
-# The two tops need about 18 GB each and share the cores
-top_threads="${TOP_THREADS:-$(( (threads + 1) / 2 ))}"
-both_tops() {
-  step signoff-top signoff_level tme_top "$top_threads" &
-  local first=$!
-  step signoff-top-1-1 signoff_level tme_top_1_1 "$top_threads"
-  wait "$first"
-}
-
 # The own checks take four cores and 2.6 GB at most beside the sign-off
 # runs. The light ones go beside the matcher's run, which needs up to 30 GB.
 # Scan shift and flat timing, the heaviest, wait for it to end and run
-# beside the two tops.
+# beside the top's. Release 1.2 has the RTL of 1.1, so the four-state and
+# checker runs of 1.1 are those of 1.2 too.
 light_checks() {
   step four-state make check-fourstate FOURSTATE_THREADS=2
   step four-state-selftest make check-fourstate-selftest FOURSTATE_THREADS=2
@@ -72,6 +66,10 @@ light_checks() {
   step audit-1-1 make check-audit-eco
   step floorplan-1-1 make check-floorplan-eco
   step checkers-1-1 make check-checkers-eco CHECKERS_THREADS=2
+  step audit-1-2 make check-audit-1-2
+  step floorplan-1-2 make check-floorplan-1-2
+  step spares make check-spares-matcher check-spares-top
+  step spares-selftest make check-spares-selftest
 }
 
 heavy_checks() {
@@ -88,11 +86,15 @@ heavy_checks() {
   step handoff-sdc-1-1 make check-handoff-sdc-eco
   step views-readback-1-1 make check-views-readback-eco
   step handoff-1-1-selftest make check-handoff-eco-selftest
+  step scan-shift-1-2 make check-scan-1-2 SCAN_THREADS=4
+  step flat-timing-1-2 make flat-timing-1-2
+  step handoff-sdc-1-2 make check-handoff-sdc-1-2
+  step views-readback-1-2 make check-views-readback-1-2
 }
 
 own_checks() {
   light_checks
-  while [[ ! -e "$steps/signoff-matcher.result" ]]; do sleep 10; done
+  while [[ ! -e "$steps/signoff-matcher-1-2.result" ]]; do sleep 10; done
   heavy_checks
 }
 
@@ -100,23 +102,26 @@ own_checks() {
 # nothing. Without the views the own checks would rebuild layouts, so they
 # then run after both runs.
 step views make views THREADS="$threads"
+# The top's levels check reads the 1.2 matcher's report, so the top's run
+# follows the matcher's.
 if passed views; then
   own_checks &
   own=$!
-  step signoff-matcher signoff_level tme_matcher "$threads"
-  both_tops
+  step signoff-matcher-1-2 signoff_level tme_matcher_1_2 "$threads"
+  step signoff-top-1-2 signoff_level tme_top_1_2 "$threads"
   wait "$own"
 else
-  step signoff-matcher signoff_level tme_matcher "$threads"
-  both_tops
+  step signoff-matcher-1-2 signoff_level tme_matcher_1_2 "$threads"
+  step signoff-top-1-2 signoff_level tme_top_1_2 "$threads"
   own_checks
 fi
 
-names=(views signoff-matcher signoff-top signoff-top-1-1 scan-shift scan-selftest four-state four-state-selftest
+names=(views signoff-matcher-1-2 signoff-top-1-2 scan-shift scan-selftest four-state four-state-selftest
   flat-timing flat-timing-selftest audit audit-selftest floorplan-targets floorplan-selftest
   handoff-sdc handoff-sdc-selftest views-readback views-readback-selftest checkers checkers-selftest
   eco-bench eco-bench-selftest scan-shift-1-1 four-state-1-1 flat-timing-1-1 audit-1-1 floorplan-1-1
-  handoff-sdc-1-1 views-readback-1-1 handoff-1-1-selftest checkers-1-1)
+  handoff-sdc-1-1 views-readback-1-1 handoff-1-1-selftest checkers-1-1
+  audit-1-2 floorplan-1-2 spares spares-selftest scan-shift-1-2 flat-timing-1-2 handoff-sdc-1-2 views-readback-1-2)
 passed=0
 failed=0
 failures=()
@@ -132,7 +137,7 @@ for name in "${names[@]}"; do
     failures+=("$name")
   fi
 done
-for level in tme_matcher tme_top tme_top_1_1; do
+for level in tme_matcher_1_2 tme_top_1_2; do
   log="build/signoff/$level.log"
   echo "$level: $( [[ -f $log ]] && tail -n 1 "$log" || echo "no sign-off log")"
 done

@@ -29,12 +29,14 @@ set corners {SS TT FF}
 source [file join [file dirname [info script]] .. flow common libraries.tcl]
 set_thread_count [setting READBACK_THREADS]
 
-# The top links its matchers by the matcher's own hand-off views
+# The top links its matchers by the matcher's own hand-off views, from the
+# folder of the matcher's release
+set block_folder $handoff/[expr {[info exists ::env(READBACK_BLOCK_FOLDER)] && $::env(READBACK_BLOCK_FOLDER) ne "" ? $::env(READBACK_BLOCK_FOLDER) : "tme_matcher"}]
 if {$level eq "tme_top"} {
-  set block_lefs [list [require_file $handoff/tme_matcher/tme_matcher.lef]]
-  set block_libs [list $handoff/tme_matcher/tme_matcher_CORNER.lib]
+  set block_lefs [list [require_file $block_folder/tme_matcher.lef]]
+  set block_libs [list $block_folder/tme_matcher_CORNER.lib]
   foreach corner $corners {
-    require_file $handoff/tme_matcher/tme_matcher_$corner.lib
+    require_file $block_folder/tme_matcher_$corner.lib
   }
 } else {
   set block_lefs {}

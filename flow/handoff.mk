@@ -6,6 +6,7 @@ HANDOFF_MK := 1
 
 include flow/lib.mk
 include flow/eco.mk
+include flow/spares.mk
 
 .PHONY: views check-handoff-eco-selftest
 
@@ -14,13 +15,14 @@ HANDOFF_SDC_DIR := $(BUILD)/handoff_sdc
 HANDOFF_MODES   := func shift
 HANDOFF_CORNERS := SS TT FF
 
-# Files of a level's folder, manifest aside
+# Files of a level's folder, manifest aside; a release 1.2 folder adds its spare map
 handoff_files = $(1).gds $(1).lef $(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).lib) $(1).v $(1).spef \
-	$(foreach mode,$(HANDOFF_MODES),$(1).$(mode).sdc) $(1).audit.txt $(1).scan_chains.txt $(1).scan_chains.plusargs
+	$(foreach mode,$(HANDOFF_MODES),$(1).$(mode).sdc) $(1).audit.txt $(1).scan_chains.txt $(1).scan_chains.plusargs \
+	$(if $(HANDOFF_SPARE_MAP_$(2)),$(1).spare_map.csv)
 
-# Each folder holds one design, taken from one build folder. Release 1.1 is
-# the top after its ECO, so its folder keeps the design's name tme_top.
-HANDOFF_FOLDERS := $(LEVELS) $(ECO_LEVEL)
+# Each folder holds one design, taken from one build folder. Releases 1.1
+# and 1.2 keep the design's names tme_matcher and tme_top.
+HANDOFF_FOLDERS := $(LEVELS) $(ECO_LEVEL) tme_matcher_1_2 tme_top_1_2
 
 HANDOFF_DESIGN_tme_matcher    := tme_matcher
 HANDOFF_DESIGN_tme_top        := tme_top
@@ -31,6 +33,14 @@ HANDOFF_SOURCE_$(ECO_LEVEL)   := $(ECO_DIR)
 HANDOFF_SDC_OUT_tme_matcher   := $(HANDOFF_SDC_DIR)
 HANDOFF_SDC_OUT_tme_top       := $(HANDOFF_SDC_DIR)
 HANDOFF_SDC_OUT_$(ECO_LEVEL)  := $(HANDOFF_SDC_DIR)/$(ECO_LEVEL)
+HANDOFF_DESIGN_tme_matcher_1_2  := tme_matcher
+HANDOFF_DESIGN_tme_top_1_2      := tme_top
+HANDOFF_SOURCE_tme_matcher_1_2  := $(SPARES_MATCHER_DIR)
+HANDOFF_SOURCE_tme_top_1_2      := $(SPARES_TOP_DIR)
+HANDOFF_SDC_OUT_tme_matcher_1_2 := $(HANDOFF_SDC_DIR)/tme_matcher_1_2
+HANDOFF_SDC_OUT_tme_top_1_2     := $(HANDOFF_SDC_DIR)/tme_top_1_2
+HANDOFF_SPARE_MAP_tme_matcher_1_2 := $(SPARES_MATCHER_DIR)/reports/spare_map.csv
+HANDOFF_SPARE_MAP_tme_top_1_2     := $(SPARES_TOP_DIR)/reports/spare_map.csv
 
 # The top's audit leaves the matchers to their own, and its chain trace takes
 # the matcher's chains from the matcher's folder
@@ -43,25 +53,45 @@ HANDOFF_BLOCK_tme_top      := $(HANDOFF)/tme_matcher/tme_matcher.scan_chains.plu
 HANDOFF_VIEWS_tme_matcher  :=
 HANDOFF_VIEWS_tme_top      := $(BUILD)/tme_matcher/views/tme_matcher.lef \
 	$(foreach corner,$(HANDOFF_CORNERS),$(BUILD)/tme_matcher/views/tme_matcher_$(corner).lib)
+HANDOFF_BLOCK_FOLDER_tme_top := tme_matcher
+HANDOFF_BLOCK_DIR_tme_top    := $(BUILD)/tme_matcher
 
 HANDOFF_AUDIT_$(ECO_LEVEL)  := $(HANDOFF_AUDIT_tme_top)
 HANDOFF_CHAINS_$(ECO_LEVEL) := $(HANDOFF_CHAINS_tme_top)
 HANDOFF_BLOCK_$(ECO_LEVEL)  := $(HANDOFF_BLOCK_tme_top)
 HANDOFF_VIEWS_$(ECO_LEVEL)  := $(HANDOFF_VIEWS_tme_top)
+HANDOFF_BLOCK_FOLDER_$(ECO_LEVEL) := tme_matcher
+HANDOFF_BLOCK_DIR_$(ECO_LEVEL)    := $(BUILD)/tme_matcher
 
-# The matcher files that release 1.1 builds on, each as its name in the
-# matcher's folder and the file that the 1.1 build read. Each must still
-# have the hash of the matcher's manifest, and the 1.1 manifest lists them
-# as ../tme_matcher/NAME, so that a check of the folder covers them too.
-HANDOFF_BASIS_$(ECO_LEVEL) := tme_matcher.gds:$(BUILD)/tme_matcher/6_final.gds \
-	tme_matcher.lef:$(BUILD)/tme_matcher/views/tme_matcher.lef \
-	$(foreach corner,$(HANDOFF_CORNERS),tme_matcher_$(corner).lib:$(BUILD)/tme_matcher/views/tme_matcher_$(corner).lib) \
-	tme_matcher.v:$(BUILD)/tme_matcher/6_final.v tme_matcher.spef:$(BUILD)/tme_matcher/6_final.spef \
-	tme_matcher.scan_chains.plusargs:$(HANDOFF)/tme_matcher/tme_matcher.scan_chains.plusargs
+HANDOFF_AUDIT_tme_matcher_1_2  := $(HANDOFF_AUDIT_tme_matcher)
+HANDOFF_CHAINS_tme_matcher_1_2 := $(HANDOFF_CHAINS_tme_matcher)
+HANDOFF_BLOCK_tme_matcher_1_2  :=
+HANDOFF_VIEWS_tme_matcher_1_2  :=
+HANDOFF_AUDIT_tme_top_1_2      := $(HANDOFF_AUDIT_tme_top)
+HANDOFF_CHAINS_tme_top_1_2     := $(HANDOFF_CHAINS_tme_top)
+HANDOFF_BLOCK_tme_top_1_2      := $(HANDOFF)/tme_matcher_1_2/tme_matcher.scan_chains.plusargs
+HANDOFF_VIEWS_tme_top_1_2      := $(SPARES_MATCHER_DIR)/views/tme_matcher.lef \
+	$(foreach corner,$(HANDOFF_CORNERS),$(SPARES_MATCHER_DIR)/views/tme_matcher_$(corner).lib)
+HANDOFF_BLOCK_FOLDER_tme_top_1_2 := tme_matcher_1_2
+HANDOFF_BLOCK_DIR_tme_top_1_2    := $(SPARES_MATCHER_DIR)
 
-# $(call handoff_basis,NAME:FILE ...,MATCHER_MANIFEST,MANIFEST) appends each
-# matcher file to MANIFEST after comparing it with the matcher's manifest.
-# It sets the shell variables pair, name, file, listed and hash.
+# The matcher files that a top release builds on, each as its name in the
+# matcher's folder and the file that the top's build read. Each must still
+# have the hash of the matcher's manifest, and the top's manifest lists them
+# as ../FOLDER/NAME, so that a check of the folder covers them too.
+# $(call handoff_matcher_basis,MATCHER_BUILD_DIR,MATCHER_FOLDER)
+handoff_matcher_basis = tme_matcher.gds:$(1)/6_final.gds \
+	tme_matcher.lef:$(1)/views/tme_matcher.lef \
+	$(foreach corner,$(HANDOFF_CORNERS),tme_matcher_$(corner).lib:$(1)/views/tme_matcher_$(corner).lib) \
+	tme_matcher.v:$(1)/6_final.v tme_matcher.spef:$(1)/6_final.spef \
+	tme_matcher.scan_chains.plusargs:$(HANDOFF)/$(2)/tme_matcher.scan_chains.plusargs
+HANDOFF_BASIS_$(ECO_LEVEL) := $(call handoff_matcher_basis,$(BUILD)/tme_matcher,tme_matcher)
+HANDOFF_BASIS_tme_top_1_2  := $(call handoff_matcher_basis,$(SPARES_MATCHER_DIR),tme_matcher_1_2)
+
+# $(call handoff_basis,NAME:FILE ...,MATCHER_MANIFEST,MANIFEST,MATCHER_FOLDER)
+# appends each matcher file to MANIFEST after comparing it with the
+# matcher's manifest. It sets the shell variables pair, name, file, listed
+# and hash.
 handoff_basis = for pair in $(1); do \
 	  name=$${pair%%:*}; file=$${pair\#*:}; \
 	  listed=$$(awk -v name="$$name" '$$2 == name { print $$1 }' $(2)); \
@@ -69,7 +99,7 @@ handoff_basis = for pair in $(1); do \
 	  [ -f "$$file" ] || { echo "hand-off: missing $$file"; exit 1; }; \
 	  read -r hash rest < <(sha256sum "$$file"); \
 	  [ "$$hash" = "$$listed" ] || { echo "hand-off: $$file differs from $$name of $(2)"; exit 1; }; \
-	  echo "$$listed  ../tme_matcher/$$name" >> $(3); \
+	  echo "$$listed  ../$(or $(4),tme_matcher)/$$name" >> $(3); \
 	done
 
 # Resolved constraints of a folder and mode, written in a session of their own
@@ -78,6 +108,7 @@ define handoff_sdc_rule
 $(eval $(call hash,handoff_sdc_$(1)_$(2),flow/handoff_sdc.tcl flow/$(3)/setup.tcl $(sort $(wildcard flow/common/*.tcl)) \
 	constraints/$(3).$(2).sdc /opt/signoff/sdc.tcl \
 	$(4)/6_final.odb $(4)/6_final.spef $(HANDOFF_VIEWS_$(1)) $(LIB_ALLOWED)))
+$(5)/$(3).$(2).sdc: private HANDOFF_BLOCK_VIEWS = $(or $(HANDOFF_BLOCK_DIR_$(1)),$(MATCHER_DIR))/views
 $(5)/$(3).$(2).sdc: $(BUILD)/hash/handoff_sdc_$(1)_$(2).sha
 	$$(call handoff_sdc_session,$(3),$(2),$$@,$(4))
 endef
@@ -90,8 +121,8 @@ define handoff_rule
 $(HANDOFF)/$(1)/manifest.txt: $(3)/6_final.gds $(3)/views/$(2).lef \
     $(foreach corner,$(HANDOFF_CORNERS),$(3)/views/$(2)_$(corner).lib) $(3)/6_final.v $(3)/6_final.spef \
     $(foreach mode,$(HANDOFF_MODES),$(4)/$(2).$(mode).sdc) \
-    $(LIB_ALLOWED) checks/cell_audit.tcl checks/scan_chains.tcl $(if $(HANDOFF_BLOCK_$(1)),$(HANDOFF)/tme_matcher/manifest.txt) \
-    $(filter-out $(HANDOFF)/%,$(foreach pair,$(HANDOFF_BASIS_$(1)),$(lastword $(subst :, ,$(pair)))))
+    $(LIB_ALLOWED) checks/cell_audit.tcl checks/scan_chains.tcl $(if $(HANDOFF_BLOCK_$(1)),$(HANDOFF)/$(HANDOFF_BLOCK_FOLDER_$(1))/manifest.txt) \
+    $(filter-out $(HANDOFF)/%,$(foreach pair,$(HANDOFF_BASIS_$(1)),$(lastword $(subst :, ,$(pair))))) $(HANDOFF_SPARE_MAP_$(1))
 	rm -rf $$(@D)
 	mkdir -p $$(@D)
 	cp $(3)/6_final.gds $$(@D)/$(2).gds
@@ -99,12 +130,13 @@ $(HANDOFF)/$(1)/manifest.txt: $(3)/6_final.gds $(3)/views/$(2).lef \
 	cp $(3)/6_final.v $$(@D)/$(2).v
 	cp $(3)/6_final.spef $$(@D)/$(2).spef
 	cp $(foreach mode,$(HANDOFF_MODES),$(4)/$(2).$(mode).sdc) $$(@D)/
+	$(if $(HANDOFF_SPARE_MAP_$(1)),cp $(HANDOFF_SPARE_MAP_$(1)) $$(@D)/$(2).spare_map.csv)
 	tclsh checks/cell_audit.tcl $(HANDOFF_AUDIT_$(1)) $(3)/6_final.v $(LIB_ALLOWED) > $$(@D)/$(2).audit.txt 2>&1 || \
 	  { cat $$(@D)/$(2).audit.txt; exit 1; }
 	tclsh checks/scan_chains.tcl $(3)/6_final.v $(HANDOFF_CHAINS_$(1)) $$(@D)/$(2).scan_chains.plusargs $(HANDOFF_BLOCK_$(1)) \
 	  > $$(@D)/$(2).scan_chains.txt 2>&1 || { cat $$(@D)/$(2).scan_chains.txt; exit 1; }
-	cd $$(@D) && sha256sum $(call handoff_files,$(2)) > manifest.txt.new
-	$(if $(HANDOFF_BASIS_$(1)),$$(call handoff_basis,$(HANDOFF_BASIS_$(1)),$(HANDOFF)/tme_matcher/manifest.txt,$$(@D)/manifest.txt.new))
+	cd $$(@D) && sha256sum $(call handoff_files,$(2),$(1)) > manifest.txt.new
+	$(if $(HANDOFF_BASIS_$(1)),$$(call handoff_basis,$(HANDOFF_BASIS_$(1)),$(HANDOFF)/$(HANDOFF_BLOCK_FOLDER_$(1))/manifest.txt,$$(@D)/manifest.txt.new,$(HANDOFF_BLOCK_FOLDER_$(1))))
 	mv $$(@D)/manifest.txt.new $$(@D)/manifest.txt
 endef
 $(foreach folder,$(HANDOFF_FOLDERS),$(eval $(call handoff_rule,$(folder),$(HANDOFF_DESIGN_$(folder)),$(HANDOFF_SOURCE_$(folder)),$(HANDOFF_SDC_OUT_$(folder)))))
