@@ -40,11 +40,11 @@ FLAT_MODEL_INPUTS := $(call flat_model_inputs,$(FLAT_TOP_NETLIST),$(FLAT_TOP_SPE
 # One session a mode and corner, each with the whole hierarchy. The script
 # writes its messages to the log, which laypnr keeps. The top's netlist and
 # SPEF are FLAT_TOP_NETLIST and FLAT_TOP_SPEF unless the call names others.
-# $(call flat_session,MODE_CORNER,DIR,MATCHER_SPEF,TOP_NETLIST,TOP_SPEF)
+# $(call flat_session,MODE_CORNER,DIR,MATCHER_SPEF,TOP_NETLIST,TOP_SPEF,MATCHER_NETLIST)
 flat_session = mkdir -p $(2)/$(1) && \
 	FLAT_MODE=$(word 1,$(subst _, ,$(1))) FLAT_CORNER=$(word 2,$(subst _, ,$(1))) FLAT_OUT=$(2)/$(1) \
 	FLAT_TOP_NETLIST=$(or $(4),$(FLAT_TOP_NETLIST)) FLAT_TOP_SPEF=$(or $(5),$(FLAT_TOP_SPEF)) \
-	FLAT_MATCHER_NETLIST=$(FLAT_MATCHER_NETLIST) FLAT_MATCHER_SPEF=$(3) \
+	FLAT_MATCHER_NETLIST=$(or $(6),$(FLAT_MATCHER_NETLIST)) FLAT_MATCHER_SPEF=$(3) \
 	FLAT_MATCHERS=$(FLAT_MATCHERS) LAYOUT_LIB_DIR=$(FLAT_LIB_DIR) \
 	$(LAYPNR) -threads $(FLAT_THREADS) -no_splash -exit -log $(2)/$(1).log checks/flat_timing.tcl > /dev/null
 
@@ -57,10 +57,10 @@ $(FLAT_DIR)/func_FF/result.txt: | $(FLAT_DIR)/func_SS/result.txt
 $(FLAT_DIR)/shift_SS/result.txt: | $(FLAT_DIR)/func_FF/result.txt
 $(FLAT_DIR)/shift_FF/result.txt: | $(FLAT_DIR)/shift_SS/result.txt
 
-# $(call model_session,MODE_CORNER,DIR,TOP_NETLIST,TOP_SPEF)
+# $(call model_session,MODE_CORNER,DIR,TOP_NETLIST,TOP_SPEF,MATCHER_LIB)
 model_session = mkdir -p $(2)/$(1) && \
 	FLAT_VIEW=model FLAT_MODE=$(word 1,$(subst _, ,$(1))) FLAT_CORNER=$(word 2,$(subst _, ,$(1))) FLAT_OUT=$(2)/$(1) \
-	FLAT_TOP_NETLIST=$(or $(3),$(FLAT_TOP_NETLIST)) FLAT_TOP_SPEF=$(or $(4),$(FLAT_TOP_SPEF)) FLAT_MATCHER_LIB=$(FLAT_MATCHER_LIB) \
+	FLAT_TOP_NETLIST=$(or $(3),$(FLAT_TOP_NETLIST)) FLAT_TOP_SPEF=$(or $(4),$(FLAT_TOP_SPEF)) FLAT_MATCHER_LIB=$(or $(5),$(FLAT_MATCHER_LIB)) \
 	FLAT_MATCHERS=$(FLAT_MATCHERS) LAYOUT_LIB_DIR=$(FLAT_LIB_DIR) \
 	$(LAYPNR) -threads $(FLAT_THREADS) -no_splash -exit -log $(2)/$(1).log checks/flat_timing.tcl > /dev/null
 

@@ -9,6 +9,10 @@ TOOLS_HANDOFF_MK := 1
 LAYPNR          ?= laypnr
 HANDOFF_THREADS := 2
 HANDOFF_CHECK   := $(BUILD)/handoff_check
+# The matcher views that a top's sessions read, and the matcher's hand-off
+# folder for the read-back; release 1.2 sets its own
+HANDOFF_BLOCK_VIEWS   ?= $(MATCHER_DIR)/views
+READBACK_BLOCK_FOLDER ?= tme_matcher
 
 # The checks of release 1.0 need its own folders only
 HANDOFF_LEVELS  := $(foreach level,$(LEVELS),$(HANDOFF)/$(level)/manifest.txt)
@@ -22,7 +26,7 @@ without_signoff = unshare --user --map-root-user --mount sh -c 'mount -t tmpfs -
 # laypnr keeps. BUILD_DIR defaults to the level's own build folder.
 handoff_laypnr = (mkdir -p $$(dirname $(3)) && \
 	LAYOUT_BUILD_DIR=$(or $(6),$(BUILD)/$(1)) LAYOUT_LIB_DIR=$(LAYOUT_LIB_DIR) LAYOUT_NETLIST=$(or $(6),$(BUILD)/$(1))/6_final.v \
-	LAYOUT_SDC=constraints/$(1).func.sdc LAYOUT_BLOCKS=$(MATCHER_DIR)/views HANDOFF_LEVEL=$(1) HANDOFF_THREADS=$(HANDOFF_THREADS) \
+	LAYOUT_SDC=constraints/$(1).func.sdc LAYOUT_BLOCKS=$(HANDOFF_BLOCK_VIEWS) HANDOFF_LEVEL=$(1) HANDOFF_THREADS=$(HANDOFF_THREADS) \
 	$(4) $(5) $(LAYPNR) -threads $(HANDOFF_THREADS) -no_splash -exit -log $(3) $(2) > /dev/null || \
 	{ grep -v 'STA-1122' $(3) | tail -n 20; false; })
 
@@ -95,7 +99,7 @@ views_readback = (cd $(1)/$(or $(5),$(2)) && sha256sum --check --strict --quiet 
 	diff <(ls $(1)/$(or $(5),$(2)) | grep -vx manifest.txt | sort) \
 	  <(awk '$$2 !~ /\// { print $$2 }' $(1)/$(or $(5),$(2))/manifest.txt | sort) && \
 	$(call handoff_laypnr,$(2),checks/views_readback.tcl,$(4),\
-	  READBACK_LEVEL=$(2) READBACK_FOLDER=$(or $(5),$(2)) READBACK_PART=$(3) READBACK_DIR=$(1) READBACK_WORK=$$(dirname $(4)) \
+	  READBACK_LEVEL=$(2) READBACK_FOLDER=$(or $(5),$(2)) READBACK_BLOCK_FOLDER=$(READBACK_BLOCK_FOLDER) READBACK_PART=$(3) READBACK_DIR=$(1) READBACK_WORK=$$(dirname $(4)) \
 	  READBACK_THREADS=$(HANDOFF_THREADS) READBACK_WRAPPER=tests/cases/tme_top_wrapper.v,$(without_signoff),$(6))
 
 READBACK_CASES := tme_matcher:views tme_matcher:netlist tme_top:views tme_top:netlist
