@@ -612,14 +612,14 @@ foreach line [split $annotation \n] {
     set constant 0
     if {[llength $pin]} {
       set net [get_nets -quiet -of_objects $pin]
-      if {[llength $net]} {
+      if {[llength $net] && $net ne "NULL"} {
         set loads [expr {[llength [get_pins -quiet -of_objects $net]] - 1 + [llength [get_ports -quiet -of_objects $net]]}]
       }
       set constant [expr {![llength [get_pins -quiet -of_objects [get_cells -of_objects $pin] -filter "direction == input"]]}]
     } else {
       set loads [llength [get_pins -quiet -of_objects [get_nets -quiet $name]]]
     }
-    if {!$loads} {
+    if {$loads <= 0} {
       incr dangling
     } elseif {$constant} {
       incr tied
@@ -828,11 +828,36 @@ if {[regexp {There (?:are|is) (\d+) unconstrained endpoints?\.\n((?:  \S+\n?)*)}
 } elseif {[regexp {unconstrained endpoint} $text]} {
   fail "can't parse the unconstrained endpoints of $out/constrained.rpt"
 }
-regexp {(\d+) unclocked register} $text -> unclocked_registers
-if {[info exists unclocked_registers]} {
-  incr unclocked $unclocked_registers
+
+# The spare flops of release 1.2 have their clock pin tied low, so they are
+# unclocked by design. Each is counted apart once its tie is seen.
+proc tied_low {pin} {
+  set net [get_nets -quiet -of_objects [get_pins -quiet $pin]]
+  if {![llength $net] || $net eq "NULL"} {
+    return 0
+  }
+  set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
+  if {[llength $drivers] != 1} {
+    return 0
+  }
+  string match TIELO* [get_property [get_cells -of_objects $drivers] ref_name]
 }
-lappend result unread_inputs=$unread unconstrained=$unconstrained unclocked=$unclocked
+set spare_unclocked 0
+if {[regexp {There (?:are|is) (\d+) unclocked register/latch pins?\.\n((?:  \S+\n?)*)} $text -> count pins]} {
+  if {[llength $pins] != $count} {
+    fail "check_setup lists $count unclocked register pins and names [llength $pins]"
+  }
+  foreach pin $pins {
+    if {[regexp {(^|/)spare_c\d+_sdf[a-z0-9]+_r\d+/CLK$} $pin] && [tied_low $pin]} {
+      incr spare_unclocked
+    } else {
+      incr unclocked
+    }
+  }
+} elseif {[regexp {unclocked register} $text]} {
+  fail "can't parse the unclocked registers of $out/constrained.rpt"
+}
+lappend result unread_inputs=$unread unconstrained=$unconstrained unclocked=$unclocked spare_unclocked=$spare_unclocked
 
 # Slack at every matcher pin, on paths between registers
 # In the flat view a matcher pin is no timing node, so its slack is taken

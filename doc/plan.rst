@@ -1174,3 +1174,218 @@ The 160 nets lose their wires, and the router routes them again with every
 other wire in place. The first global route stopped on 13 congestion
 markers that the 1.0 database had kept from the first iterations of its
 own global route, so the stage clears those markers first.
+
+Release 1.2
+===========
+
+Release 1.2 puts spare cells into both levels, so that a later fix can be
+made in metal alone. Its function, ports, outline, pins, floorplan, clock
+trees and timing are those of release 1.1. It is an all-layer respin made
+as a second ECO stage: the stage starts from the routed matcher of release
+1.0 and the routed top of release 1.1, places spares only in sites that
+fillers held, moves or changes no start cell, routes the new tie nets
+incrementally, fills again and writes DEF, GDS, netlist and SPEF. The next
+release is planned as a metal-only ECO that uses these spares.
+
+The spare cluster
+-----------------
+
+Spares come in clusters of 26 cells, each cluster complete in itself. The
+mix starts from what an ECO of this design has needed. Release 1.1's cone
+of 87 gates was mostly inverters, OAI22, AOI22, OAI221 and AOI221 gates,
+all in SLVT, because it had to meet setup beside the send engine. The
+commonest functions of the netlists are the same (after flops: OAI22,
+inverters and buffers in the matcher; buffers, OAI22 and inverters at the
+top). A cluster therefore holds the usual gates of a repair (inverters and
+buffers at two drives, NAND2, NOR2, the AOI and OAI families, XOR2 and
+XNOR2), the SLVT versions of the five commonest, two scan flops and the tie
+cells that hold every input.
+
+=========================  =====  =====================================
+master                     count  use
+=========================  =====  =====================================
+``SDFHx1_ASAP7_75t_R``     2      a new register; a scan flop, so that it
+                                  can join a chain
+``INVx1_ASAP7_75t_R``      2      inversion, small fix-ups
+``INVx3_ASAP7_75t_R``      1      inversion with drive
+``BUFx2_ASAP7_75t_R``      1      a buffer or a hold delay
+``BUFx4_ASAP7_75t_R``      1      a buffer with drive
+``NAND2xp5_ASAP7_75t_R``   1
+``NOR2xp67_ASAP7_75t_R``   1
+``AOI21xp5_ASAP7_75t_R``   1
+``OAI21xp5_ASAP7_75t_R``   1
+``AOI22xp5_ASAP7_75t_R``   1      a select or a compare stage
+``OAI22xp5_ASAP7_75t_R``   1      the commonest gate of both levels
+``XOR2xp5_ASAP7_75t_R``    1      a compare or parity bit
+``XNOR2xp5_ASAP7_75t_R``   1      a compare bit
+``OAI221xp5_ASAP7_75t_R``  1      as in release 1.1's cone
+``AOI221xp5_ASAP7_75t_R``  1      as in release 1.1's cone
+``INVx1_ASAP7_75t_SL``     1      SLVT, for a setup-critical fix
+``NAND2xp5_ASAP7_75t_SL``  1      SLVT
+``OAI22xp5_ASAP7_75t_SL``  1      SLVT
+``AOI22xp5_ASAP7_75t_SL``  1      SLVT
+``OAI221xp5_ASAP7_75t_SL`` 1      SLVT
+``TIELOx1_ASAP7_75t_R``    4      ties of the cluster's 61 inputs
+=========================  =====  =====================================
+
+A cluster covers 2.552 um2. Every master is on the restricted cell list:
+no xp33 drive, no 333-family gate, and the flops are RVT, since no SLVT
+flop, latch or clock gate is allowed. The list itself is
+flow/spares/mix.txt, which the stage and the spare check both read.
+
+Names and ties
+~~~~~~~~~~~~~~
+
+Clusters are named ``c00``, ``c01`` and so on at each level, in order of
+their place from south to north. A spare is named ``spare_<cluster>_<type><k>``
+after its master, for example ``spare_c07_oai22xp5_sl0`` or
+``spare_c07_sdfhx1_r1``, and so are the cluster's tie cells
+(``spare_c07_tielox1_r2``). The tie convention is single: every spare input,
+a flop's clock, data, scan input and scan enable included, is tied low
+through a ``TIELOx1`` of its own cluster, each tie cell driving at most 16
+inputs on a net named ``spare_<cluster>_tie<k>``. Every spare output is
+left open. A tied-low flop never clocks, and the gates' outputs sit at
+their constant values, so the spares draw leakage only. Spare flops are on
+no scan chain. The stage marks every spare and tie net dont_touch and
+places the spares FIXED, so that no later step resizes, moves or removes
+them, and fill goes round them.
+
+Count and share
+---------------
+
+A level's spare area is counted over its standard-cell area, which is
+every core cell's area but fillers and tap cells, spares and ties included.
+The matcher aims at 1.75% and the top at 2%, so a level gets
+``N = share * A / ((1 - share) * 2.552 um2)`` clusters, where A is the
+standard-cell area of its start database.
+
+===========================  ================  ================
+figure                       matcher           top
+===========================  ================  ================
+standard-cell area of start  6,701.6 um2       6,225.0 um2
+clusters                     47 (36 for reach  50 (41 for reach
+                             and 11 favoured)  and 9 favoured)
+spares and ties              1,222             1,300
+of them scan flops           94                100
+of them tie cells            188               200
+spare area                   119.9 um2         127.6 um2
+share of the level           1.76%             2.01%
+worst reach (plan)           25.0 um           51.5 um
+reach bound                  30 um             60 um
+===========================  ================  ================
+
+The matcher's utilization (cells, taps and SRAMs over the core) rises from
+51.6% to 52.1% with its spares, against the 52% of the floorplan.
+
+Placement rule
+--------------
+
+flow/spares/plan.py plans both levels from the final DEF of the start. It
+first makes sure that every logic cell (fillers, taps, ties and spares
+aside) has a complete cluster within the reach, measured as the Manhattan
+distance from the cell's centre to the centre of the cluster's cells: 30 um
+in the matcher and 60 um at the top. The die is cut into bins (2 um in the
+matcher, 4 um at the top), and a greedy cover picks the bin that brings
+most uncovered logic cells within reach, among bins whose neighbourhood
+keeps three times a cluster's area free, until no cell is left. The radius
+of the cover is cut by three bins, so that a cell's place inside its bin
+and the spread of a cluster around its bin cannot take it out of reach.
+
+The clusters left in the budget go to the logic most likely to change: in
+the matcher the lists (``u_prq``, ``u_umq``: search, removal and
+compaction), the compare and resolve stages (selection) and the
+completion queue (the collector); at the top the send engine, the
+dispatcher and the collector. Each such cluster goes where most cells of
+those units lie within half the reach, and weighs that neighbourhood down
+by a factor of four for the next one, so that they spread over the units.
+
+Each cell of a cluster then takes the free run of sites nearest the
+cluster's centre, largest cells first, one site apart from every other
+cell, in sites that only fillers hold. No spare straddles a placement
+region's edge. A spare inside a region (the matcher's south strip, the
+top's bus columns, ring node and status regions) joins that region's
+group, because the legalizer keeps every cell out of a region that is not
+its member. In the matcher the spares stay 2 um clear of the soft
+blockages beside the SRAMs and at the south channel's mouth, which keep
+wiring room for the list channels. At the top the soft blockages are the
+repeater channels, whose own cells need clusters inside them, so spares
+may stand there. The north strip's logic is reached by ``c48`` and ``c49`` beside
+the ring node and by ``c47`` in the channel below it; the planner found
+every cell at the strip's ends within reach of these, so no cluster stands
+at the ends themselves.
+
+The stage then legalizes with every start cell locked and fails if any
+spare left its planned site or any start cell moved.
+
+ECO targets
+-----------
+
+The targets follow from the plan. The stage adds exactly the planned
+spares and ties and nothing else, so cells_added is the count above at
+each level, and no cell is removed, resized or moved. It creates the tie
+nets (188 in the matcher, 200 at the top) and routes them with every other
+wire in place. The router may take up some neighbours, so at most twice as
+many nets may be routed again.
+
+=====================  ===========  ===========  ===============================
+figure                 matcher      top          reason
+=====================  ===========  ===========  ===============================
+``cells_added``        1,222        1,300        the planned spares and ties,
+                                                 exactly
+``cells_removed``      0            0            nothing goes
+``cells_resized``      0            0            no start cell changes
+``cells_moved``        0            0            every start cell is locked
+``nets_rerouted``      376          400          twice the new tie nets
+=====================  ===========  ===========  ===============================
+
+The frozen comparison keeps ports, pins, pin order, outline, clock tree and
+placement against the start. Its clock tree item counts every added flop as
+a new sink of the tree, whether its clock is tied or not, so the spare
+flops (``spare_c*_sdfhx1_r*``) are its only exception.
+
+Routing and congestion
+----------------------
+
+The matcher's global route is at its limit, and cells added beside the
+list channels overflowed it before (run r13), so the spare layout of the
+matcher was also routed globally from scratch, every signal wire taken
+out, at the stage's own adjustment of 0.25. The 1.0 matcher routes so with
+no overflow, and the 1.2 matcher overflows two gcell edges by one track
+each (17 of 16 and 12 of 11), at the south channel's mouth (x 76 um,
+y 45 um) beside cluster ``c03``. Keeping the spares 5 um from the
+blockages in place of 2 um moved one overflowed edge elsewhere and left
+two, so the weighting and the 2 um margin stay. The stage itself routes
+only the tie nets, with the routed wires in place, and the detailed router
+cleared its first 213 markers to none in the matcher. A metal-only ECO
+routes in the same way, so the overflow of a route from scratch does not
+bind it, but it shows how little room the matcher keeps.
+
+Metal-only ECOs
+---------------
+
+A metal-only ECO changes the wiring above the cells and nothing below.
+In this kit the base layers are the wells, diffusion, gate and local
+interconnect layers, V0 and M1: M1 holds every cell's pins, internal
+wiring and supply rails. A metal-only change may alter the signal wiring
+on V1 and M2 up to the level's top signal layer (M5 in the matcher, M7 at
+the top) and the vias between them. The supply straps stay. The frozen
+comparison of such a release keeps ``base_layers`` as well, which requires
+the same cells in the same places, fill included.
+
+A spare gate is used by cutting its inputs off their tie net (the tie net
+is wiring on V1 and up, so the cut is metal) and wiring them and its
+output to the logic. A spare flop joins the design in three steps:
+
+* its clock pin leaves the tie net and joins the nearest leaf net of the
+  clock tree (a clock buffer's output), whose load and skew are then timed
+  again;
+* its scan enable joins the nearest net of the level's scan enable tree,
+  and its data comes from the changed logic;
+* it is stitched into a chain by cutting the chain net between two
+  neighbouring chain flops, taking that net to its scan input and driving
+  the next flop's scan input from its QN. The chain's length grows by one
+  and its inversion changes, which the chain trace of the shift check
+  reads from the netlist.
+
+A flop brought onto the tree so is a real sink, and the clock tree
+exception of that release no longer names it.
