@@ -65,4 +65,17 @@ $(SPARES_TOP_DIR)/views/tme_top_FF.lib: | $(SPARES_TOP_DIR)/views/tme_top_TT.lib
 
 views-spares-top: $(SPARES_TOP_VIEWS)
 
+# Trial global route of the 1.0 and the 1.2 matcher from scratch, every
+# signal wire taken out, for the congestion that the spares add
+.PHONY: trial-route-spares
+TRIAL_ROUTE_DIR := $(BUILD)/trial_route
+trial-route-spares: $(MATCHER_DIR)/6_final.odb $(SPARES_MATCHER_DIR)/6_final.odb
+	@mkdir -p $(TRIAL_ROUTE_DIR)
+	for level in tme_matcher tme_matcher_1_2; do \
+	  LAYOUT_BUILD_DIR=$(TRIAL_ROUTE_DIR) LAYOUT_LIB_DIR=$(LAYOUT_LIB_DIR) LAYOUT_NETLIST=$(MATCHER_NETLIST) LAYOUT_SDC=$(MATCHER_SDC) \
+	  TRIAL_DB=$(BUILD)/$$level/6_final.odb TRIAL_REPORT=$(TRIAL_ROUTE_DIR)/$$level.rpt \
+	  $(LAYPNR) -threads 2 -no_splash -exit -log $(TRIAL_ROUTE_DIR)/$$level.log flow/spares/trial_route.tcl > /dev/null || exit 1; \
+	  grep '^trial:' $(TRIAL_ROUTE_DIR)/$$level.log | sed "s/^/$$level: /"; \
+	done
+
 endif

@@ -52,6 +52,23 @@ flat-timing-1-2: $(foreach session,$(FLAT_SESSIONS),$(FLAT_1_2_DIR)/$(session)/r
 	FLAT_ROLE=summary FLAT_OUT=$(FLAT_1_2_DIR) tclsh checks/flat_timing.tcl
 	$(call flat_compare,$(FLAT_1_2_MODEL_DIR),$(FLAT_1_2_DIR)/model_against_flat.txt,$(FLAT_1_2_DIR))
 
+# The spare flops are unclocked by design and counted apart. A copy of the
+# top whose one spare flop is renamed, in its netlist and SPEF alike, must
+# fail the check as an unclocked register.
+.PHONY: flat-timing-1-2-selftest
+FLAT_1_2_SELFTEST := $(FLAT_1_2_DIR)/selftest
+flat-timing-1-2-selftest: $(SPARES_TOP_DIR)/6_final.v $(SPARES_TOP_DIR)/6_final.spef $(SPARES_MATCHER_DIR)/6_final.v $(SPARES_MATCHER_DIR)/6_final.spef
+	@rm -rf $(FLAT_1_2_SELFTEST)
+	@mkdir -p $(FLAT_1_2_SELFTEST)
+	sed 's/\bspare_c00_sdfhx1_r0\b/renamed_c00_flop/g' $(SPARES_TOP_DIR)/6_final.v > $(FLAT_1_2_SELFTEST)/tme_top.v
+	sed 's/\bspare_c00_sdfhx1_r0\b/renamed_c00_flop/g' $(SPARES_TOP_DIR)/6_final.spef > $(FLAT_1_2_SELFTEST)/tme_top.spef
+	@grep -q renamed_c00_flop $(FLAT_1_2_SELFTEST)/tme_top.v || { echo "flat timing self-test: no spare flop to rename"; exit 1; }
+	$(call flat_session,func_SS,$(FLAT_1_2_SELFTEST),$(SPARES_MATCHER_DIR)/6_final.spef,$(FLAT_1_2_SELFTEST)/tme_top.v,$(FLAT_1_2_SELFTEST)/tme_top.spef,$(SPARES_MATCHER_DIR)/6_final.v) || true
+	@grep -q ' unclocked=1 spare_unclocked=851 .*status=FAIL$$' $(FLAT_1_2_SELFTEST)/func_SS/result.txt || \
+	  { cat $(FLAT_1_2_SELFTEST)/func_SS/result.txt 2>/dev/null; tail -n 5 $(FLAT_1_2_SELFTEST)/func_SS.log; \
+	    echo "flat timing self-test: the renamed spare flop did not fail the check as unclocked"; exit 1; }
+	@echo "flat timing self-test: the renamed spare flop failed the check as one unclocked register"
+
 # Hand-off constraints and read-back of both 1.2 folders, each on its own
 # final database; the top's sessions read the 1.2 matcher's views
 HANDOFF_CHECK_1_2 := $(BUILD)/handoff_check_1_2
