@@ -284,6 +284,17 @@ set hold_buffer_area [expr {[um [$hold_master getWidth]] * [um [$hold_master get
 proc overlap {a_x0 a_y0 a_x1 a_y1 b_x0 b_y0 b_x1 b_y1} {
   expr {max(0, min($a_x1, $b_x1) - max($a_x0, $b_x0)) * max(0, min($a_y1, $b_y1) - max($a_y0, $b_y0))}
 }
+# Cells that count in halos and hold rooms. Fillers are left out, so that a
+# final database reads as a placed one.
+set cell_boxes {}
+if {[llength $srams]} {
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER}} continue
+    set cell [$inst getBBox]
+    lappend cell_boxes [list [$cell xMin] [$cell yMin] [$cell xMax] [$cell yMax]]
+  }
+}
 foreach sram $srams {
   set name [$sram getName]
   set orient [$sram getOrient]
@@ -334,11 +345,8 @@ foreach sram $srams {
   set margin [expr {round($halo * $dbu) - 1}]
   set ring [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]]
   set intruders 0
-  foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP"} continue
-    set cell [$inst getBBox]
-    if {[overlap {*}$ring [$cell xMin] [$cell yMin] [$cell xMax] [$cell yMax]] > 0} {
+  foreach cell $cell_boxes {
+    if {[overlap {*}$ring {*}$cell] > 0} {
       incr intruders
     }
   }
@@ -361,11 +369,8 @@ foreach sram $srams {
     continue
   }
   set used 0.0
-  foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP"} continue
-    set cell [$inst getBBox]
-    set used [expr {$used + [overlap {*}$room_box [$cell xMin] [$cell yMin] [$cell xMax] [$cell yMax]]}]
+  foreach cell $cell_boxes {
+    set used [expr {$used + [overlap {*}$room_box {*}$cell]}]
   }
   lassign $room_box rx0 ry0 rx1 ry1
   set fill [expr {100.0 * $used / (($rx1 - $rx0) * double($ry1 - $ry0))}]
@@ -665,6 +670,52 @@ if {$level eq "tme_top"} {
   }
 }
 
+# Spare flops (spare_*) stay off the chains with clock, data, scan input and
+# scan enable tied low and the output open, so they are left out of the
+# scan enable tree and of the chain count
+proc tied_low {inst pin} {
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    return 0
+  }
+  foreach driver [[$iterm getNet] getITerms] {
+    if {[$driver isOutputSignal] && [regexp {^TIELO} [[[$driver getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+set spares {}
+set spare_flops 0
+foreach inst [$block getInsts] {
+  if {![string match spare_* [$inst getName]] || ![regexp {^SDF} [[$inst getMaster] getName]] ||
+      [dict exists $on_chain [$inst getName]]} continue
+  incr spare_flops
+  set faults {}
+  foreach pin {CLK D SE SI} {
+    if {![tied_low $inst $pin]} {
+      set net [[$inst findITerm $pin] getNet]
+      lappend faults "$pin [expr {$net eq "NULL" ? "open" : "on [$net getName]"}]"
+    }
+  }
+  set output [[$inst findITerm QN] getNet]
+  if {$output ne "NULL"} {
+    lappend faults "QN drives [$output getName]"
+  }
+  if {[llength $faults]} {
+    miss "spare flop [$inst getName] on no chain is not tied low and open: [join $faults {, }]"
+  } else {
+    dict set spares [$inst getName] 1
+  }
+}
+if {$spare_flops} {
+  note "[dict size $spares] spare flops on no chain, tied low and open:"
+  set names [lsort [dict keys $spares]]
+  for {set index 0} {$index < [llength $names]} {incr index 4} {
+    note "  [join [lrange $names $index $index+3] { }]"
+  }
+}
+
 # Scan enable: a buffer tree from the port to every scan flop and clock gate
 proc driven_from_port {net port {depth 0} {inverted 0}} {
   foreach bterm [$net getBTerms] {
@@ -695,7 +746,7 @@ if {$enable eq "NULL"} {
   set enables 0
   foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
-    if {![regexp {^(SDF|ICG)} $master]} continue
+    if {![regexp {^(SDF|ICG)} $master] || [dict exists $spares [$inst getName]]} continue
     incr enables
     set pin [$inst findITerm SE]
     if {[$pin getNet] eq "NULL" || ![driven_from_port [$pin getNet] scan_en]} {
@@ -714,7 +765,7 @@ if {$enable eq "NULL"} {
 set flops 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {[regexp {^(DFF|SDF)} $master]} {
+  if {[regexp {^(DFF|SDF)} $master] && ![dict exists $spares [$inst getName]]} {
     incr flops
     if {![dict exists $on_chain [$inst getName]]} {
       if {[string match DFF* $master]} {
@@ -725,7 +776,7 @@ foreach inst [$block getInsts] {
     }
   }
 }
-note "$flops flops, [dict size $on_chain] on chains"
+note "$flops flops, [dict size $on_chain] on chains[expr {$spare_flops ? ", and [dict size $spares] spare flops" : ""}]"
 
 if {[llength $misses]} {
   puts "floorplan targets of $level: [llength $misses] missed"

@@ -69,10 +69,13 @@ foreach statement [split $text ";"] {
   }
   dict set pins $name $connections
 
-  # Drivers of the nets that a chain can pass
+  # Drivers of the nets that a chain can pass. A spare flop has no net on
+  # its output.
   if {[regexp {^SDF} $cell]} {
     lappend scan_flops $name
-    dict set driver [dict get $connections QN] [list $name QN]
+    if {[dict exists $connections QN] && [dict get $connections QN] ne ""} {
+      dict set driver [dict get $connections QN] [list $name QN]
+    }
   } elseif {[regexp {^(BUF|HB|INV|CKINVDC|TIE|ICG)} $cell]} {
     foreach output {Y H L GCLK} {
       if {[dict exists $connections $output]} {
@@ -192,9 +195,56 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 }
 close $output
 
-# Every scan flop on exactly one chain
-set unchained [lmap flop $scan_flops { expr {[dict exists $visited $flop] ? [continue] : $flop} }]
-puts "scan: [llength $scan_flops] scan flops in the netlist, [expr {[llength $scan_flops] - [llength $unchained]}] on chains"
+# Every scan flop on exactly one chain, but for the spares. A spare flop
+# (spare_*) stays off the chains with its clock, data, scan input and scan
+# enable tied low and its output open, until a metal change stitches it in.
+proc tied_low {net} {
+  global driver type
+  if {$net eq "" || ![dict exists $driver $net]} {
+    return 0
+  }
+  regexp {^TIELO} [dict get $type [lindex [dict get $driver $net] 0]]
+}
+set unchained {}
+set spares {}
+set bad_spares {}
+foreach flop $scan_flops {
+  if {[dict exists $visited $flop]} continue
+  if {![regexp {^\\?spare_} $flop]} {
+    lappend unchained $flop
+    continue
+  }
+  set connections [dict get $pins $flop]
+  set faults {}
+  foreach pin {CLK D SE SI} {
+    set net [expr {[dict exists $connections $pin] ? [dict get $connections $pin] : ""}]
+    if {![tied_low $net]} {
+      lappend faults "$pin [expr {$net eq "" ? "open" : "on $net"}], not tied low"
+    }
+  }
+  if {[dict exists $connections QN] && [dict get $connections QN] ne ""} {
+    lappend faults "QN drives [dict get $connections QN]"
+  }
+  if {[llength $faults]} {
+    lappend bad_spares "$flop: [join $faults {, }]"
+  } else {
+    lappend spares $flop
+  }
+}
+set chained [expr {[llength $scan_flops] - [llength $unchained] - [llength $spares] - [llength $bad_spares]}]
+if {[llength $spares] + [llength $bad_spares]} {
+  puts "scan: [llength $scan_flops] scan flops in the netlist, $chained on chains, [llength $spares] spare flops on no chain, tied low and open"
+  foreach spare $spares {
+    puts "  spare $spare"
+  }
+} else {
+  puts "scan: [llength $scan_flops] scan flops in the netlist, $chained on chains"
+}
+if {[llength $bad_spares]} {
+  puts "scan: [llength $bad_spares] spare flops on no chain and not tied low and open, such as:"
+  puts [join [lrange $bad_spares 0 9] \n]
+  incr failures
+}
 if {[llength $unchained]} {
   puts "scan: [llength $unchained] scan flops on no chain, such as:"
   puts [join [lrange $unchained 0 9] \n]

@@ -70,6 +70,9 @@ light_checks() {
   step floorplan-1-2 make check-floorplan-1-2
   step spares make check-spares-matcher check-spares-top
   step spares-selftest make check-spares-selftest
+  step spare-scan-selftest make check-spare-scan-selftest
+  step spare-floorplan-selftest make check-spare-floorplan-selftest
+  step pictures-selftest make check-pictures-selftest
 }
 
 heavy_checks() {
@@ -88,6 +91,7 @@ heavy_checks() {
   step handoff-1-1-selftest make check-handoff-eco-selftest
   step scan-shift-1-2 make check-scan-1-2 SCAN_THREADS=4
   step flat-timing-1-2 make flat-timing-1-2
+  step flat-timing-1-2-selftest make flat-timing-1-2-selftest
   step handoff-sdc-1-2 make check-handoff-sdc-1-2
   step views-readback-1-2 make check-views-readback-1-2
 }
@@ -121,7 +125,7 @@ names=(views signoff-matcher-1-2 signoff-top-1-2 scan-shift scan-selftest four-s
   handoff-sdc handoff-sdc-selftest views-readback views-readback-selftest checkers checkers-selftest
   eco-bench eco-bench-selftest scan-shift-1-1 four-state-1-1 flat-timing-1-1 audit-1-1 floorplan-1-1
   handoff-sdc-1-1 views-readback-1-1 handoff-1-1-selftest checkers-1-1
-  audit-1-2 floorplan-1-2 spares spares-selftest scan-shift-1-2 flat-timing-1-2 handoff-sdc-1-2 views-readback-1-2)
+  audit-1-2 floorplan-1-2 spares spares-selftest spare-scan-selftest spare-floorplan-selftest pictures-selftest scan-shift-1-2 flat-timing-1-2 flat-timing-1-2-selftest handoff-sdc-1-2 views-readback-1-2)
 passed=0
 failed=0
 failures=()

@@ -137,10 +137,16 @@ switch -- $part {
     set handle [open [require_file $folder/$level.scan_chains.txt]]
     set trace [read $handle]
     close $handle
-    if {![regexp -line {^scan: (\d+) scan flops in the netlist, (\d+) on chains$} $trace -> flops chained] || $flops != $chained} {
-      fail "$folder/$level.scan_chains.txt does not put every scan flop on a chain"
+    # Spare flops (release 1.2) are the only scan flops on no chain
+    set spares 0
+    if {![regexp -line {^scan: (\d+) scan flops in the netlist, (\d+) on chains(?:, (\d+) spare flops on no chain, tied low and open)?$} $trace -> flops chained spares]
+        || $flops != $chained + ($spares eq "" ? 0 : $spares)} {
+      fail "$folder/$level.scan_chains.txt does not put every scan flop but the spares on a chain"
     }
-    puts "readback: audit passed, $chained scan flops on [regexp -all -line {^scan: chain \d+:} $trace] chains"
+    if {$spares eq ""} {
+      set spares 0
+    }
+    puts "readback: audit passed, $chained scan flops on [regexp -all -line {^scan: chain \d+:} $trace] chains, $spares spare flops on none"
 
     # Fillers, decaps and taps have no timing view and are left out of a
     # copy, so that every other cell must resolve by a Liberty view

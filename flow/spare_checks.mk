@@ -1,0 +1,159 @@
+# Release 1.2: spare cells of both levels, and the self-tests of the spare
+# rules in the scan and floorplan checks
+ifndef SPARE_CHECKS_MK
+SPARE_CHECKS_MK := 1
+
+include flow/lib.mk
+
+.PHONY: check-spares check-spares-matcher check-spares-top check-spares-selftest \
+	check-spare-scan-selftest check-spare-floorplan-selftest
+
+OPENROAD ?= openroad
+
+SPARES_MATCHER_DEF     ?= $(BUILD)/tme_matcher_1_2/6_final.def
+SPARES_MATCHER_NETLIST ?= $(BUILD)/tme_matcher_1_2/6_final.v
+SPARES_TOP_DEF         ?= $(BUILD)/tme_top_1_2/6_final.def
+SPARES_BLOCK_LEF       ?= $(BUILD)/tme_matcher_1_2/views/tme_matcher.lef
+SPARES_MIX             ?= flow/spares/mix.txt
+SPARES_DIR             := $(BUILD)/spares
+SPARES_DONT_USE        := $(LIB_BUILD)/dont_use.txt
+
+# Bounds of each level: area share in percent, reach and cluster extent in um
+SPARES_SHARE_tme_matcher := 1.5 2.0
+SPARES_SHARE_tme_top     := 1.5 2.5
+SPARES_REACH_tme_matcher := 30
+SPARES_REACH_tme_top     := 60
+SPARES_EXTENT            := 10
+
+# $(call spares_check,LEVEL,DEF,BLOCK_LEF[,MIX]) runs the check. openroad
+# passes no arguments to a script, so the check reads them from the environment.
+spares_check = SPARES_DEF=$(2) SPARES_BLOCK_LEF=$(3) SPARES_MIX=$(or $(4),$(SPARES_MIX)) \
+	SPARES_ALLOWED=$(LIB_ALLOWED) SPARES_DONT_USE=$(SPARES_DONT_USE) \
+	SPARES_SHARE_MIN=$(word 1,$(SPARES_SHARE_$(1))) SPARES_SHARE_MAX=$(word 2,$(SPARES_SHARE_$(1))) \
+	SPARES_REACH=$(SPARES_REACH_$(1)) SPARES_EXTENT=$(SPARES_EXTENT) \
+	$(OPENROAD) -no_init -no_splash -exit checks/spare_cells.tcl
+
+check-spares: check-spares-matcher check-spares-top
+
+check-spares-matcher: $(SPARES_MATCHER_DEF) $(SPARES_MIX) $(LIB_ALLOWED)
+	@mkdir -p $(SPARES_DIR)
+	$(call spares_check,tme_matcher,$(SPARES_MATCHER_DEF),) | tee $(SPARES_DIR)/tme_matcher.log
+
+check-spares-top: $(SPARES_TOP_DEF) $(SPARES_BLOCK_LEF) $(SPARES_MIX) $(LIB_ALLOWED)
+	@mkdir -p $(SPARES_DIR)
+	$(call spares_check,tme_top,$(SPARES_TOP_DEF),$(SPARES_BLOCK_LEF)) | tee $(SPARES_DIR)/tme_top.log
+
+# $(call expect_failure,NAME,LOG,PATTERN,COMMAND) runs COMMAND into LOG and
+# adds NAME to $$failed unless it exits 1 with a line matching PATTERN
+expect_failure = status=0; $(4) > $(2) 2>&1 || status=$$?; \
+	if [ $$status -eq 0 ]; then \
+	  echo "$(1): passed the planted fault (log $(2))"; failed="$$failed $(1)"; \
+	elif [ $$status -ne 1 ] || ! grep -Eq '$(3)' $(2); then \
+	  echo "$(1): failed for another reason, exit $$status (log $(2))"; \
+	  grep -E 'MISS|FAIL|rror' $(2) | head -n 5 || true; failed="$$failed $(1)"; \
+	else \
+	  echo "$(1): caught: $$(grep -Em 1 '$(3)' $(2))"; \
+	fi
+
+# $(call plant_def,KIND,DEF,COPY) writes COPY with one spare fault
+plant_def = FAULT_KIND=$(1) FAULT_DEF=$(2) FAULT_OUT=$(3) \
+	$(OPENROAD) -no_init -no_splash -exit tests/cases/spare_def_fault.tcl > $(3).fault 2>&1 && \
+	test -s $(3) && grep '^spare fault:' $(3).fault
+
+# $(call planted_case,KIND,COPY,PLANT,LOG,REASON,CHECK) plants a fault with
+# PLANT and expects CHECK to fail on it for REASON
+planted_case = if ! { $(3); }; then \
+	  echo "$(1): fault not planted: $$(tail -n 3 $(2).fault)"; failed="$$failed $(1)"; \
+	else \
+	  $(call expect_failure,$(1),$(4),$(5),$(6)); \
+	fi
+
+# The check must pass the matcher's DEF as it is, and fail on planted copies
+# of it, each for its own reason (tests/cases/spare_def_fault.tcl lists the
+# faults). A missing DEF, mix or LEF, a cut DEF, a mix line naming no master
+# and one that does not parse fail too.
+SPARES_SELFTEST     := $(SPARES_DIR)/selftest
+SPARES_SELFTEST_DEF ?= $(SPARES_MATCHER_DEF)
+SPARES_DEF_FAULTS   := cluster half strip untie foreign overload gate far unplaced misnamed slvt
+SPARES_REASON_cluster  := ^spares: MISS count: 1 clusters missing from the numbering
+SPARES_REASON_half     := ^spares: MISS share: [0-9.]+% outside
+SPARES_REASON_strip    := ^spares: FAIL no spare_\* cell
+SPARES_REASON_untie    := ^spares: MISS tie: input [A-Z0-9]+ of spare_c[0-9]+_[a-z0-9_]+ is not tied: open
+SPARES_REASON_foreign  := ^spares: MISS tie: input [A-Z0-9]+ of spare_c[0-9]+_[a-z0-9_]+ is not tied to a tie-low spare of c[0-9]+: net spare_c[0-9]+_tie0,
+SPARES_REASON_overload := ^spares: MISS tie: spare_c[0-9]+_tielox1_r[0-9]+ drives [0-9]+ spare inputs, over 16
+SPARES_REASON_gate     := ^spares: MISS output: output [A-Z0-9]+ of spare_c[0-9]+_[a-z0-9_]+ drives the net planted_spare_output
+SPARES_REASON_far      := ^spares: MISS extent: spare_c[0-9]+_[a-z0-9_]+ stands [0-9.]+ um from the centre of c[0-9]+
+SPARES_REASON_unplaced := ^spares: MISS placement: spare_c[0-9]+_[a-z0-9_]+ is (UNPLACED|NONE)
+SPARES_REASON_misnamed := ^spares: MISS naming: spare_c[0-9]+_[a-z0-9]+_r9 is a [A-Za-z0-9]+_ASAP7_75t_
+SPARES_REASON_slvt     := ^spares: MISS cell list: 1 x SDFHx1_ASAP7_75t_SL: .*SLVT flop, latch or clock gate
+
+check-spares-selftest: $(SPARES_SELFTEST_DEF) $(SPARES_MIX) $(LIB_ALLOWED)
+	@rm -rf $(SPARES_SELFTEST)
+	@mkdir -p $(SPARES_SELFTEST)
+	@$(call spares_check,tme_matcher,$(SPARES_SELFTEST_DEF),) > $(SPARES_SELFTEST)/own.log 2>&1 || \
+	  { grep '^spares:' $(SPARES_SELFTEST)/own.log; echo "spares self-test: the unplanted DEF fails"; exit 1; }
+	@head -c 20000000 $(SPARES_SELFTEST_DEF) > $(SPARES_SELFTEST)/cut.def
+	@sed '0,/^SDFHx1_ASAP7_75t_R /s//SDFHx9_ASAP7_75t_R /' $(SPARES_MIX) > $(SPARES_SELFTEST)/unknown-master.txt
+	@sed '0,/^INVx1_ASAP7_75t_R \([0-9]*\)/s//INVx1_ASAP7_75t_R \1 x/' $(SPARES_MIX) > $(SPARES_SELFTEST)/bad-line.txt
+	@for copy in unknown-master bad-line; do \
+	  [ "$$(diff $(SPARES_MIX) $(SPARES_SELFTEST)/$$copy.txt | grep -c '^<')" -eq 1 ] || \
+	    { echo "spares self-test: expected one line of the $$copy mix to differ"; exit 1; }; \
+	done
+	@failed=""; \
+	$(foreach kind,$(SPARES_DEF_FAULTS),$(call planted_case,$(kind),$(SPARES_SELFTEST)/$(kind).def,$(call plant_def,$(kind),$(SPARES_SELFTEST_DEF),$(SPARES_SELFTEST)/$(kind).def),$(SPARES_SELFTEST)/$(kind).log,$(SPARES_REASON_$(kind)),$(call spares_check,tme_matcher,$(SPARES_SELFTEST)/$(kind).def,)); ) \
+	$(call expect_failure,no-def,$(SPARES_SELFTEST)/no-def.log,^spares: FAIL cannot read the DEF,$(call spares_check,tme_matcher,$(SPARES_SELFTEST)/missing.def,)); \
+	$(call expect_failure,no-mix,$(SPARES_SELFTEST)/no-mix.log,^spares: FAIL cannot read the mix file,$(call spares_check,tme_matcher,$(SPARES_SELFTEST_DEF),,$(SPARES_SELFTEST)/missing.txt)); \
+	$(call expect_failure,unknown-master,$(SPARES_SELFTEST)/unknown-master.log,^spares: FAIL .*: no LEF holds SDFHx9_ASAP7_75t_R$$,$(call spares_check,tme_matcher,$(SPARES_SELFTEST_DEF),,$(SPARES_SELFTEST)/unknown-master.txt)); \
+	$(call expect_failure,bad-line,$(SPARES_SELFTEST)/bad-line.log,^spares: FAIL .*: not a master and a count: ,$(call spares_check,tme_matcher,$(SPARES_SELFTEST_DEF),,$(SPARES_SELFTEST)/bad-line.txt)); \
+	$(call expect_failure,no-lef,$(SPARES_SELFTEST)/no-lef.log,^spares: FAIL cannot read the LEF,$(call spares_check,tme_matcher,$(SPARES_SELFTEST_DEF),$(SPARES_SELFTEST)/missing.lef)); \
+	$(call expect_failure,cut-def,$(SPARES_SELFTEST)/cut-def.log,^spares: FAIL cannot read the DEF,$(call spares_check,tme_matcher,$(SPARES_SELFTEST)/cut.def,)); \
+	if [ -n "$$failed" ]; then echo "spares self-test failed:$$failed"; exit 1; fi; \
+	echo "spares self-test: every planted fault failed the check"
+
+# Spare flops in the scan trace: a renamed spare is an unchained flop of the
+# design, and a spare with its scan enable on the tree or its output on a
+# net is no spare. The netlist itself must trace.
+SPARE_SCAN_SELFTEST := $(SPARES_DIR)/scan_selftest
+SPARE_SCAN_FAULTS   := rename enable output
+SPARE_SCAN_rename   := ^scan: 1 scan flops on no chain
+SPARE_SCAN_enable   := ^\\?spare_c[0-9]+_sdfhx1_r[0-9]+: SE on [^,]+, not tied low
+SPARE_SCAN_output   := ^\\?spare_c[0-9]+_sdfhx1_r[0-9]+: QN drives planted_spare_output
+
+check-spare-scan-selftest: $(SPARES_MATCHER_NETLIST)
+	@rm -rf $(SPARE_SCAN_SELFTEST)
+	@mkdir -p $(SPARE_SCAN_SELFTEST)
+	@tclsh checks/scan_chains.tcl $< 2 $(SPARE_SCAN_SELFTEST)/own.plusargs > $(SPARE_SCAN_SELFTEST)/own.trace 2>&1 || \
+	  { grep '^scan:' $(SPARE_SCAN_SELFTEST)/own.trace; echo "spare scan self-test: the netlist does not trace"; exit 1; }
+	@grep -Eq '^scan: .* [1-9][0-9]* spare flops on no chain, tied low and open$$' $(SPARE_SCAN_SELFTEST)/own.trace || \
+	  { grep '^scan:' $(SPARE_SCAN_SELFTEST)/own.trace; echo "spare scan self-test: the netlist has no spare flop"; exit 1; }
+	@grep '^scan: .* spare flops' $(SPARE_SCAN_SELFTEST)/own.trace
+	@failed=""; \
+	$(foreach kind,$(SPARE_SCAN_FAULTS),$(call planted_case,$(kind),$(SPARE_SCAN_SELFTEST)/$(kind).v,tclsh tests/cases/spare_netlist_fault.tcl $< $(SPARE_SCAN_SELFTEST)/$(kind).v $(kind) > $(SPARE_SCAN_SELFTEST)/$(kind).v.fault 2>&1 && cat $(SPARE_SCAN_SELFTEST)/$(kind).v.fault,$(SPARE_SCAN_SELFTEST)/$(kind).trace,$(SPARE_SCAN_$(kind)),tclsh checks/scan_chains.tcl $(SPARE_SCAN_SELFTEST)/$(kind).v 2 $(SPARE_SCAN_SELFTEST)/$(kind).plusargs); ) \
+	if [ -n "$$failed" ]; then echo "spare scan self-test failed:$$failed"; exit 1; fi; \
+	echo "spare scan self-test: every planted fault failed the trace"
+
+# The same three faults in the floorplan check, on the matcher's DEF, which
+# must pass as it is. Fillers are left out of the hold rooms and halos, but
+# spares stacked in a hold room and one in a halo must still count.
+SPARE_FLOORPLAN_SELFTEST := $(SPARES_DIR)/floorplan_selftest
+SPARE_FLOORPLAN_FAULTS   := rename enable output hold halo
+SPARE_FLOORPLAN_rename   := ^MISS unused_c[0-9]+_sdfhx1_r[0-9]+ is on no chain
+SPARE_FLOORPLAN_enable   := ^MISS spare flop spare_c[0-9]+_sdfhx1_r[0-9]+ on no chain is not tied low and open: SE on
+SPARE_FLOORPLAN_output   := ^MISS spare flop spare_c[0-9]+_sdfhx1_r[0-9]+ on no chain is not tied low and open: QN drives planted_spare_output
+SPARE_FLOORPLAN_hold     := ^MISS hold room of SRAM .* is [0-9]+% full
+SPARE_FLOORPLAN_halo     := ^MISS [0-9]+ cells inside the halo of SRAM
+floorplan_check = CHECK_LEVEL=tme_matcher CHECK_DEF=$(1) $(OPENROAD) -no_init -no_splash -exit checks/floorplan_targets.tcl
+
+check-spare-floorplan-selftest: $(SPARES_MATCHER_DEF)
+	@rm -rf $(SPARE_FLOORPLAN_SELFTEST)
+	@mkdir -p $(SPARE_FLOORPLAN_SELFTEST)
+	@$(call floorplan_check,$<) > $(SPARE_FLOORPLAN_SELFTEST)/own.log 2>&1 || \
+	  { grep -E '^MISS|^floorplan' $(SPARE_FLOORPLAN_SELFTEST)/own.log; echo "spare floorplan self-test: the unplanted DEF fails"; exit 1; }
+	@grep -Eq '^ +[1-9][0-9]* spare flops on no chain, tied low and open:$$' $(SPARE_FLOORPLAN_SELFTEST)/own.log || \
+	  { echo "spare floorplan self-test: the DEF has no spare flop"; exit 1; }
+	@failed=""; \
+	$(foreach kind,$(SPARE_FLOORPLAN_FAULTS),$(call planted_case,$(kind),$(SPARE_FLOORPLAN_SELFTEST)/$(kind).def,$(call plant_def,$(kind),$<,$(SPARE_FLOORPLAN_SELFTEST)/$(kind).def),$(SPARE_FLOORPLAN_SELFTEST)/$(kind).log,$(SPARE_FLOORPLAN_$(kind)),$(call floorplan_check,$(SPARE_FLOORPLAN_SELFTEST)/$(kind).def)); ) \
+	if [ -n "$$failed" ]; then echo "spare floorplan self-test failed:$$failed"; exit 1; fi; \
+	echo "spare floorplan self-test: every planted fault failed the check"
+
+endif
