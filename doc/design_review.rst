@@ -215,3 +215,81 @@ shared completion pool, and with it the fix of finding 12.
      - sign-off crossings at the top (each reset input reaches only its
        synchronizer); top testbench, run test=reset_ring (reset in each
        cycle of a handshake)
+
+Release 1.2 plan
+================
+
+The spare plan of release 1.2 (specification, release 1.2) was reviewed
+against the sign-off checks and the project's own checks before the
+clusters were fixed. Findings 17 to 21 come from that review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 30 20
+
+   * - #
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - 17
+     - The frozen comparison's clock tree item counts every flop that the
+       stage adds as a new sink of the tree, whether its clock is tied or
+       not, so the spare flops fail it against the start database.
+     - medium
+     - The spare flops (``spare_c*_sdfhx1_r*``) are the frozen table's only
+       exception, with that reason. Every other start cell, and every other
+       spare, stays under ports, pins, pin order, outline, clock tree and
+       placement.
+     - sign-off frozen check on tme_matcher-1_2 and tme_top-1_2, 7 of 7
+       items (run r18)
+   * - 18
+     - The scan trace and the floorplan check take any scan flop on no
+       chain for a fault, so each spare flop fails both. Dropping the rule
+       would also pass a functional flop that lost its chain.
+     - high
+     - Both accept only a flop named ``spare_*`` whose clock, data, scan
+       input and scan enable are driven by a tie cell and whose output is
+       open, and list and count such flops. Any other unchained flop, and a
+       spare that breaks one of the rules, still fails.
+     - ``make check-spare-scan-selftest`` and
+       ``check-spare-floorplan-selftest`` (a renamed spare, a spare's
+       scan enable on ``scan_en``, a spare's output on a net), and the 1.2
+       scan and floorplan runs (r18)
+   * - 19
+     - On a final database the floorplan check counted the fillers in the
+       SRAMs' hold rooms and halos as cells, so the final 1.0 matcher read
+       83 to 87% full where its placed database had met the target.
+     - medium
+     - Fillers are left out of both counts, as they already were from the
+       utilization sum. The final matcher's hold rooms now read 3 to 5%
+       full.
+     - floorplan runs on the final DEFs of 1.1 and 1.2, and
+       ``check-spare-floorplan-selftest`` (spares stacked in a hold room,
+       one spare in a halo)
+   * - 20
+     - A cover of the south strip and the channels alone leaves the north
+       strip out of reach: the ring node's logic lies about 190 um from the
+       south strip and farther than 60 um from the channels' ends.
+     - high
+     - Reach is measured over every logic cell of the level, so the cover
+       places clusters where the north strip's cells are (``c48`` and
+       ``c49`` beside the ring node, ``c47`` in the channel below). The
+       strip's ends hold no logic cell (none above y = 400 um west of
+       x = 120 um or east of x = 600 um), so no cluster is needed there.
+     - ``make check-spares-top`` (worst reach 51.5 um of 60) and the
+       plan's own reach check (r18)
+   * - 21
+     - The matcher's global route is at its limit, and cells added in free
+       sites beside the list channels overflowed it before (r13). The
+       spares add pins and tie nets in the same rows, and bring the
+       matcher's utilization from 51.6% to 52.1%.
+     - medium
+     - Spares keep 2 um clear of the soft blockages beside the SRAMs and
+       at the channel's mouth. A global route of the 1.2 matcher from
+       scratch overflows two gcell edges by one track each, where 1.0's has
+       none; a 5 um margin moved one edge and left two, so the weighting
+       stands. The stage's own route, which keeps every routed wire,
+       finished with no violation, as a metal-only ECO would route.
+     - ``make trial-route-spares`` and sign-off routing of tme_matcher-1_2
+       (r18); the overflow is listed under the README's known limits

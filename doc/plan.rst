@@ -1201,32 +1201,32 @@ buffers at two drives, NAND2, NOR2, the AOI and OAI families, XOR2 and
 XNOR2), the SLVT versions of the five commonest, two scan flops and the tie
 cells that hold every input.
 
-=========================  =====  =====================================
-master                     count  use
-=========================  =====  =====================================
-``SDFHx1_ASAP7_75t_R``     2      a new register; a scan flop, so that it
-                                  can join a chain
-``INVx1_ASAP7_75t_R``      2      inversion, small fix-ups
-``INVx3_ASAP7_75t_R``      1      inversion with drive
-``BUFx2_ASAP7_75t_R``      1      a buffer or a hold delay
-``BUFx4_ASAP7_75t_R``      1      a buffer with drive
-``NAND2xp5_ASAP7_75t_R``   1
-``NOR2xp67_ASAP7_75t_R``   1
-``AOI21xp5_ASAP7_75t_R``   1
-``OAI21xp5_ASAP7_75t_R``   1
-``AOI22xp5_ASAP7_75t_R``   1      a select or a compare stage
-``OAI22xp5_ASAP7_75t_R``   1      the commonest gate of both levels
-``XOR2xp5_ASAP7_75t_R``    1      a compare or parity bit
-``XNOR2xp5_ASAP7_75t_R``   1      a compare bit
-``OAI221xp5_ASAP7_75t_R``  1      as in release 1.1's cone
-``AOI221xp5_ASAP7_75t_R``  1      as in release 1.1's cone
-``INVx1_ASAP7_75t_SL``     1      SLVT, for a setup-critical fix
-``NAND2xp5_ASAP7_75t_SL``  1      SLVT
-``OAI22xp5_ASAP7_75t_SL``  1      SLVT
-``AOI22xp5_ASAP7_75t_SL``  1      SLVT
-``OAI221xp5_ASAP7_75t_SL`` 1      SLVT
-``TIELOx1_ASAP7_75t_R``    4      ties of the cluster's 61 inputs
-=========================  =====  =====================================
+==========================  =====  =====================================
+master                      count  use
+==========================  =====  =====================================
+``SDFHx1_ASAP7_75t_R``      2      a new register; a scan flop, so that it
+                                   can join a chain
+``INVx1_ASAP7_75t_R``       2      inversion, small fix-ups
+``INVx3_ASAP7_75t_R``       1      inversion with drive
+``BUFx2_ASAP7_75t_R``       1      a buffer or a hold delay
+``BUFx4_ASAP7_75t_R``       1      a buffer with drive
+``NAND2xp5_ASAP7_75t_R``    1
+``NOR2xp67_ASAP7_75t_R``    1
+``AOI21xp5_ASAP7_75t_R``    1
+``OAI21xp5_ASAP7_75t_R``    1
+``AOI22xp5_ASAP7_75t_R``    1      a select or a compare stage
+``OAI22xp5_ASAP7_75t_R``    1      the commonest gate of both levels
+``XOR2xp5_ASAP7_75t_R``     1      a compare or parity bit
+``XNOR2xp5_ASAP7_75t_R``    1      a compare bit
+``OAI221xp5_ASAP7_75t_R``   1      as in release 1.1's cone
+``AOI221xp5_ASAP7_75t_R``   1      as in release 1.1's cone
+``INVx1_ASAP7_75t_SL``      1      SLVT, for a setup-critical fix
+``NAND2xp5_ASAP7_75t_SL``   1      SLVT
+``OAI22xp5_ASAP7_75t_SL``   1      SLVT
+``AOI22xp5_ASAP7_75t_SL``   1      SLVT
+``OAI221xp5_ASAP7_75t_SL``  1      SLVT
+``TIELOx1_ASAP7_75t_R``     4      ties of the cluster's 61 inputs
+==========================  =====  =====================================
 
 A cluster covers 2.552 um2. Every master is on the restricted cell list:
 no xp33 drive, no 333-family gate, and the flops are RVT, since no SLVT
