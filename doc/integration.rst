@@ -876,6 +876,82 @@ send of exactly 0xFFFF_FFFF bytes). Software that wants every message sent
 by rendezvous programs 0.
 
 
+Release 1.2
+===========
+
+Release 1.2 holds the function of release 1.1 and adds spare cells at both
+levels, so that a later fix can be made in metal alone. The chip takes it
+in place of 1.1 with no change to its floorplan, wiring or timing budgets.
+
+What the chip sees
+------------------
+
+The module is still ``tme_top``, with the same ports, pins, outline and
+supply connections, and each matcher is still ``tme_matcher`` with the LEF
+of 1.0, byte for byte. The abstract shows pins and blockages only, and the
+spares sit in free sites under blockages that were already there. The
+spare stage started from the routed 1.0 matcher and the routed 1.1 top
+and moved no start cell; sign-off's frozen check compares ports, pins, pin
+order, outline, clock tree and placement against those starts and found
+no change but the spare flops, which it counts as new clock sinks.
+
+.. table:: Files of build/handoff/tme_matcher_1_2 against 1.0's
+
+   ==================================  ===========  ================================================
+   file                                against 1.0  why
+   ==================================  ===========  ================================================
+   ``tme_matcher.gds``                 changed      1,222 spares and ties, 188 tie nets routed
+   ``tme_matcher.lef``                 equal        the abstract sees only pins and blockages
+   ``tme_matcher_SS.lib``, TT, FF      changed      the cell area (+119.9 um2), and tables whose
+                                                    index points follow the new extraction
+   ``tme_matcher.v``, ``.spef``        changed      the spares, their ties and tie nets
+   ``tme_matcher.func.sdc``, shift     equal        the clock tree is 1.0's
+   ``tme_matcher.scan_chains.*``       plusargs     the 94 spare flops are listed as on no chain,
+                                       equal        the chains are 1.0's
+   ``tme_matcher.audit.txt``           changed      the spares in the counts
+   ``tme_matcher.spare_map.csv``       new          every spare's name, master, threshold voltage,
+                                                    cluster and place
+   ==================================  ===========  ================================================
+
+.. table:: Files of build/handoff/tme_top_1_2 against 1.1's
+
+   ================================  ===========  ================================================
+   file                              against 1.1  why
+   ================================  ===========  ================================================
+   ``tme_top.gds``                   changed      1,300 spares and ties, and the 1.2 matchers
+   ``tme_top.lef``                   equal        the abstract sees only pins and blockages
+   ``tme_top_SS.lib``, TT, FF        changed      the cell area, and the port arcs follow the new
+                                                  extraction and the 1.2 matcher's views
+   ``tme_top.v``, ``tme_top.spef``   changed      the spares, their ties and tie nets
+   ``tme_top.func.sdc``, shift       equal        the clock tree is 1.1's
+   ``tme_top.scan_chains.*``         plusargs     the 100 spare flops are listed as on no chain,
+                                     equal        the chains are 1.1's
+   ``tme_top.audit.txt``             changed      the spares in the counts
+   ``tme_top.spare_map.csv``         new          the top's spares, as for the matcher
+   ================================  ===========  ================================================
+
+Between 1.0 and 1.2 the matcher's Liberty tables moved by at most 2.3 ps at
+SS, where every index point stayed. At FF one table (``cpl_data[63]``,
+falling arc from ``clk``) moved 16.5 ps in one column because its third
+load index point moved, not because a delay changed. The 1.2 manifest of
+the top lists the 1.2 matcher files it was built on with their hashes, as
+1.1's does for 1.0's.
+
+Spare maps
+----------
+
+Each 1.2 folder holds ``<level>.spare_map.csv``, written by the spare
+stage. A row gives the spare's instance name, master, threshold voltage,
+cluster and lower-left corner in um in the level's own coordinates; a
+matcher's spares lie at those places inside each of its eight instances.
+Every spare's inputs are tied low through a ``TIELOx1`` of its cluster and
+its outputs are open, so the spares draw leakage only (the matcher's
+leakage rose by 0.8 uW at sign-off's typical corner, run r18). The
+specification's release 1.2 section gives the cluster mix and the rules
+for a metal-only ECO: which layers may change, and how a spare flop is
+brought onto the clock tree and into a scan chain.
+
+
 Known limits
 ============
 
