@@ -967,7 +967,7 @@ here, or judges in part, and the weaknesses found so far.
   bound rather than a map of the drop.
 * DRC at the top ran on 648 of the die's 3,240 windows, as sign-off draws
   them for a design of this size. Another seed draws others. The matcher's
-  ran whole.
+  ran on 65 of its 323 windows in runs r17 and r18.
 * ASAP7 has no LVS deck. Sign-off traced the GDS's metal and vias to the
   cells' pins and extracted no device.
 * Mutant survivors are matcher 18, 95 and 106 and top 10, 14 and 17 in

@@ -7,7 +7,8 @@ at FF. Synthesis figures are synthesis' own estimate with ideal clocks.
 The DRC column is the router's own count up to r08; from r09 on it is the
 sign-off command's count of markers beyond a stock block's.
 runs/signoff.csv is the sign-off command's record of the last recorded
-whole runs, both levels of r15; the command writes it with ``--record``.
+whole run of each configuration (the 1.0 levels and the 1.1 top from r17,
+the 1.2 levels from r18); the command writes it with ``--record``.
 
 .. table::
 
@@ -45,9 +46,15 @@ whole runs, both levels of r15; the command writes it with ``--record``.
    r17   tme_top      clean checkout, sign-off      +50.1      0        +9.2    0         0      1.45% IR, SIGNOFF PASS
    r17   tme_top_1_1  ECO, sign-off                 +50.1      0        +9.2    0         0      1.45% IR, SIGNOFF PASS
    r17   both         flat timing, 1.1 top          +6.5       0        +7.8    \-        \-     flat timing PASS
+   r18   tme_matcher  spares, sign-off (working)    +14.2      0        +13.3   0         0      1,222 added, SIGNOFF PASS
+   r18   tme_top      spares, sign-off (working)    +53.3      0        +9.2    0         0      1,300 added, SIGNOFF PASS
+   r18   both         flat timing, 1.2 levels       +6.5       0        +10.3   \-        \-     flat timing PASS
    ====  ===========  ===========================  =========  =======  ======  ========  =====  ==========================
 
 The pictures tme_matcher_place.png, tme_top_place.png,
 tme_matcher_final.png and tme_top_final.png are of the placed and routed
 levels of r15, with the top's M8 and M9 mesh left out of the routed
-picture (``make pictures``).
+picture (``make pictures``). tme_matcher_spares.png and tme_top_spares.png
+mark every spare of the 1.2 levels of r18, each cluster boxed and named,
+and tme_top_1_1_cone.png marks the 87 cells that release 1.1's ECO added,
+in a close-up of the 1.1 top (``make pictures-marked``).

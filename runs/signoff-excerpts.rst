@@ -113,3 +113,26 @@ and the script's summary::
     tme_top: SIGNOFF PASS tme_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
     tme_top_1_1: SIGNOFF PASS tme_top-1_1: 30 passed; not applicable: antenna, rebuilt, faults, record
     31 passed, 0 failed
+
+Run r18, the sign-off command on both levels of release 1.2 on the working
+build (not a clean checkout). The matcher's whole run gave::
+
+    PASS  equiv        6 of 6 items passed, 305 s
+    PASS  frozen       7 of 7 items passed, 395 s
+            note: clock_tree: frozen.except allows 94 changes
+    PASS  drc          3 of 3 items passed, 1893 s
+            note: the deck ran on 65 of the die's 323 windows; --seed draws others
+    PASS  goals        8 of 8 items passed, 0 s
+    SIGNOFF PASS tme_matcher-1_2: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+and the top's::
+
+    PASS  equiv        6 of 6 items passed, 151 s
+    PASS  frozen       7 of 7 items passed, 561 s
+            note: clock_tree: frozen.except allows 100 changes
+    PASS  ir           2 of 2 items passed, 5367 s
+    PASS  drc          3 of 3 items passed, 7209 s
+            note: the deck ran on 648 of the die's 3240 windows; --seed draws others
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        10 of 10 items passed, 0 s
+    SIGNOFF PASS tme_top-1_2: 30 passed; not applicable: antenna, rebuilt, faults, record

@@ -42,6 +42,49 @@ tme_matcher,setup_slack_ns,0.014239
 tme_matcher,synth_cells,38995
 tme_matcher,timed_endpoints,46706
 tme_matcher,wire_length_um,447417
+tme_matcher-1_2,bench_compact_prq_stall_cycles,1766
+tme_matcher-1_2,bench_compact_umq_stall_cycles,1766
+tme_matcher-1_2,bench_cycles,9886
+tme_matcher-1_2,bench_drain_completion_pct,100
+tme_matcher-1_2,bench_drain_rate_pct,52
+tme_matcher-1_2,bench_longlived_next_row_prq_rate_pct,80
+tme_matcher-1_2,bench_longlived_next_row_prq_stall_cycles,146
+tme_matcher-1_2,bench_longlived_next_row_umq_rate_pct,80
+tme_matcher-1_2,bench_longlived_next_row_umq_stall_cycles,146
+tme_matcher-1_2,bench_longlived_prq_longest_stall,0
+tme_matcher-1_2,bench_longlived_prq_rate_pct,99
+tme_matcher-1_2,bench_longlived_umq_longest_stall,0
+tme_matcher-1_2,bench_longlived_umq_rate_pct,99
+tme_matcher-1_2,bench_matcher_hit_latency_cycles,6
+tme_matcher-1_2,bench_nearly_full_prq_longest_stall,0
+tme_matcher-1_2,bench_nearly_full_prq_rate_pct,100
+tme_matcher-1_2,bench_nearly_full_umq_longest_stall,0
+tme_matcher-1_2,bench_nearly_full_umq_rate_pct,100
+tme_matcher-1_2,bench_one_bus_rate_pct,100
+tme_matcher-1_2,bench_requests,6620
+tme_matcher-1_2,bench_rows_prq_rate_pct,100
+tme_matcher-1_2,bench_rows_prq_stall_cycles,0
+tme_matcher-1_2,bench_rows_umq_rate_pct,100
+tme_matcher-1_2,bench_rows_umq_stall_cycles,0
+tme_matcher-1_2,bench_sparse_rate_pct,84
+tme_matcher-1_2,bench_walk_prq_hit_cycles,262
+tme_matcher-1_2,bench_walk_prq_holes_saved_cycles,7
+tme_matcher-1_2,bench_walk_prq_three_misses_cycles,774
+tme_matcher-1_2,bench_walk_umq_hit_cycles,262
+tme_matcher-1_2,bench_walk_umq_holes_saved_cycles,7
+tme_matcher-1_2,bench_walk_umq_three_misses_cycles,774
+tme_matcher-1_2,cell_area_um2,6821.56
+tme_matcher-1_2,core_area_um2,29513.3
+tme_matcher-1_2,die_area_um2,31432.7
+tme_matcher-1_2,excepted_endpoints,0
+tme_matcher-1_2,exceptions,1
+tme_matcher-1_2,hold_slack_ns,0.013325
+tme_matcher-1_2,period_ns,1.1428
+tme_matcher-1_2,power_mw,27.9558
+tme_matcher-1_2,setup_slack_ns,0.014189
+tme_matcher-1_2,synth_cells,38995
+tme_matcher-1_2,timed_endpoints,46706
+tme_matcher-1_2,wire_length_um,448166
 tme_top,bench_after_both_resets_rate_pct,100
 tme_top,bench_after_core_reset_rate_pct,100
 tme_top,bench_before_both_resets_rate_pct,100
@@ -92,3 +135,28 @@ tme_top-1_1,setup_slack_ns,0.050087
 tme_top-1_1,synth_cells,18947
 tme_top-1_1,timed_endpoints,43148
 tme_top-1_1,wire_length_um,1.02762e+06
+tme_top-1_2,bench_after_both_resets_rate_pct,100
+tme_top-1_2,bench_after_core_reset_rate_pct,100
+tme_top-1_2,bench_before_both_resets_rate_pct,100
+tme_top-1_2,bench_before_core_reset_rate_pct,100
+tme_top-1_2,bench_cycles,9584
+tme_top-1_2,bench_drain_one_matcher_pct,100
+tme_top-1_2,bench_drain_rate_pct,100
+tme_top-1_2,bench_drain_spread_pct,100
+tme_top-1_2,bench_hit_latency_cycles,9
+tme_top-1_2,bench_hit_rate_pct,100
+tme_top-1_2,bench_hit_rate_several_pct,100
+tme_top-1_2,bench_hit_rate_single_pct,100
+tme_top-1_2,cell_area_um2,6352.61
+tme_top-1_2,core_area_um2,319258
+tme_top-1_2,die_area_um2,319885
+tme_top-1_2,excepted_endpoints,492
+tme_top-1_2,exceptions,14
+tme_top-1_2,hold_slack_ns,0.009157
+tme_top-1_2,max_delays_ns,1.1428
+tme_top-1_2,period_ns,1.1428
+tme_top-1_2,power_mw,231.841
+tme_top-1_2,setup_slack_ns,0.053346
+tme_top-1_2,synth_cells,18947
+tme_top-1_2,timed_endpoints,43148
+tme_top-1_2,wire_length_um,1.02831e+06
