@@ -114,6 +114,15 @@ folders. The four-state and checker runs of 1.1 cover 1.2's RTL, which is
 the same patched copy. The steps of 1.0 and 1.1 passed as in r17, and
 their hand-off manifests are byte-equal to r17's.
 
+CI
+--
+
+.ci/run on a clean clone of commit 50d86e8, with an empty HOME and alone
+on the machine, passed 18 of 18 steps in 1,101 s. The top's function
+checks on the released function (configuration tme_top_1_2: bench 16 of
+16, mutants with 1.1's survivors 10, 14 and 17, coverage) took 1,098 s of
+it; the 1.0 top's function lane is no longer run.
+
 What went unchecked
 -------------------
 
