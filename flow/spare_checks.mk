@@ -74,9 +74,10 @@ planted_case = if ! { $(3); }; then \
 # and one that does not parse fail too.
 SPARES_SELFTEST     := $(SPARES_DIR)/selftest
 SPARES_SELFTEST_DEF ?= $(SPARES_MATCHER_DEF)
-SPARES_DEF_FAULTS   := cluster half strip untie foreign overload gate far unplaced misnamed slvt
+SPARES_DEF_FAULTS   := cluster half hole strip untie foreign overload gate far unplaced misnamed slvt
 SPARES_REASON_cluster  := ^spares: MISS count: 1 clusters missing from the numbering
 SPARES_REASON_half     := ^spares: MISS share: [0-9.]+% outside
+SPARES_REASON_hole     := ^spares: MISS reach: .* is [0-9.]+ um from the nearest complete cluster, over 30.0
 SPARES_REASON_strip    := ^spares: FAIL no spare_\* cell
 SPARES_REASON_untie    := ^spares: MISS tie: input [A-Z0-9]+ of spare_c[0-9]+_[a-z0-9_]+ is not tied: open
 SPARES_REASON_foreign  := ^spares: MISS tie: input [A-Z0-9]+ of spare_c[0-9]+_[a-z0-9_]+ is not tied to a tie-low spare of c[0-9]+: net spare_c[0-9]+_tie0,

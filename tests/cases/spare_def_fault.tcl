@@ -3,6 +3,10 @@
 #
 #   cluster   the middle cluster of the numbering removed, cells and tie nets
 #   half      the upper half of the numbering removed
+#   hole      every cluster within 40 um of the logic cell nearest the
+#             die's lower left corner removed, and the highest-numbered
+#             clusters renamed into the gaps, so that the numbering stays
+#             whole and only the reach is wrong
 #   strip     every spare cell and tie net removed
 #   untie     one input of a spare gate left open
 #   foreign   that input tied to the first tie net of another cluster
@@ -118,6 +122,69 @@ switch -- $kind {
     set count [llength $members]
     set nets [remove $members]
     puts "spare fault: clusters [lindex $upper 0] to [lindex $upper end] removed ($count cells, $nets tie nets)"
+  }
+  hole {
+    set corner ""
+    set best 1e18
+    foreach inst [$block getInsts] {
+      set type [[$inst getMaster] getType]
+      if {![string match CORE* $type] || $type in {CORE_SPACER CORE_WELLTAP CORE_TIELOW CORE_TIEHIGH}} continue
+      if {[string match spare_* [$inst getName]]} continue
+      set box [$inst getBBox]
+      set sum [expr {[$box xMin] + [$box xMax] + [$box yMin] + [$box yMax]}]
+      if {$sum < $best} {
+        set best $sum
+        set corner $inst
+      }
+    }
+    if {$corner eq ""} {
+      fail "no logic cell"
+    }
+    set box [$corner getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+    set near {}
+    foreach cluster $clusters {
+      set members [lmap inst $spares { expr {[cluster_of $inst] eq $cluster ? $inst : [continue]} }]
+      set sx 0.0
+      set sy 0.0
+      foreach inst $members {
+        set b [$inst getBBox]
+        set sx [expr {$sx + ([$b xMin] + [$b xMax]) / 2.0}]
+        set sy [expr {$sy + ([$b yMin] + [$b yMax]) / 2.0}]
+      }
+      set n [llength $members]
+      if {abs($sx / $n - $x) + abs($sy / $n - $y) <= 40 * $dbu} {
+        lappend near $cluster
+      }
+    }
+    if {![llength $near] || [llength $near] >= [llength $clusters]} {
+      fail "[llength $near] of [llength $clusters] clusters within 40 um of [$corner getName]"
+    }
+    set count 0
+    foreach cluster $near {
+      set members [lmap inst $spares { expr {[cluster_of $inst] eq $cluster ? $inst : [continue]} }]
+      incr count [llength $members]
+      remove $members
+    }
+    # The highest remaining numbers fill the gaps, cells and tie nets alike
+    set kept [lsearch -all -inline -not -regexp $clusters ^([join $near |])$]
+    set gaps [lsort [lmap cluster $near { expr {[string compare $cluster [lindex $kept end]] < 0 ? $cluster : [continue]} }]]
+    set movers [lrange [lsort -decreasing $kept] 0 [expr {[llength $gaps] - 1}]]
+    foreach gap $gaps from $movers {
+      if {[string compare $from $gap] < 0} break
+      foreach inst [$block getInsts] {
+        if {[string match spare_${from}_* [$inst getName]]} {
+          $inst rename [string map [list spare_${from}_ spare_${gap}_] [$inst getName]]
+        }
+      }
+      foreach net [$block getNets] {
+        if {[string match spare_${from}_* [$net getName]]} {
+          $net rename [string map [list spare_${from}_ spare_${gap}_] [$net getName]]
+        }
+      }
+    }
+    puts "spare fault: [llength $near] clusters within 40 um of [$corner getName] removed ($count cells: [join $near { }]), [llength $gaps] renamed into their numbers"
   }
   foreign {
     set iterm [first_input $gate]
