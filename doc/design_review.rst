@@ -242,7 +242,7 @@ clusters were fixed. Findings 17 to 21 come from that review.
        spare, stays under ports, pins, pin order, outline, clock tree and
        placement.
      - sign-off frozen check on tme_matcher-1_2 and tme_top-1_2, 7 of 7
-       items (run r18)
+       items (runs r18 and r19)
    * - 18
      - The scan trace and the floorplan check take any scan flop on no
        chain for a fault, so each spare flop fails both. Dropping the rule
@@ -255,7 +255,7 @@ clusters were fixed. Findings 17 to 21 come from that review.
      - ``make check-spare-scan-selftest`` and
        ``check-spare-floorplan-selftest`` (a renamed spare, a spare's
        scan enable on ``scan_en``, a spare's output on a net), and the 1.2
-       scan and floorplan runs (r18)
+       scan and floorplan runs (r18, r19)
    * - 19
      - On a final database the floorplan check counted the fillers in the
        SRAMs' hold rooms and halos as cells, so the final 1.0 matcher read
@@ -277,8 +277,9 @@ clusters were fixed. Findings 17 to 21 come from that review.
        ``c49`` beside the ring node, ``c47`` in the channel below). The
        strip's ends hold no logic cell (none above y = 400 um west of
        x = 120 um or east of x = 600 um), so no cluster is needed there.
-     - ``make check-spares-top`` (worst reach 51.5 um of 60) and the
-       plan's own reach check (r18)
+     - ``make check-spares-top`` (worst reach 51.5 um of 60; r18, r19),
+       the plan's own reach check, and the ``hole`` case of ``make
+       check-spares-selftest``, which fails the check on reach alone
    * - 21
      - The matcher's global route is at its limit, and cells added in free
        sites beside the list channels overflowed it before (r13). The
@@ -291,5 +292,5 @@ clusters were fixed. Findings 17 to 21 come from that review.
        none; a 5 um margin moved one edge and left two, so the weighting
        stands. The stage's own route, which keeps every routed wire,
        finished with no violation, as a metal-only ECO would route.
-     - ``make trial-route-spares`` and sign-off routing of tme_matcher-1_2
-       (r18); the overflow is listed under the README's known limits
+     - ``make trial-route-spares`` (r18) and sign-off routing of
+       tme_matcher-1_2 (r18, r19); the overflow is listed under the README's known limits

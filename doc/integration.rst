@@ -882,6 +882,10 @@ Release 1.2
 Release 1.2 holds the function of release 1.1 and adds spare cells at both
 levels, so that a later fix can be made in metal alone. The chip takes it
 in place of 1.1 with no change to its floorplan, wiring or timing budgets.
+It was signed off by run r19, one ``make signoff RECORD=1`` from a clean
+checkout of commit ecc4952 (SIGNOFF PASS on ``tme_matcher-1_2`` and
+``tme_top-1_2``), whose hand-off folders are byte-equal to the files
+described here.
 
 What the chip sees
 ------------------
@@ -946,7 +950,7 @@ cluster and lower-left corner in um in the level's own coordinates; a
 matcher's spares lie at those places inside each of its eight instances.
 Every spare's inputs are tied low through a ``TIELOx1`` of its cluster and
 its outputs are open, so the spares draw leakage only (the matcher's
-leakage rose by 0.8 uW at sign-off's typical corner, run r18). The
+leakage rose by 0.8 uW at sign-off's typical corner, runs r18 and r19). The
 specification's release 1.2 section gives the cluster mix and the rules
 for a metal-only ECO: which layers may change, and how a spare flop is
 brought onto the clock tree and into a scan chain.
@@ -967,7 +971,7 @@ here, or judges in part, and the weaknesses found so far.
   bound rather than a map of the drop.
 * DRC at the top ran on 648 of the die's 3,240 windows, as sign-off draws
   them for a design of this size. Another seed draws others. The matcher's
-  ran on 65 of its 323 windows in runs r17 and r18.
+  ran on 65 of its 323 windows in runs r17, r18 and r19.
 * ASAP7 has no LVS deck. Sign-off traced the GDS's metal and vias to the
   cells' pins and extracted no device.
 * Mutant survivors are matcher 18, 95 and 106 and top 10, 14 and 17 in

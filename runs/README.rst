@@ -8,7 +8,8 @@ The DRC column is the router's own count up to r08; from r09 on it is the
 sign-off command's count of markers beyond a stock block's.
 runs/signoff.csv is the sign-off command's record of the last recorded
 whole run of each configuration (the 1.0 levels and the 1.1 top from r17,
-the 1.2 levels from r18); the command writes it with ``--record``.
+the 1.2 levels from r19, which wrote the same figures as r18); the
+command writes it with ``--record``.
 
 .. table::
 
@@ -49,6 +50,9 @@ the 1.2 levels from r18); the command writes it with ``--record``.
    r18   tme_matcher  spares, sign-off (working)    +14.2      0        +13.3   0         0      1,222 added, SIGNOFF PASS
    r18   tme_top      spares, sign-off (working)    +53.3      0        +9.2    0         0      1,300 added, SIGNOFF PASS
    r18   both         flat timing, 1.2 levels       +6.5       0        +10.3   \-        \-     flat timing PASS
+   r19   tme_matcher  clean checkout, sign-off      +14.2      0        +13.3   0         0      1,222 added, SIGNOFF PASS
+   r19   tme_top      clean checkout, sign-off      +53.3      0        +9.2    0         0      1,300 added, SIGNOFF PASS
+   r19   both         flat timing, 1.2 levels       +6.5       0        +10.3   \-        \-     flat timing PASS
    ====  ===========  ===========================  =========  =======  ======  ========  =====  ==========================
 
 The pictures tme_matcher_place.png, tme_top_place.png,

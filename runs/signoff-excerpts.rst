@@ -136,3 +136,33 @@ and the top's::
     PASS  levels       1 of 1 items passed, 0 s
     PASS  goals        10 of 10 items passed, 0 s
     SIGNOFF PASS tme_top-1_2: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+Run r19, one ``make signoff RECORD=1`` from a clean checkout of commit
+ecc4952, which signed release 1.2 off. The matcher's whole run gave::
+
+    PASS  frozen       7 of 7 items passed, 621 s
+            note: clock_tree: frozen.except allows 94 changes
+    PASS  drc          3 of 3 items passed, 1802 s
+            note: the deck ran on 65 of the die's 323 windows; --seed draws others
+            note: 23622 markers lie in 9 rules that stock blocks break too, and are not judged
+    PASS  goals        8 of 8 items passed, 0 s
+    SIGNOFF PASS tme_matcher-1_2: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+the top's::
+
+    PASS  frozen       7 of 7 items passed, 373 s
+            note: clock_tree: frozen.except allows 100 changes
+    PASS  ir           2 of 2 items passed, 5267 s
+            note: static, with ideal supplies: VDD at the 1890 points of power.sources; VSS at the 1560 points of power.sources
+    PASS  drc          3 of 3 items passed, 6455 s
+            note: the deck ran on 648 of the die's 3240 windows; --seed draws others
+            note: 224036 markers lie in 12 rules that stock blocks break too, and are not judged
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        10 of 10 items passed, 0 s
+    SIGNOFF PASS tme_top-1_2: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+and the script's summary::
+
+    tme_matcher_1_2: SIGNOFF PASS tme_matcher-1_2: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    tme_top_1_2: SIGNOFF PASS tme_top-1_2: 30 passed; not applicable: antenna, rebuilt, faults, record
+    42 passed, 0 failed
