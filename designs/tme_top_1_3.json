@@ -67,8 +67,8 @@
       "+test=threshold_edge +next=threshold",
       "+test=parity",
       "+test=overflow",
-      "+test=drain",
-      "+test=ring_cut",
+      "+test=drain +next=zero_length",
+      "+test=ring_cut +next=revision",
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=random +seed=3"

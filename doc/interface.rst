@@ -202,17 +202,30 @@ bits       field
 
 The threshold is the smallest length that is sent by rendezvous. A send is
 rendezvous when its length is at least the threshold (32-bit unsigned
-compare), and eager otherwise. The threshold resets to 0x0000_1000, so a
-send of 4,095 bytes is eager and one of 4,096 bytes is rendezvous.
-Threshold 0 sends every message by rendezvous, a zero-length send included.
+compare) and not 0, and eager otherwise. A zero-length send has no payload
+to pull, so it is eager at any threshold. The threshold resets to
+0x0000_1000, so a send of 4,095 bytes is eager and one of 4,096 bytes is
+rendezvous. At threshold 0 every send that carries data is rendezvous.
 Threshold 0xFFFF_FFFF leaves only a send of 0xFFFF_FFFF bytes rendezvous.
 
-This is the rule of release 1.1. Release 1.0 compared the other way round,
-with the threshold as the largest eager length: a send was eager when its
-length was at most the threshold, so at the reset value a send of 4,096
-bytes was eager and one of 4,097 bytes rendezvous, and a zero-length send
-was always eager. Nothing else at the ports or registers differs between
-the two releases.
+This is the rule of release 1.3. The earlier releases differ as follows.
+
+.. table:: Send class by release
+
+   =======  ==============================================  ======================================
+   release  a send is rendezvous when its length is          zero-length send
+   =======  ==============================================  ======================================
+   1.0      above the threshold                              always eager
+   1.1      at least the threshold                           rendezvous at threshold 0, else eager
+   1.2      at least the threshold (1.1's function)          rendezvous at threshold 0, else eager
+   1.3      at least the threshold and not 0                 always eager
+   =======  ==============================================  ======================================
+
+So at the reset value a 1.0 engine sent 4,096 bytes eager and 4,097 bytes
+by rendezvous, and a 1.1 or 1.2 engine at threshold 0 sent every message by
+rendezvous, a zero-length send included. Release 1.3 ends that last case.
+Apart from the class and the ``REVISION`` register (see Registers), the
+ports and registers are the same in every release.
 
 Completion (``cpl_data``)
 -------------------------
@@ -370,13 +383,15 @@ synchronized to frames, and also:
   core-bound channel is idle;
 * for any access to a ``STAT_*`` register, only when the core is out of
   reset;
-* for every other access (``ID``, an unknown address, a read of
+* for every other access (``ID``, ``REVISION``, an unknown address, a read of
   ``THRESH_LO``, ``THRESH_HI``, ``INJECT`` or ``SNAPSHOT``), always. These
   reads return the node's own copies, so they need neither the core nor the
   channel, also while the core is in reset.
 
 An unknown address reads 0. A write to an unknown address or a read-only
-register is ignored.
+register (``ID``, ``REVISION``) is ignored and starts no core-bound message.
+``REVISION`` reads 0x0103 from release 1.3 on. Earlier releases left 0x05
+unmapped, so it read 0 there, and software tells the releases apart by it.
 
 Master retry and timeout
 ------------------------
@@ -405,6 +420,7 @@ All registers are 16 bits.
                                                    arms UMQ injection
    0x04   ``SNAPSHOT``       W, R        0         a write of any value asks the core for a status
                                                    snapshot, bit 0 reads 1 while one is pending
+   0x05   ``REVISION``       R           0x0103    release of the function, 1.3 (release 1.3 on)
    0x08   ``STAT_OVERFLOW``  R           0         overflow completions since the core reset, 16-bit
                                                    wrapping, as of the last snapshot
    0x09   ``STAT_PARITY``    R           0         parity-error completions, as ``STAT_OVERFLOW``
