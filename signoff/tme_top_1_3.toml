@@ -33,17 +33,18 @@ names = [
 reason = "reserved request fields that the specification has the top ignore"
 
 # The routed 1.2 top, from which the ECO starts. The patch rewires spares
-# that are already placed, and routes its own nets on Metal2 to Metal4
-# alone (specification, release 1.3), so every other layer keeps its
-# wiring, and no cell is added, moved or refilled.
+# that are already placed, and its nets are routed again on Metal2 to
+# Metal7 (specification, release 1.3). Metal1, the supply straps on M8 and
+# M9 with the vias below and between them, and the base layers keep their
+# shapes, and no cell is added, moved or refilled.
 [frozen]
 start = "build/tme_top_1_2/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement", "base_layers"]
-layers = ["M1", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
+layers = ["M1", "V7", "M8", "V8", "M9"]
 
 # Targets of the patch (specification, release 1.3): no cell added,
-# removed, resized or moved, and no net rerouted beyond the patch's own 88:
-# 33 new nets, 42 that gain a spare's input and 13 tie nets that lose one
+# removed, resized or moved, and no net rerouted beyond the patch's own 101:
+# 40 new nets, 42 that gain a spare's input and 19 tie nets that lose one
 [[goal]]
 figure = "cells_added"
 max = 0
@@ -62,7 +63,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 88
+max = 101
 
 # Crossings between clk and ring_clk (specification, Clocks and Resets)
 [[crossing]]

@@ -1,0 +1,32 @@
+# Release 1.3: the patch's endpoints timed on sign-off's own parasitics
+source [file join [file dirname [info script]] setup.tcl]
+
+set corners {SS FF}
+read_physical $block_lefs
+define_corners {*}$corners
+foreach corner $corners {
+  read_timing $corner $block_libs $corner
+}
+read_db $build_dir/6_final.odb
+set ::clock_tree_built 1
+read_constraints $sdc_file
+set_propagated_clock [all_clocks]
+set_wire_values
+set reports_dir $build_dir/reports
+
+set eco_patch {}
+proc patch_connect {inst pin source} {
+  lappend ::eco_patch [list $inst $pin $source]
+}
+source $::env(ECO_PATCH)
+
+set parasitics $::env(ECO_SIGNOFF_PARASITICS)
+foreach corner $corners {
+  set spef $parasitics/$corner.spef
+  if {![file exists $spef]} {
+    error "eco: no sign-off parasitics $spef"
+  }
+  read_spef -corner $corner $spef
+}
+source $flow_dir/tme_top/eco_1_3_timing.tcl
+report_patch_timing signoff "1.3, sign-off's parasitics"
