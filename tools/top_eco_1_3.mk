@@ -4,7 +4,7 @@
 ifndef TOOLS_TOP_ECO_1_3_MK
 TOOLS_TOP_ECO_1_3_MK := 1
 
-include flow/eco_1_3.mk
+include flow/metal_eco.mk
 include flow/spares.mk
 include tools/synth.mk
 
@@ -30,5 +30,51 @@ $(ECO13_SYNTH): $(BUILD)/hash/synth_eco13.sha $(LIB_ALLOWED)
 	cp constraints/tme_top.func.sdc $(@D)/1_synth.sdc
 
 synth-eco-1-3: $(ECO13_SYNTH)
+
+# The ECO stage on the routed 1.2 top: the spares rewired on its database,
+# the patch's nets routed in a scratch session with the rest held, then
+# spliced (flow/metal_eco.mk), read back for the database, netlist and SPEF
+.PHONY: final-eco-1-3
+ECO13_START := $(SPARES_TOP_DIR)/6_final
+ECO13_PATCH_FILE := $(TOP_FLOW)/patch_1_3.tcl
+$(eval $(call hash,eco13_patched,$(LAYOUT_COMMON) $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/eco_1_3.tcl $(TOP_FLOW)/eco_1_3_timing.tcl \
+	$(ECO13_PATCH_FILE) $(ECO13_START).odb $(ECO13_START).spef $(TOP_SDC) $(SPARES_MATCHER_VIEWS)))
+$(ECO13_DIR)/6_1_patched.odb: export ECO_START_DB = $(ECO13_START).odb
+$(ECO13_DIR)/6_1_patched.odb: export ECO_START_SPEF = $(ECO13_START).spef
+$(ECO13_DIR)/6_1_patched.odb: export ECO_PATCH = $(ECO13_PATCH_FILE)
+$(ECO13_DIR)/6_1_patched.odb: $(BUILD)/hash/eco13_patched.sha
+	$(call layout_run,$(TOP_FLOW)/eco_1_3.tcl,$(ECO_SYNTH),$(TOP_SDC),$(SPARES_TOP_BLOCKS))
+$(ECO13_DIR)/6_1_patched.def $(ECO13_DIR)/reports/patch_nets.txt: $(ECO13_DIR)/6_1_patched.odb ;
+
+$(eval $(call hash,eco13_route,$(LAYOUT_COMMON) $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/eco_1_3_route.tcl \
+	$(ECO13_DIR)/6_1_patched.def $(ECO13_DIR)/reports/patch_nets.txt $(SPARES_MATCHER_VIEWS)))
+$(ECO13_DIR)/6_2_patch_routed.def: private LAYOUT_THREADS = 8
+$(ECO13_DIR)/6_2_patch_routed.def: $(BUILD)/hash/eco13_route.sha
+	$(call layout_run,$(TOP_FLOW)/eco_1_3_route.tcl,$(ECO_SYNTH),$(TOP_SDC),$(SPARES_TOP_BLOCKS))
+
+$(eval $(call hash,eco13_final,$(LAYOUT_COMMON) $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/eco_1_3_final.tcl $(TOP_FLOW)/eco_1_3_timing.tcl \
+	$(ECO13_PATCH_FILE) $(ECO13_DIR)/6_final.def $(TOP_SDC) $(SPARES_MATCHER_VIEWS)))
+$(ECO13_DIR)/6_final.odb: export ECO_PATCH = $(ECO13_PATCH_FILE)
+$(ECO13_DIR)/6_final.odb: private LAYOUT_THREADS = 8
+$(ECO13_DIR)/6_final.odb: $(BUILD)/hash/eco13_final.sha
+	mkdir -p $(@D)/logs && rm -f $@ && \
+	LAYOUT_BUILD_DIR=$(ECO13_DIR) LAYOUT_HOOKS=$(LAYOUT_HOOKS) LAYOUT_LIB_DIR=$(LAYOUT_LIB_DIR) LAYOUT_CORNER=SS \
+	LAYOUT_NETLIST=$(ECO_SYNTH) LAYOUT_SDC=$(TOP_SDC) LAYOUT_BLOCKS="$(SPARES_TOP_BLOCKS)" \
+	$(LAYPNR) -threads 8 -no_splash -exit -log $(@D)/logs/6_final.log $(TOP_FLOW)/eco_1_3_final.tcl
+$(ECO13_DIR)/6_final.v $(ECO13_DIR)/6_final.spef $(ECO13_DIR)/reports/spare_map.csv: $(ECO13_DIR)/6_final.odb ;
+
+final-eco-1-3: $(ECO13_DIR)/6_final.odb $(ECO13_DIR)/6_final.def
+
+# The patch's endpoints on the parasitics of the 1.3 top's sign-off run,
+# which must have ended first
+.PHONY: eco-1-3-signoff-timing
+ECO13_SIGNOFF_OUT := $(BUILD)/signoff/tme_top-1_3
+eco-1-3-signoff-timing: export ECO_PATCH = $(ECO13_PATCH_FILE)
+eco-1-3-signoff-timing: export ECO_SIGNOFF_PARASITICS = $(ECO13_SIGNOFF_OUT)/parasitics
+eco-1-3-signoff-timing: $(ECO13_DIR)/6_final.odb
+	LAYOUT_BUILD_DIR=$(ECO13_DIR) LAYOUT_HOOKS=$(LAYOUT_HOOKS) LAYOUT_LIB_DIR=$(LAYOUT_LIB_DIR) LAYOUT_CORNER=SS \
+	LAYOUT_NETLIST=$(ECO_SYNTH) LAYOUT_SDC=$(TOP_SDC) LAYOUT_BLOCKS="$(SPARES_TOP_BLOCKS)" \
+	$(LAYPNR) -threads 4 -no_splash -exit -log $(ECO13_DIR)/logs/6_signoff_timing.log $(TOP_FLOW)/eco_1_3_signoff_timing.tcl
+	cat $(ECO13_DIR)/reports/eco_1_3_timing_signoff.txt
 
 endif
