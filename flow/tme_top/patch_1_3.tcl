@@ -154,9 +154,11 @@ patch_connect spare_c47_oai221xp5_r0 B1 {pin {u_ring_node.address_q[3]$_SDFFE_PP
 patch_connect spare_c47_oai221xp5_r0 B2 {pin {u_ring_node.address_q[3]$_SDFFE_PP0P_} QN}
 patch_connect spare_c47_oai221xp5_r0 C {pin {u_ring_node.address_q[1]$_SDFFE_PP0P_} QN}
 patch_connect spare_c47_oai221xp5_r0 Y {net eco_1_3_not_address_high_0}
+patch_connect spare_c47_invx3_r0 A {pin load_slew24676 Y}
+patch_connect spare_c47_invx3_r0 Y {net eco_1_3_not_read}
 patch_connect spare_c47_aoi21xp5_r0 A1 {net eco_1_3_not_address_high_0}
 patch_connect spare_c47_aoi21xp5_r0 A2 {net eco_1_3_not_address_high_0}
-patch_connect spare_c47_aoi21xp5_r0 B {pin _27672_ Y}
+patch_connect spare_c47_aoi21xp5_r0 B {net eco_1_3_not_read}
 patch_connect spare_c47_aoi21xp5_r0 Y {net eco_1_3_read_high_0}
 
 # REVISION bits 0, 1 and 8 ORed into the D nets of the output register
