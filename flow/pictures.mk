@@ -21,7 +21,7 @@ marked_picture = $(call marked_run,$(1),$(2),$(3),$(4),$(5),$(MARKED_DIR)/$(notd
 	grep '^picture: ' $(MARKED_DIR)/logs/$(notdir $(basename $@)).log && \
 	magick $(MARKED_DIR)/$(notdir $@) -resize $(PICTURE_SIZE)x -colors 64 -define png:exclude-chunks=date,time $@
 
-.PHONY: pictures-marked pictures-spares check-pictures-selftest
+.PHONY: pictures-marked pictures-spares pictures-eco-1-3 check-pictures-selftest
 
 # Release 1.1: the ECO's added cells on the top, with cells and M1 only. The
 # removed cells are gone from the database, so only the added ones are marked.
@@ -90,8 +90,46 @@ check-pictures-selftest: $(MARKED_CONE_DEF) $(MARKED_CONE_CHANGES) $(MARKED_CONE
 	  grep -q "^ *- spare_$${name#spare_*_} " $(MARKED_SELFTEST)/no_cluster.def
 	$(call marked_fault,no_cluster,$(MARKED_SELFTEST)/no_cluster.def,,$(MARKED_SPARES),'names no cluster')
 	rm $(MARKED_SELFTEST)/no_cluster.def
+# net list: a net that the DEF lacks
+	echo eco_1_3_planted_net > $(MARKED_SELFTEST)/nets.txt
+	$(call marked_fault,missing_net,$(MARKED_MATCHER_DEF),,$(MARKED_SPARES) PICTURE_NETS=$(MARKED_SELFTEST)/nets.txt,'net eco_1_3_planted_net')
 # picture: a folder that does not exist
 	$(call marked_fault,unwritten,$(MARKED_MATCHER_DEF),,$(MARKED_SPARES) PICTURE_FILE=$(MARKED_SELFTEST)/missing/unwritten.png,'was not written')
 	@echo "pictures self-test: every planted fault was caught"
+
+# Release 1.3: close-ups of the two regions of the patch, the send engine's
+# and the ring node's, with the used spares marked and the patch's nets
+# highlighted over the cells, every layer's own drawing hidden. The used spares come from the patch, each with its master
+# from the DEF, in the form of a change report.
+MARKED_ECO13_DEF    ?= $(BUILD)/tme_top_1_3/6_final.def
+MARKED_ECO13_NETS   ?= $(BUILD)/tme_top_1_3/reports/patch_nets.txt
+MARKED_ECO13_PATCH  := flow/tme_top/patch_1_3.tcl
+MARKED_ECO13_MARGIN := 16
+MARKED_ECO13_RING_MARGIN := 30
+MARKED_ECO13_SEND   := c06 c13 c17 c18
+MARKED_ECO13_RING   := c47
+
+# $(call eco13_used,CLUSTERS,LIST) writes the used spares of CLUSTERS as
+# 'added MASTER NAME' lines
+eco13_used = mkdir -p $(dir $(2)) && \
+	awk '$$1 == "patch_connect" && $$2 ~ /^spare_($(subst $(space),|,$(strip $(1))))_/ { print $$2 }' $(MARKED_ECO13_PATCH) | sort -u | \
+	while read -r name; do \
+	  master=$$(awk -v name="$$name" '$$1 == "-" && $$2 == name { print $$3; exit }' $(MARKED_ECO13_DEF)); \
+	  [ -n "$$master" ] || { echo "pictures: $$name is not in $(MARKED_ECO13_DEF)" >&2; exit 1; }; \
+	  echo "added $$master $$name"; \
+	done > $(2)
+space := $(subst ,, )
+
+runs/tme_top_1_3_send.png: $(MARKED_ECO13_DEF) $(MARKED_ECO13_NETS) $(MARKED_ECO13_PATCH) $(MARKED_TOP_BLOCKS) $(MARKED_SCRIPT)
+	$(call eco13_used,$(MARKED_ECO13_SEND),$(MARKED_DIR)/eco13_send.txt)
+	$(call marked_picture,$(MARKED_ECO13_DEF),$(MARKED_TOP_BLOCKS),3200,$(MARKED_LAYERS),\
+	  PICTURE_MARK_LIST=$(MARKED_DIR)/eco13_send.txt PICTURE_NETS=$(MARKED_ECO13_NETS) PICTURE_MARGIN=$(MARKED_ECO13_MARGIN))
+
+runs/tme_top_1_3_ring.png: $(MARKED_ECO13_DEF) $(MARKED_ECO13_NETS) $(MARKED_ECO13_PATCH) $(MARKED_TOP_BLOCKS) $(MARKED_SCRIPT)
+	$(call eco13_used,$(MARKED_ECO13_RING),$(MARKED_DIR)/eco13_ring.txt)
+	$(call marked_picture,$(MARKED_ECO13_DEF),$(MARKED_TOP_BLOCKS),2400,$(MARKED_LAYERS),\
+	  PICTURE_MARK_LIST=$(MARKED_DIR)/eco13_ring.txt PICTURE_NETS=$(MARKED_ECO13_NETS) PICTURE_MARGIN=$(MARKED_ECO13_RING_MARGIN))
+
+pictures-eco-1-3: runs/tme_top_1_3_send.png runs/tme_top_1_3_ring.png
 
 endif

@@ -136,9 +136,30 @@ if {$margin ne ""} {
 }
 set area [lmap value $window { ord::dbu_to_microns $value }]
 
-# Highlights in group 1, yellow
+# Highlights in group 1, yellow, and the listed nets in group 2
 foreach inst $marked {
   gui::highlight_inst [$inst getName] 1
+}
+set net_list [setting PICTURE_NETS]
+if {$net_list ne ""} {
+  set handle [open $net_list]
+  set net_names [split [string trim [read $handle]] "\n"]
+  close $handle
+  set nets 0
+  foreach name $net_names {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      lappend faults "net $name of $net_list is not in $::env(PICTURE_DEF)"
+    } elseif {[$net getWire] ne "NULL"} {
+      gui::highlight_net $name 2
+      incr nets
+    }
+  }
+  if {$nets == 0} {
+    lappend faults "no net of $net_list has wiring"
+  }
+  report_faults $faults
+  puts "picture: $nets nets highlighted"
 }
 
 # Cluster boxes and names
