@@ -157,4 +157,85 @@ check-spare-floorplan-selftest: $(SPARES_MATCHER_DEF)
 	if [ -n "$$failed" ]; then echo "spare floorplan self-test failed:$$failed"; exit 1; fi; \
 	echo "spare floorplan self-test: every planted fault failed the check"
 
+# Release 1.3: the top after its metal-only patch on the spares. The check
+# resolves the patch on the 1.2 top, where every source pin still has its
+# first net, and then reads the 1.3 top.
+.PHONY: check-spares-1-3 check-spares-1-3-selftest spare-map-1-3
+
+SPARES_1_3_DEF   ?= $(BUILD)/tme_top_1_3/6_final.def
+SPARES_1_3_START ?= $(SPARES_TOP_DEF)
+SPARES_1_3_PATCH ?= flow/tme_top/patch_1_3.tcl
+SPARES_1_3_MAP   := $(BUILD)/tme_top_1_3/reports/spare_map_1_3.csv
+SPARES_LIBERTY   := $(LIB_BUILD)/TT
+
+# $(call spares_check_1_3,DEF,PATCH,START) runs the check on a patched top
+spares_check_1_3 = SPARES_PATCH=$(2) SPARES_START_DEF=$(3) SPARES_NET_PREFIX=eco_1_3_ \
+	$(call spares_check,tme_top,$(1),$(SPARES_BLOCK_LEF))
+
+# $(call spare_map_1_3,DEF,MAP) writes the map of a patched top
+spare_map_1_3 = MAP_DEF=$(1) MAP_PATCH=$(SPARES_1_3_PATCH) MAP_BLOCK_LEF=$(SPARES_BLOCK_LEF) MAP_LIBERTY=$(SPARES_LIBERTY) \
+	MAP_OUT=$(2) MAP_RELEASE=1.3 $(OPENROAD) -no_init -no_splash -exit flow/spares/patched_map.tcl
+
+check-spares-1-3: $(SPARES_1_3_DEF) $(SPARES_1_3_START) $(SPARES_1_3_PATCH) $(SPARES_BLOCK_LEF) $(SPARES_MIX) $(LIB_ALLOWED)
+	@mkdir -p $(SPARES_DIR)
+	$(call spares_check_1_3,$(SPARES_1_3_DEF),$(SPARES_1_3_PATCH),$(SPARES_1_3_START)) | tee $(SPARES_DIR)/tme_top_1_3.log
+
+# $(call plant_1_3,KIND,COPY) writes COPY, a 1.3 DEF or patch with one fault
+plant_1_3 = FAULT_KIND=$(1) FAULT_DEF=$(SPARES_1_3_DEF) FAULT_BLOCK_LEF=$(SPARES_BLOCK_LEF) FAULT_PATCH=$(SPARES_1_3_PATCH) \
+	FAULT_OUT=$(2) $(if $(filter $(1),$(SPARES_1_3_PATCH_FAULTS)),tclsh,$(OPENROAD) -no_init -no_splash -exit) \
+	tests/cases/spare_patch_fault.tcl > $(2).fault 2>&1 && test -s $(2) && grep '^spare fault:' $(2).fault
+
+# The unplanted 1.3 top must pass, and each planted copy fail for its own
+# reason (tests/cases/spare_patch_fault.tcl lists the faults). A spare moved
+# 20 um (the 1.2 case far) must fail as moved from its place in 1.2, and a
+# patch that cannot be resolved, or a missing patch or start, must stop it.
+# The map must refuse the copies whose spares the patch and the DEF do not
+# agree on, and a used spare with an open input.
+SPARES_1_3_SELFTEST     := $(SPARES_DIR)/selftest_1_3
+SPARES_1_3_DEF_FAULTS   := moved cut wired untied joined
+SPARES_1_3_PATCH_FAULTS := dropped-spare dropped-line bad-source no-pin
+SPARES_1_3_REASON_moved         := ^spares: MISS patch: input [A-Z0-9]+ of spare_c[0-9]+_[a-z0-9_]+ is on net [^ ]+, not the patch.s
+SPARES_1_3_REASON_cut           := ^spares: MISS patch: output [A-Z0-9]+ of spare_c[0-9]+_[a-z0-9_]+ is open, not on the patch.s
+SPARES_1_3_REASON_wired         := ^spares: MISS unlisted: spare_c[0-9]+_[a-z0-9_]+ is wired outside the patch: [A-Z0-9]+=planted_spare_output
+SPARES_1_3_REASON_untied        := ^spares: MISS tie: input [A-Z0-9]+ of spare_c[0-9]+_[a-z0-9_]+, which the patch leaves unused, is not tied: open
+SPARES_1_3_REASON_joined        := ^spares: MISS patch: net eco_1_3_[a-z0-9_]+ holds [^ ]+, which the patch does not connect to it
+SPARES_1_3_REASON_far           := ^spares: MISS moved: spare_c[0-9]+_[a-z0-9_]+ is a [A-Za-z0-9_]+ at [0-9.]+ [0-9.]+ um [A-Z0-9]+, in the start a
+SPARES_1_3_REASON_dropped-spare := ^spares: MISS unlisted: spare_c[0-9]+_[a-z0-9_]+ is wired into the patch.s nets \(
+SPARES_1_3_REASON_dropped-line  := ^spares: MISS patch: input [A-Z0-9]+ of spare_c[0-9]+_[a-z0-9_]+ is on net [^ ]+, which is no tie of c[0-9]+, and the patch names no net for it
+SPARES_1_3_REASON_bad-source    := ^spares: FAIL patch: .* has a source that is neither
+SPARES_1_3_REASON_no-pin        := ^spares: FAIL patch: .*/Z9 is no pin of the start DEF
+SPARES_1_3_MAP_FAULTS       := cut wired untied
+SPARES_1_3_MAP_REASON_cut    := ^spare map: FAIL spare_c[0-9]+_[a-z0-9_]+ is in the patch, but its output is open
+SPARES_1_3_MAP_REASON_wired  := ^spare map: FAIL spare_c[0-9]+_[a-z0-9_]+ is not in the patch, but is wired
+SPARES_1_3_MAP_REASON_untied := ^spare map: FAIL input [A-Z0-9]+ of spare_c[0-9]+_[a-z0-9_]+ is open
+
+check-spares-1-3-selftest: $(SPARES_1_3_DEF) $(SPARES_1_3_START) $(SPARES_1_3_PATCH) $(SPARES_BLOCK_LEF) $(SPARES_MIX) $(LIB_ALLOWED)
+	@rm -rf $(SPARES_1_3_SELFTEST)
+	@mkdir -p $(SPARES_1_3_SELFTEST)
+	@$(call spares_check_1_3,$(SPARES_1_3_DEF),$(SPARES_1_3_PATCH),$(SPARES_1_3_START)) > $(SPARES_1_3_SELFTEST)/own.log 2>&1 || \
+	  { grep '^spares:' $(SPARES_1_3_SELFTEST)/own.log; echo "spares 1.3 self-test: the unplanted DEF fails"; exit 1; }
+	@grep '^spares: patch uses' $(SPARES_1_3_SELFTEST)/own.log
+	@failed=""; \
+	$(foreach kind,$(SPARES_1_3_DEF_FAULTS),$(call planted_case,$(kind),$(SPARES_1_3_SELFTEST)/$(kind).def,$(call plant_1_3,$(kind),$(SPARES_1_3_SELFTEST)/$(kind).def),$(SPARES_1_3_SELFTEST)/$(kind).log,$(SPARES_1_3_REASON_$(kind)),$(call spares_check_1_3,$(SPARES_1_3_SELFTEST)/$(kind).def,$(SPARES_1_3_PATCH),$(SPARES_1_3_START))); ) \
+	$(call planted_case,far,$(SPARES_1_3_SELFTEST)/far.def,FAULT_BLOCK_LEF=$(SPARES_BLOCK_LEF) $(call plant_def,far,$(SPARES_1_3_DEF),$(SPARES_1_3_SELFTEST)/far.def),$(SPARES_1_3_SELFTEST)/far.log,$(SPARES_1_3_REASON_far),$(call spares_check_1_3,$(SPARES_1_3_SELFTEST)/far.def,$(SPARES_1_3_PATCH),$(SPARES_1_3_START))); \
+	$(foreach kind,$(SPARES_1_3_PATCH_FAULTS),$(call planted_case,$(kind),$(SPARES_1_3_SELFTEST)/$(kind).tcl,$(call plant_1_3,$(kind),$(SPARES_1_3_SELFTEST)/$(kind).tcl),$(SPARES_1_3_SELFTEST)/$(kind).log,$(SPARES_1_3_REASON_$(kind)),$(call spares_check_1_3,$(SPARES_1_3_DEF),$(SPARES_1_3_SELFTEST)/$(kind).tcl,$(SPARES_1_3_START))); ) \
+	$(foreach kind,$(SPARES_1_3_MAP_FAULTS),if [ -s $(SPARES_1_3_SELFTEST)/$(kind).def ]; then \
+	  $(call expect_failure,map-$(kind),$(SPARES_1_3_SELFTEST)/map-$(kind).log,$(SPARES_1_3_MAP_REASON_$(kind)),$(call spare_map_1_3,$(SPARES_1_3_SELFTEST)/$(kind).def,$(SPARES_1_3_SELFTEST)/map-$(kind).csv)); \
+	else echo "map-$(kind): no planted DEF"; failed="$$failed map-$(kind)"; fi; ) \
+	$(call expect_failure,no-patch,$(SPARES_1_3_SELFTEST)/no-patch.log,^spares: FAIL cannot read the patch,$(call spares_check_1_3,$(SPARES_1_3_DEF),$(SPARES_1_3_SELFTEST)/missing.tcl,$(SPARES_1_3_START))); \
+	$(call expect_failure,no-start,$(SPARES_1_3_SELFTEST)/no-start.log,^spares: FAIL cannot read the start DEF,$(call spares_check_1_3,$(SPARES_1_3_DEF),$(SPARES_1_3_PATCH),$(SPARES_1_3_SELFTEST)/missing.def)); \
+	$(call expect_failure,no-start-set,$(SPARES_1_3_SELFTEST)/no-start-set.log,^spares: FAIL SPARES_PATCH and SPARES_START_DEF go together,$(call spares_check_1_3,$(SPARES_1_3_DEF),$(SPARES_1_3_PATCH),)); \
+	if [ -n "$$failed" ]; then echo "spares 1.3 self-test failed:$$failed"; exit 1; fi; \
+	echo "spares 1.3 self-test: every planted fault failed the check"
+
+# Spare map of the 1.3 top: each spare's place, use, function and nets
+spare-map-1-3: $(SPARES_1_3_MAP)
+
+$(eval $(call hash,spare_map_1_3,$(SPARES_1_3_DEF) $(SPARES_1_3_PATCH) $(SPARES_BLOCK_LEF) flow/spares/patched_map.tcl $(LIB_ALLOWED)))
+$(SPARES_1_3_MAP): $(BUILD)/hash/spare_map_1_3.sha
+	@mkdir -p $(@D)
+	$(call spare_map_1_3,$(SPARES_1_3_DEF),$@) > $(@D)/spare_map_1_3.log 2>&1 || \
+	  { grep -v STA-1212 $(@D)/spare_map_1_3.log | tail -n 5; exit 1; }
+	@grep '^spare map:' $(@D)/spare_map_1_3.log
+
 endif
