@@ -44,8 +44,8 @@ early-top: $(BUILD)/tme_top/1_synth.v
 # database, the audit and the scan chains
 include flow/handoff.mk
 
-# Whole sign-off of release 1.2 at both levels and the project's own checks
-# of every release, outside CI
+# Whole sign-off of the 1.2 matcher and the 1.3 top and the project's own
+# checks of every release, outside CI
 signoff:
 	THREADS=$(THREADS) RECORD=$(RECORD) bash checks/signoff.sh
 

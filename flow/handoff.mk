@@ -7,6 +7,7 @@ HANDOFF_MK := 1
 include flow/lib.mk
 include flow/eco.mk
 include flow/spares.mk
+include flow/metal_eco.mk
 
 .PHONY: views check-handoff-eco-selftest
 
@@ -15,14 +16,15 @@ HANDOFF_SDC_DIR := $(BUILD)/handoff_sdc
 HANDOFF_MODES   := func shift
 HANDOFF_CORNERS := SS TT FF
 
-# Files of a level's folder, manifest aside; a release 1.2 folder adds its spare map
+# Files of a level's folder, manifest aside; a release 1.2 or 1.3 folder adds
+# its spare map, and 1.3's its mask list against 1.2
 handoff_files = $(1).gds $(1).lef $(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).lib) $(1).v $(1).spef \
 	$(foreach mode,$(HANDOFF_MODES),$(1).$(mode).sdc) $(1).audit.txt $(1).scan_chains.txt $(1).scan_chains.plusargs \
-	$(if $(HANDOFF_SPARE_MAP_$(2)),$(1).spare_map.csv)
+	$(if $(HANDOFF_SPARE_MAP_$(2)),$(1).spare_map.csv) $(if $(HANDOFF_MASK_LIST_$(2)),$(1).mask_list.txt)
 
 # Each folder holds one design, taken from one build folder. Releases 1.1
-# and 1.2 keep the design's names tme_matcher and tme_top.
-HANDOFF_FOLDERS := $(LEVELS) $(ECO_LEVEL) tme_matcher_1_2 tme_top_1_2
+# to 1.3 keep the design's names tme_matcher and tme_top.
+HANDOFF_FOLDERS := $(LEVELS) $(ECO_LEVEL) tme_matcher_1_2 tme_top_1_2 $(ECO13_LEVEL)
 
 HANDOFF_DESIGN_tme_matcher    := tme_matcher
 HANDOFF_DESIGN_tme_top        := tme_top
@@ -41,6 +43,11 @@ HANDOFF_SDC_OUT_tme_matcher_1_2 := $(HANDOFF_SDC_DIR)/tme_matcher_1_2
 HANDOFF_SDC_OUT_tme_top_1_2     := $(HANDOFF_SDC_DIR)/tme_top_1_2
 HANDOFF_SPARE_MAP_tme_matcher_1_2 := $(SPARES_MATCHER_DIR)/reports/spare_map.csv
 HANDOFF_SPARE_MAP_tme_top_1_2     := $(SPARES_TOP_DIR)/reports/spare_map.csv
+HANDOFF_DESIGN_$(ECO13_LEVEL)     := tme_top
+HANDOFF_SOURCE_$(ECO13_LEVEL)     := $(ECO13_DIR)
+HANDOFF_SDC_OUT_$(ECO13_LEVEL)    := $(HANDOFF_SDC_DIR)/$(ECO13_LEVEL)
+HANDOFF_SPARE_MAP_$(ECO13_LEVEL)  := $(ECO13_DIR)/reports/spare_map_1_3.csv
+HANDOFF_MASK_LIST_$(ECO13_LEVEL)  := $(BUILD)/mask_list/mask_list.txt
 
 # The top's audit leaves the matchers to their own, and its chain trace takes
 # the matcher's chains from the matcher's folder
@@ -74,6 +81,12 @@ HANDOFF_VIEWS_tme_top_1_2      := $(SPARES_MATCHER_DIR)/views/tme_matcher.lef \
 	$(foreach corner,$(HANDOFF_CORNERS),$(SPARES_MATCHER_DIR)/views/tme_matcher_$(corner).lib)
 HANDOFF_BLOCK_FOLDER_tme_top_1_2 := tme_matcher_1_2
 HANDOFF_BLOCK_DIR_tme_top_1_2    := $(SPARES_MATCHER_DIR)
+HANDOFF_AUDIT_$(ECO13_LEVEL)        := $(HANDOFF_AUDIT_tme_top)
+HANDOFF_CHAINS_$(ECO13_LEVEL)       := $(HANDOFF_CHAINS_tme_top)
+HANDOFF_BLOCK_$(ECO13_LEVEL)        := $(HANDOFF_BLOCK_tme_top_1_2)
+HANDOFF_VIEWS_$(ECO13_LEVEL)        := $(HANDOFF_VIEWS_tme_top_1_2)
+HANDOFF_BLOCK_FOLDER_$(ECO13_LEVEL) := tme_matcher_1_2
+HANDOFF_BLOCK_DIR_$(ECO13_LEVEL)    := $(SPARES_MATCHER_DIR)
 
 # The matcher files that a top release builds on, each as its name in the
 # matcher's folder and the file that the top's build read. Each must still
@@ -87,6 +100,7 @@ handoff_matcher_basis = tme_matcher.gds:$(1)/6_final.gds \
 	tme_matcher.scan_chains.plusargs:$(HANDOFF)/$(2)/tme_matcher.scan_chains.plusargs
 HANDOFF_BASIS_$(ECO_LEVEL) := $(call handoff_matcher_basis,$(BUILD)/tme_matcher,tme_matcher)
 HANDOFF_BASIS_tme_top_1_2  := $(call handoff_matcher_basis,$(SPARES_MATCHER_DIR),tme_matcher_1_2)
+HANDOFF_BASIS_$(ECO13_LEVEL) := $(HANDOFF_BASIS_tme_top_1_2)
 
 # $(call handoff_basis,NAME:FILE ...,MATCHER_MANIFEST,MANIFEST,MATCHER_FOLDER)
 # appends each matcher file to MANIFEST after comparing it with the
@@ -122,7 +136,8 @@ $(HANDOFF)/$(1)/manifest.txt: $(3)/6_final.gds $(3)/views/$(2).lef \
     $(foreach corner,$(HANDOFF_CORNERS),$(3)/views/$(2)_$(corner).lib) $(3)/6_final.v $(3)/6_final.spef \
     $(foreach mode,$(HANDOFF_MODES),$(4)/$(2).$(mode).sdc) \
     $(LIB_ALLOWED) checks/cell_audit.tcl checks/scan_chains.tcl $(if $(HANDOFF_BLOCK_$(1)),$(HANDOFF)/$(HANDOFF_BLOCK_FOLDER_$(1))/manifest.txt) \
-    $(filter-out $(HANDOFF)/%,$(foreach pair,$(HANDOFF_BASIS_$(1)),$(lastword $(subst :, ,$(pair))))) $(HANDOFF_SPARE_MAP_$(1))
+    $(filter-out $(HANDOFF)/%,$(foreach pair,$(HANDOFF_BASIS_$(1)),$(lastword $(subst :, ,$(pair))))) $(HANDOFF_SPARE_MAP_$(1)) \
+    $(HANDOFF_MASK_LIST_$(1))
 	rm -rf $$(@D)
 	mkdir -p $$(@D)
 	cp $(3)/6_final.gds $$(@D)/$(2).gds
@@ -131,6 +146,7 @@ $(HANDOFF)/$(1)/manifest.txt: $(3)/6_final.gds $(3)/views/$(2).lef \
 	cp $(3)/6_final.spef $$(@D)/$(2).spef
 	cp $(foreach mode,$(HANDOFF_MODES),$(4)/$(2).$(mode).sdc) $$(@D)/
 	$(if $(HANDOFF_SPARE_MAP_$(1)),cp $(HANDOFF_SPARE_MAP_$(1)) $$(@D)/$(2).spare_map.csv)
+	$(if $(HANDOFF_MASK_LIST_$(1)),cp $(HANDOFF_MASK_LIST_$(1)) $$(@D)/$(2).mask_list.txt)
 	tclsh checks/cell_audit.tcl $(HANDOFF_AUDIT_$(1)) $(3)/6_final.v $(LIB_ALLOWED) > $$(@D)/$(2).audit.txt 2>&1 || \
 	  { cat $$(@D)/$(2).audit.txt; exit 1; }
 	tclsh checks/scan_chains.tcl $(3)/6_final.v $(HANDOFF_CHAINS_$(1)) $$(@D)/$(2).scan_chains.plusargs $(HANDOFF_BLOCK_$(1)) \

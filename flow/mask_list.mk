@@ -25,10 +25,17 @@ mask_list = $(MASK_LIST_PYTHON) checks/mask_list.py compare --base $(1) --eco $(
 	--kit-gds $(GDS_CELL_GDS) --tech $(GDS_TECH) --lef $(GDS_CELL_LEFS) \
 	--may-change $(or $(5),$(MASK_LIST_CHANGED)) --report $(4) $(6)
 
-check-mask-list: $(MASK_LIST_BASE) $(MASK_LIST_ECO) $(MASK_LIST_MATCHER)
+# The list is a file of the 1.3 hand-off too, so it is made again only when
+# an input's content changes, and only a passing list is kept
+$(eval $(call hash,mask_list,checks/mask_list.py $(MASK_LIST_BASE) $(MASK_LIST_ECO) $(MASK_LIST_MATCHER)))
+$(MASK_LIST_DIR)/mask_list.txt: $(BUILD)/hash/mask_list.sha
 	@mkdir -p $(MASK_LIST_DIR)
-	$(call mask_list,$(MASK_LIST_BASE),$(MASK_LIST_ECO),$(MASK_LIST_STREAM_LOG),$(MASK_LIST_DIR)/mask_list.txt) \
-	  | tee $(MASK_LIST_DIR)/mask_list.log
+	rm -f $@
+	$(call mask_list,$(MASK_LIST_BASE),$(MASK_LIST_ECO),$(MASK_LIST_STREAM_LOG),$@.new) | tee $(MASK_LIST_DIR)/mask_list.log
+	mv $@.new $@
+
+check-mask-list: $(MASK_LIST_DIR)/mask_list.txt
+	@grep '^mask list: ' $(MASK_LIST_DIR)/mask_list.log
 
 # Self-test on planted copies of the 1.2 top
 # Each planted case must fail, and every FAIL line it gives must be its own
