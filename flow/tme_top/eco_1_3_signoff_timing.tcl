@@ -1,4 +1,5 @@
-# Release 1.3: the patch's endpoints timed on sign-off's own parasitics
+# Release 1.3: the patch's endpoints timed on sign-off's own parasitics,
+# of the 1.2 top before the patch or of the 1.3 top after it
 source [file join [file dirname [info script]] setup.tcl]
 
 set corners {SS FF}
@@ -7,7 +8,7 @@ define_corners {*}$corners
 foreach corner $corners {
   read_timing $corner $block_libs $corner
 }
-read_db $build_dir/6_final.odb
+read_db $::env(ECO_TIMING_DB)
 set ::clock_tree_built 1
 read_constraints $sdc_file
 set_propagated_clock [all_clocks]
@@ -29,4 +30,4 @@ foreach corner $corners {
   read_spef -corner $corner $spef
 }
 source $flow_dir/tme_top/eco_1_3_timing.tcl
-report_patch_timing signoff "1.3, sign-off's parasitics"
+report_patch_timing $::env(ECO_TIMING_TAG) $::env(ECO_TIMING_LABEL)
