@@ -65,16 +65,23 @@ $(ECO13_DIR)/6_final.v $(ECO13_DIR)/6_final.spef $(ECO13_DIR)/reports/spare_map.
 
 final-eco-1-3: $(ECO13_DIR)/6_final.odb $(ECO13_DIR)/6_final.def
 
-# The patch's endpoints on the parasitics of the 1.3 top's sign-off run,
-# which must have ended first
+# The patch's endpoints on sign-off's parasitics: the 1.2 top's, from a
+# parasitics run of its own, and the 1.3 top's, from its whole run, which
+# must have ended first
 .PHONY: eco-1-3-signoff-timing
-ECO13_SIGNOFF_OUT := $(BUILD)/signoff/tme_top-1_3
-eco-1-3-signoff-timing: export ECO_PATCH = $(ECO13_PATCH_FILE)
-eco-1-3-signoff-timing: export ECO_SIGNOFF_PARASITICS = $(ECO13_SIGNOFF_OUT)/parasitics
-eco-1-3-signoff-timing: $(ECO13_DIR)/6_final.odb
+ECO13_SIGNOFF_OUT      := $(BUILD)/signoff/tme_top-1_3
+ECO13_BEFORE_SIGNOFF   := $(BUILD)/signoff/tme_top-1_2-parasitics
+eco13_signoff_timing = ECO_PATCH=$(ECO13_PATCH_FILE) ECO_SIGNOFF_PARASITICS=$(1) ECO_TIMING_DB=$(2) \
+	ECO_TIMING_TAG=$(3) ECO_TIMING_LABEL="$(4)" \
 	LAYOUT_BUILD_DIR=$(ECO13_DIR) LAYOUT_HOOKS=$(LAYOUT_HOOKS) LAYOUT_LIB_DIR=$(LAYOUT_LIB_DIR) LAYOUT_CORNER=SS \
 	LAYOUT_NETLIST=$(ECO_SYNTH) LAYOUT_SDC=$(TOP_SDC) LAYOUT_BLOCKS="$(SPARES_TOP_BLOCKS)" \
-	$(LAYPNR) -threads 4 -no_splash -exit -log $(ECO13_DIR)/logs/6_signoff_timing.log $(TOP_FLOW)/eco_1_3_signoff_timing.tcl
-	cat $(ECO13_DIR)/reports/eco_1_3_timing_signoff.txt
+	$(LAYPNR) -threads 4 -no_splash -exit -log $(ECO13_DIR)/logs/6_timing_$(3).log $(TOP_FLOW)/eco_1_3_signoff_timing.tcl
+
+eco-1-3-signoff-timing: $(ECO13_DIR)/6_final.odb $(SPARES_TOP_DIR)/6_final.odb
+	signoff run signoff/tme_top_1_2.toml --only parasitics --out $(ECO13_BEFORE_SIGNOFF) -j 4 | tee $(ECO13_BEFORE_SIGNOFF).log
+	tail -n 1 $(ECO13_BEFORE_SIGNOFF).log | grep -q '^SIGNOFF PARTIAL'
+	$(call eco13_signoff_timing,$(ECO13_BEFORE_SIGNOFF)/parasitics,$(SPARES_TOP_DIR)/6_final.odb,signoff_before,1.2 on sign-off's parasitics)
+	$(call eco13_signoff_timing,$(ECO13_SIGNOFF_OUT)/parasitics,$(ECO13_DIR)/6_final.odb,signoff_after,1.3 on sign-off's parasitics)
+	cat $(ECO13_DIR)/reports/eco_1_3_timing_signoff_before.txt $(ECO13_DIR)/reports/eco_1_3_timing_signoff_after.txt
 
 endif
