@@ -19,7 +19,7 @@ import sys
 
 import klayout.db as db
 
-CUT_LAYERS = [(21, 0), (25, 0), (30, 0), (35, 0)]  # V1 to V4
+CUT_LAYERS = [(21, 0), (25, 0), (35, 0), (45, 0), (55, 0), (65, 0), (75, 0), (85, 0)]  # V1 to V8
 
 
 def fail(message):

@@ -43,8 +43,8 @@ keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement", "bas
 layers = ["M1", "V7", "M8", "V8", "M9"]
 
 # Targets of the patch (specification, release 1.3): no cell added,
-# removed, resized or moved, and no net rerouted beyond the patch's own 103:
-# 41 new nets, 42 that gain a spare's input and 20 tie nets that lose one
+# removed, resized or moved, and no net rerouted beyond the patch's own 102:
+# 41 new nets, 42 that gain a spare's input and 19 tie nets that lose one
 [[goal]]
 figure = "cells_added"
 max = 0
@@ -63,7 +63,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 103
+max = 102
 
 # Crossings between clk and ring_clk (specification, Clocks and Resets)
 [[crossing]]

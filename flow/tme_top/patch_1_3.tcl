@@ -4,128 +4,121 @@
 # is resolved on the 1.2 database before the first edit. An input that the
 # function leaves unused is joined to its neighbour of the same gate (A2 to
 # A1, B2 to B1), since a tie between two signal pins of a small cell left
-# the router no access. Only the ring's AOI221 keeps its B pair tied to
-# logic 0, which leaves it an AOI21.
+# the router no access. Where a whole AND pair is unused (the B pairs of
+# the AOI22s on the length and of the ring's AOI221) it keeps its tie to
+# logic 0, which leaves a NAND2 or an AOI21.
 
-# Length bits 0, 1, 2, 3, 4, 8, 12, 17, 19, 21, 25: nonzero in groups of two and three (c06)
+# Length bits 0, 4, 6, 7, 8, 11, 12, 14, 16, 17, 19, 20, 21, 22, 25: nonzero in groups of one to three (c06)
 patch_connect spare_c06_nand2xp5_sl0 A {pin {u_host_in.u_buffer.port_data_q[95]$_DFF_P_} QN}
-patch_connect spare_c06_nand2xp5_sl0 B {pin {u_host_in.u_buffer.port_data_q[96]$_DFF_P_} QN}
-patch_connect spare_c06_nand2xp5_sl0 Y {net eco_1_3_c06_nonzero_0_1}
-patch_connect spare_c06_nand2xp5_r0 A {pin {u_host_in.u_buffer.port_data_q[97]$_DFF_P_} QN}
-patch_connect spare_c06_nand2xp5_r0 B {pin {u_host_in.u_buffer.port_data_q[98]$_DFF_P_} QN}
-patch_connect spare_c06_nand2xp5_r0 Y {net eco_1_3_c06_nonzero_2_3}
-patch_connect spare_c06_oai221xp5_r0 A1 {pin {u_host_in.u_buffer.port_data_q[103]$_DFF_P_} QN}
-patch_connect spare_c06_oai221xp5_r0 A2 {pin {u_host_in.u_buffer.port_data_q[103]$_DFF_P_} QN}
-patch_connect spare_c06_oai221xp5_r0 B1 {pin {u_host_in.u_buffer.port_data_q[107]$_DFF_P_} QN}
-patch_connect spare_c06_oai221xp5_r0 B2 {pin {u_host_in.u_buffer.port_data_q[107]$_DFF_P_} QN}
-patch_connect spare_c06_oai221xp5_r0 C {pin {u_host_in.u_buffer.port_data_q[99]$_DFF_P_} QN}
-patch_connect spare_c06_oai221xp5_r0 Y {net eco_1_3_c06_nonzero_8_12_4}
-patch_connect spare_c06_oai21xp5_r0 A1 {pin {u_host_in.u_buffer.port_data_q[112]$_DFF_P_} QN}
-patch_connect spare_c06_oai21xp5_r0 A2 {pin {u_host_in.u_buffer.port_data_q[112]$_DFF_P_} QN}
-patch_connect spare_c06_oai21xp5_r0 B {pin {u_host_in.u_buffer.port_data_q[114]$_DFF_P_} QN}
-patch_connect spare_c06_oai21xp5_r0 Y {net eco_1_3_c06_nonzero_17_19}
-patch_connect spare_c06_oai22xp5_r0 A1 {pin {u_host_in.u_buffer.port_data_q[116]$_DFF_P_} QN}
-patch_connect spare_c06_oai22xp5_r0 A2 {pin {u_host_in.u_buffer.port_data_q[116]$_DFF_P_} QN}
+patch_connect spare_c06_nand2xp5_sl0 B {pin {u_host_in.u_buffer.port_data_q[99]$_DFF_P_} QN}
+patch_connect spare_c06_nand2xp5_sl0 Y {net eco_1_3_c06_nonzero_0_4}
+patch_connect spare_c06_nand2xp5_r0 A {pin {u_host_in.u_buffer.port_data_q[101]$_DFF_P_} QN}
+patch_connect spare_c06_nand2xp5_r0 B {pin {u_host_in.u_buffer.port_data_q[102]$_DFF_P_} QN}
+patch_connect spare_c06_nand2xp5_r0 Y {net eco_1_3_c06_nonzero_6_7}
+patch_connect spare_c06_aoi22xp5_r0 A1 {pin {u_host_in.u_buffer.port_data_q[103]$_DFF_P_} QN}
+patch_connect spare_c06_aoi22xp5_r0 A2 {pin {u_host_in.u_buffer.port_data_q[106]$_DFF_P_} QN}
+patch_connect spare_c06_aoi22xp5_r0 Y {net eco_1_3_c06_nonzero_8_11}
+patch_connect spare_c06_aoi22xp5_sl0 A1 {pin {u_host_in.u_buffer.port_data_q[107]$_DFF_P_} QN}
+patch_connect spare_c06_aoi22xp5_sl0 A2 {pin {u_host_in.u_buffer.port_data_q[109]$_DFF_P_} QN}
+patch_connect spare_c06_aoi22xp5_sl0 Y {net eco_1_3_c06_nonzero_12_14}
+patch_connect spare_c06_oai221xp5_r0 A1 {pin {u_host_in.u_buffer.port_data_q[111]$_DFF_P_} QN}
+patch_connect spare_c06_oai221xp5_r0 A2 {pin {u_host_in.u_buffer.port_data_q[111]$_DFF_P_} QN}
+patch_connect spare_c06_oai221xp5_r0 B1 {pin {u_host_in.u_buffer.port_data_q[112]$_DFF_P_} QN}
+patch_connect spare_c06_oai221xp5_r0 B2 {pin {u_host_in.u_buffer.port_data_q[112]$_DFF_P_} QN}
+patch_connect spare_c06_oai221xp5_r0 C {pin {u_host_in.u_buffer.port_data_q[114]$_DFF_P_} QN}
+patch_connect spare_c06_oai221xp5_r0 Y {net eco_1_3_c06_nonzero_16_17_19}
+patch_connect spare_c06_oai21xp5_r0 A1 {pin {u_host_in.u_buffer.port_data_q[115]$_DFF_P_} QN}
+patch_connect spare_c06_oai21xp5_r0 A2 {pin {u_host_in.u_buffer.port_data_q[115]$_DFF_P_} QN}
+patch_connect spare_c06_oai21xp5_r0 B {pin {u_host_in.u_buffer.port_data_q[116]$_DFF_P_} QN}
+patch_connect spare_c06_oai21xp5_r0 Y {net eco_1_3_c06_nonzero_20_21}
+patch_connect spare_c06_oai22xp5_r0 A1 {pin {u_host_in.u_buffer.port_data_q[117]$_DFF_P_} QN}
+patch_connect spare_c06_oai22xp5_r0 A2 {pin {u_host_in.u_buffer.port_data_q[117]$_DFF_P_} QN}
 patch_connect spare_c06_oai22xp5_r0 B1 {pin {u_host_in.u_buffer.port_data_q[120]$_DFF_P_} QN}
 patch_connect spare_c06_oai22xp5_r0 B2 {pin {u_host_in.u_buffer.port_data_q[120]$_DFF_P_} QN}
-patch_connect spare_c06_oai22xp5_r0 Y {net eco_1_3_c06_nonzero_21_25}
-# Zero of the groups, then nonzero of the 11 bits, driven to c17 (c06)
-patch_connect spare_c06_aoi221xp5_r0 A1 {net eco_1_3_c06_nonzero_0_1}
-patch_connect spare_c06_aoi221xp5_r0 A2 {net eco_1_3_c06_nonzero_0_1}
-patch_connect spare_c06_aoi221xp5_r0 B1 {net eco_1_3_c06_nonzero_2_3}
-patch_connect spare_c06_aoi221xp5_r0 B2 {net eco_1_3_c06_nonzero_2_3}
-patch_connect spare_c06_aoi221xp5_r0 C {net eco_1_3_c06_nonzero_8_12_4}
+patch_connect spare_c06_oai22xp5_r0 Y {net eco_1_3_c06_nonzero_22_25}
+# Zero of the groups, then nonzero of the 15 bits, driven to c17 (c06)
+patch_connect spare_c06_aoi221xp5_r0 A1 {net eco_1_3_c06_nonzero_0_4}
+patch_connect spare_c06_aoi221xp5_r0 A2 {net eco_1_3_c06_nonzero_0_4}
+patch_connect spare_c06_aoi221xp5_r0 B1 {net eco_1_3_c06_nonzero_6_7}
+patch_connect spare_c06_aoi221xp5_r0 B2 {net eco_1_3_c06_nonzero_6_7}
+patch_connect spare_c06_aoi221xp5_r0 C {net eco_1_3_c06_nonzero_8_11}
 patch_connect spare_c06_aoi221xp5_r0 Y {net eco_1_3_c06_zero_0}
-patch_connect spare_c06_nor2xp67_r0 A {net eco_1_3_c06_nonzero_17_19}
-patch_connect spare_c06_nor2xp67_r0 B {net eco_1_3_c06_nonzero_21_25}
+patch_connect spare_c06_nor2xp67_r0 A {net eco_1_3_c06_nonzero_12_14}
+patch_connect spare_c06_nor2xp67_r0 B {net eco_1_3_c06_nonzero_16_17_19}
 patch_connect spare_c06_nor2xp67_r0 Y {net eco_1_3_c06_zero_1}
-patch_connect spare_c06_oai22xp5_sl0 A1 {net eco_1_3_c06_zero_0}
-patch_connect spare_c06_oai22xp5_sl0 A2 {net eco_1_3_c06_zero_0}
-patch_connect spare_c06_oai22xp5_sl0 B1 {net eco_1_3_c06_zero_1}
-patch_connect spare_c06_oai22xp5_sl0 B2 {net eco_1_3_c06_zero_1}
-patch_connect spare_c06_oai22xp5_sl0 Y {net eco_1_3_c06_nonzero}
+patch_connect spare_c06_aoi21xp5_r0 A1 {net eco_1_3_c06_nonzero_20_21}
+patch_connect spare_c06_aoi21xp5_r0 A2 {net eco_1_3_c06_nonzero_20_21}
+patch_connect spare_c06_aoi21xp5_r0 B {net eco_1_3_c06_nonzero_22_25}
+patch_connect spare_c06_aoi21xp5_r0 Y {net eco_1_3_c06_zero_2}
+patch_connect spare_c06_oai221xp5_sl0 A1 {net eco_1_3_c06_zero_0}
+patch_connect spare_c06_oai221xp5_sl0 A2 {net eco_1_3_c06_zero_0}
+patch_connect spare_c06_oai221xp5_sl0 B1 {net eco_1_3_c06_zero_1}
+patch_connect spare_c06_oai221xp5_sl0 B2 {net eco_1_3_c06_zero_1}
+patch_connect spare_c06_oai221xp5_sl0 C {net eco_1_3_c06_zero_2}
+patch_connect spare_c06_oai221xp5_sl0 Y {net eco_1_3_c06_nonzero}
 patch_connect spare_c06_bufx4_r0 A {net eco_1_3_c06_nonzero}
 patch_connect spare_c06_bufx4_r0 Y {net eco_1_3_c06_nonzero_driven}
 
-# Length bits 5, 6, 7, 11, 14, 16, 20, 22, 24, 28, 30: nonzero in groups of two and three (c13)
-patch_connect spare_c13_nand2xp5_sl0 A {pin {u_host_in.u_buffer.port_data_q[100]$_DFF_P_} QN}
-patch_connect spare_c13_nand2xp5_sl0 B {pin {u_host_in.u_buffer.port_data_q[101]$_DFF_P_} QN}
-patch_connect spare_c13_nand2xp5_sl0 Y {net eco_1_3_c13_nonzero_5_6}
-patch_connect spare_c13_nand2xp5_r0 A {pin {u_host_in.u_buffer.port_data_q[102]$_DFF_P_} QN}
-patch_connect spare_c13_nand2xp5_r0 B {pin {u_host_in.u_buffer.port_data_q[106]$_DFF_P_} QN}
-patch_connect spare_c13_nand2xp5_r0 Y {net eco_1_3_c13_nonzero_7_11}
-patch_connect spare_c13_oai221xp5_r0 A1 {pin {u_host_in.u_buffer.port_data_q[111]$_DFF_P_} QN}
-patch_connect spare_c13_oai221xp5_r0 A2 {pin {u_host_in.u_buffer.port_data_q[111]$_DFF_P_} QN}
-patch_connect spare_c13_oai221xp5_r0 B1 {pin {u_host_in.u_buffer.port_data_q[115]$_DFF_P_} QN}
-patch_connect spare_c13_oai221xp5_r0 B2 {pin {u_host_in.u_buffer.port_data_q[115]$_DFF_P_} QN}
-patch_connect spare_c13_oai221xp5_r0 C {pin {u_host_in.u_buffer.port_data_q[109]$_DFF_P_} QN}
-patch_connect spare_c13_oai221xp5_r0 Y {net eco_1_3_c13_nonzero_16_20_14}
-patch_connect spare_c13_oai21xp5_r0 A1 {pin {u_host_in.u_buffer.port_data_q[117]$_DFF_P_} QN}
-patch_connect spare_c13_oai21xp5_r0 A2 {pin {u_host_in.u_buffer.port_data_q[117]$_DFF_P_} QN}
-patch_connect spare_c13_oai21xp5_r0 B {pin {u_host_in.u_buffer.port_data_q[119]$_DFF_P_} QN}
-patch_connect spare_c13_oai21xp5_r0 Y {net eco_1_3_c13_nonzero_22_24}
-patch_connect spare_c13_oai22xp5_r0 A1 {pin {u_host_in.u_buffer.port_data_q[123]$_DFF_P_} QN}
-patch_connect spare_c13_oai22xp5_r0 A2 {pin {u_host_in.u_buffer.port_data_q[123]$_DFF_P_} QN}
-patch_connect spare_c13_oai22xp5_r0 B1 {pin {u_host_in.u_buffer.port_data_q[125]$_DFF_P_} QN}
-patch_connect spare_c13_oai22xp5_r0 B2 {pin {u_host_in.u_buffer.port_data_q[125]$_DFF_P_} QN}
-patch_connect spare_c13_oai22xp5_r0 Y {net eco_1_3_c13_nonzero_28_30}
-# Zero of the groups, then nonzero of the 11 bits, driven to c17 (c13)
-patch_connect spare_c13_aoi221xp5_r0 A1 {net eco_1_3_c13_nonzero_5_6}
-patch_connect spare_c13_aoi221xp5_r0 A2 {net eco_1_3_c13_nonzero_5_6}
-patch_connect spare_c13_aoi221xp5_r0 B1 {net eco_1_3_c13_nonzero_7_11}
-patch_connect spare_c13_aoi221xp5_r0 B2 {net eco_1_3_c13_nonzero_7_11}
-patch_connect spare_c13_aoi221xp5_r0 C {net eco_1_3_c13_nonzero_16_20_14}
+# Length bits 9, 10, 15, 18, 23, 24, 26, 27, 28, 29, 30, 31: nonzero in groups of one to three (c13)
+patch_connect spare_c13_nand2xp5_sl0 A {pin {u_host_in.u_buffer.port_data_q[104]$_DFF_P_} QN}
+patch_connect spare_c13_nand2xp5_sl0 B {pin {u_host_in.u_buffer.port_data_q[105]$_DFF_P_} QN}
+patch_connect spare_c13_nand2xp5_sl0 Y {net eco_1_3_c13_nonzero_9_10}
+patch_connect spare_c13_nand2xp5_r0 A {pin {u_host_in.u_buffer.port_data_q[110]$_DFF_P_} QN}
+patch_connect spare_c13_nand2xp5_r0 B {pin {u_host_in.u_buffer.port_data_q[113]$_DFF_P_} QN}
+patch_connect spare_c13_nand2xp5_r0 Y {net eco_1_3_c13_nonzero_15_18}
+patch_connect spare_c13_aoi22xp5_r0 A1 {pin {u_host_in.u_buffer.port_data_q[118]$_DFF_P_} QN}
+patch_connect spare_c13_aoi22xp5_r0 A2 {pin {u_host_in.u_buffer.port_data_q[119]$_DFF_P_} QN}
+patch_connect spare_c13_aoi22xp5_r0 Y {net eco_1_3_c13_nonzero_23_24}
+patch_connect spare_c13_aoi22xp5_sl0 A1 {pin {u_host_in.u_buffer.port_data_q[121]$_DFF_P_} QN}
+patch_connect spare_c13_aoi22xp5_sl0 A2 {pin {u_host_in.u_buffer.port_data_q[122]$_DFF_P_} QN}
+patch_connect spare_c13_aoi22xp5_sl0 Y {net eco_1_3_c13_nonzero_26_27}
+patch_connect spare_c13_oai21xp5_r0 A1 {pin {u_host_in.u_buffer.port_data_q[123]$_DFF_P_} QN}
+patch_connect spare_c13_oai21xp5_r0 A2 {pin {u_host_in.u_buffer.port_data_q[123]$_DFF_P_} QN}
+patch_connect spare_c13_oai21xp5_r0 B {pin {u_host_in.u_buffer.port_data_q[124]$_DFF_P_} QN}
+patch_connect spare_c13_oai21xp5_r0 Y {net eco_1_3_c13_nonzero_28_29}
+patch_connect spare_c13_oai22xp5_r0 A1 {pin {u_host_in.u_buffer.port_data_q[125]$_DFF_P_} QN}
+patch_connect spare_c13_oai22xp5_r0 A2 {pin {u_host_in.u_buffer.port_data_q[125]$_DFF_P_} QN}
+patch_connect spare_c13_oai22xp5_r0 B1 {pin {u_host_in.u_buffer.port_data_q[126]$_DFF_P_} QN}
+patch_connect spare_c13_oai22xp5_r0 B2 {pin {u_host_in.u_buffer.port_data_q[126]$_DFF_P_} QN}
+patch_connect spare_c13_oai22xp5_r0 Y {net eco_1_3_c13_nonzero_30_31}
+# Zero of the groups, then nonzero of the 12 bits, driven to c17 (c13)
+patch_connect spare_c13_aoi221xp5_r0 A1 {net eco_1_3_c13_nonzero_9_10}
+patch_connect spare_c13_aoi221xp5_r0 A2 {net eco_1_3_c13_nonzero_9_10}
+patch_connect spare_c13_aoi221xp5_r0 B1 {net eco_1_3_c13_nonzero_15_18}
+patch_connect spare_c13_aoi221xp5_r0 B2 {net eco_1_3_c13_nonzero_15_18}
+patch_connect spare_c13_aoi221xp5_r0 C {net eco_1_3_c13_nonzero_23_24}
 patch_connect spare_c13_aoi221xp5_r0 Y {net eco_1_3_c13_zero_0}
-patch_connect spare_c13_nor2xp67_r0 A {net eco_1_3_c13_nonzero_22_24}
-patch_connect spare_c13_nor2xp67_r0 B {net eco_1_3_c13_nonzero_28_30}
+patch_connect spare_c13_nor2xp67_r0 A {net eco_1_3_c13_nonzero_26_27}
+patch_connect spare_c13_nor2xp67_r0 B {net eco_1_3_c13_nonzero_28_29}
 patch_connect spare_c13_nor2xp67_r0 Y {net eco_1_3_c13_zero_1}
-patch_connect spare_c13_oai22xp5_sl0 A1 {net eco_1_3_c13_zero_0}
-patch_connect spare_c13_oai22xp5_sl0 A2 {net eco_1_3_c13_zero_0}
-patch_connect spare_c13_oai22xp5_sl0 B1 {net eco_1_3_c13_zero_1}
-patch_connect spare_c13_oai22xp5_sl0 B2 {net eco_1_3_c13_zero_1}
-patch_connect spare_c13_oai22xp5_sl0 Y {net eco_1_3_c13_nonzero}
+patch_connect spare_c13_aoi21xp5_r0 A1 {net eco_1_3_c13_nonzero_30_31}
+patch_connect spare_c13_aoi21xp5_r0 A2 {net eco_1_3_c13_nonzero_30_31}
+patch_connect spare_c13_aoi21xp5_r0 B {net eco_1_3_c13_nonzero_30_31}
+patch_connect spare_c13_aoi21xp5_r0 Y {net eco_1_3_c13_zero_2}
+patch_connect spare_c13_oai221xp5_r0 A1 {net eco_1_3_c13_zero_0}
+patch_connect spare_c13_oai221xp5_r0 A2 {net eco_1_3_c13_zero_0}
+patch_connect spare_c13_oai221xp5_r0 B1 {net eco_1_3_c13_zero_1}
+patch_connect spare_c13_oai221xp5_r0 B2 {net eco_1_3_c13_zero_1}
+patch_connect spare_c13_oai221xp5_r0 C {net eco_1_3_c13_zero_2}
+patch_connect spare_c13_oai221xp5_r0 Y {net eco_1_3_c13_nonzero}
 patch_connect spare_c13_bufx4_r0 A {net eco_1_3_c13_nonzero}
 patch_connect spare_c13_bufx4_r0 Y {net eco_1_3_c13_nonzero_driven}
 
-# Length bits 9, 10, 13, 15, 18, 23, 26, 27, 29, 31: nonzero in groups of two and three (c18)
-patch_connect spare_c18_nand2xp5_sl0 A {pin {u_host_in.u_buffer.port_data_q[104]$_DFF_P_} QN}
-patch_connect spare_c18_nand2xp5_sl0 B {pin {u_host_in.u_buffer.port_data_q[105]$_DFF_P_} QN}
-patch_connect spare_c18_nand2xp5_sl0 Y {net eco_1_3_c18_nonzero_9_10}
-patch_connect spare_c18_nand2xp5_r0 A {pin {u_host_in.u_buffer.port_data_q[108]$_DFF_P_} QN}
-patch_connect spare_c18_nand2xp5_r0 B {pin {u_host_in.u_buffer.port_data_q[110]$_DFF_P_} QN}
-patch_connect spare_c18_nand2xp5_r0 Y {net eco_1_3_c18_nonzero_13_15}
-patch_connect spare_c18_oai221xp5_r0 A1 {pin {u_host_in.u_buffer.port_data_q[118]$_DFF_P_} QN}
-patch_connect spare_c18_oai221xp5_r0 A2 {pin {u_host_in.u_buffer.port_data_q[118]$_DFF_P_} QN}
-patch_connect spare_c18_oai221xp5_r0 B1 {pin {u_host_in.u_buffer.port_data_q[121]$_DFF_P_} QN}
-patch_connect spare_c18_oai221xp5_r0 B2 {pin {u_host_in.u_buffer.port_data_q[121]$_DFF_P_} QN}
-patch_connect spare_c18_oai221xp5_r0 C {pin {u_host_in.u_buffer.port_data_q[113]$_DFF_P_} QN}
-patch_connect spare_c18_oai221xp5_r0 Y {net eco_1_3_c18_nonzero_23_26_18}
-patch_connect spare_c18_oai21xp5_r0 A1 {pin {u_host_in.u_buffer.port_data_q[122]$_DFF_P_} QN}
-patch_connect spare_c18_oai21xp5_r0 A2 {pin {u_host_in.u_buffer.port_data_q[122]$_DFF_P_} QN}
-patch_connect spare_c18_oai21xp5_r0 B {pin {u_host_in.u_buffer.port_data_q[124]$_DFF_P_} QN}
-patch_connect spare_c18_oai21xp5_r0 Y {net eco_1_3_c18_nonzero_27_29}
-patch_connect spare_c18_oai22xp5_r0 A1 {pin {u_host_in.u_buffer.port_data_q[126]$_DFF_P_} QN}
-patch_connect spare_c18_oai22xp5_r0 A2 {pin {u_host_in.u_buffer.port_data_q[126]$_DFF_P_} QN}
-patch_connect spare_c18_oai22xp5_r0 B1 {pin {u_host_in.u_buffer.port_data_q[126]$_DFF_P_} QN}
-patch_connect spare_c18_oai22xp5_r0 B2 {pin {u_host_in.u_buffer.port_data_q[126]$_DFF_P_} QN}
-patch_connect spare_c18_oai22xp5_r0 Y {net eco_1_3_c18_nonzero_31}
-# Zero of the groups, then nonzero of the 10 bits, driven to c17 (c18)
-patch_connect spare_c18_aoi221xp5_r0 A1 {net eco_1_3_c18_nonzero_9_10}
-patch_connect spare_c18_aoi221xp5_r0 A2 {net eco_1_3_c18_nonzero_9_10}
-patch_connect spare_c18_aoi221xp5_r0 B1 {net eco_1_3_c18_nonzero_13_15}
-patch_connect spare_c18_aoi221xp5_r0 B2 {net eco_1_3_c18_nonzero_13_15}
-patch_connect spare_c18_aoi221xp5_r0 C {net eco_1_3_c18_nonzero_23_26_18}
-patch_connect spare_c18_aoi221xp5_r0 Y {net eco_1_3_c18_zero_0}
-patch_connect spare_c18_nor2xp67_r0 A {net eco_1_3_c18_nonzero_27_29}
-patch_connect spare_c18_nor2xp67_r0 B {net eco_1_3_c18_nonzero_31}
-patch_connect spare_c18_nor2xp67_r0 Y {net eco_1_3_c18_zero_1}
-patch_connect spare_c18_oai22xp5_sl0 A1 {net eco_1_3_c18_zero_0}
-patch_connect spare_c18_oai22xp5_sl0 A2 {net eco_1_3_c18_zero_0}
-patch_connect spare_c18_oai22xp5_sl0 B1 {net eco_1_3_c18_zero_1}
-patch_connect spare_c18_oai22xp5_sl0 B2 {net eco_1_3_c18_zero_1}
-patch_connect spare_c18_oai22xp5_sl0 Y {net eco_1_3_c18_nonzero}
-patch_connect spare_c18_bufx4_r0 A {net eco_1_3_c18_nonzero}
-patch_connect spare_c18_bufx4_r0 Y {net eco_1_3_c18_nonzero_driven}
+# Length bits 1, 2, 3, 5 and 13, whose QN nets already drive a buffer, taken at the buffers: nonzero, driven to c17 (c18)
+patch_connect spare_c18_oai221xp5_r0 A1 {pin load_slew20688 Y}
+patch_connect spare_c18_oai221xp5_r0 A2 {pin load_slew20688 Y}
+patch_connect spare_c18_oai221xp5_r0 B1 {pin load_slew20689 Y}
+patch_connect spare_c18_oai221xp5_r0 B2 {pin load_slew20689 Y}
+patch_connect spare_c18_oai221xp5_r0 C {pin load_slew20690 Y}
+patch_connect spare_c18_oai221xp5_r0 Y {net eco_1_3_c18_nonzero_1_2_3}
+patch_connect spare_c18_nand2xp5_r0 A {pin load_slew20691 Y}
+patch_connect spare_c18_nand2xp5_r0 B {pin load_slew20692 Y}
+patch_connect spare_c18_nand2xp5_r0 Y {net eco_1_3_c18_nonzero_5_13}
+patch_connect spare_c18_nor2xp67_r0 A {net eco_1_3_c18_nonzero_1_2_3}
+patch_connect spare_c18_nor2xp67_r0 B {net eco_1_3_c18_nonzero_5_13}
+patch_connect spare_c18_nor2xp67_r0 Y {net eco_1_3_c18_zero}
+patch_connect spare_c18_invx3_r0 A {net eco_1_3_c18_zero}
+patch_connect spare_c18_invx3_r0 Y {net eco_1_3_c18_nonzero_driven}
 
 # Zero of all 32 bits, then eager below the threshold or at length 0, in place of the compare at its two loads (c17)
 patch_connect spare_c17_aoi221xp5_r0 A1 {net eco_1_3_c06_nonzero_driven}
