@@ -294,3 +294,96 @@ clusters were fixed. Findings 17 to 21 come from that review.
        finished with no violation, as a metal-only ECO would route.
      - ``make trial-route-spares`` (r18) and sign-off routing of
        tme_matcher-1_2 (r18, r19); the overflow is listed under the README's known limits
+
+Release 1.3 plan
+================
+
+The plan of release 1.3 (specification, release 1.3) was reviewed against
+the 1.2 netlist, the sign-off checks and the first runs of its stage.
+Findings 22 to 27 come from that review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 30 20
+
+   * - #
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - 22
+     - Rebuilding 1.1's classify cone from spares misses setup. The cone is
+       87 gates, it met setup only in SLVT, and the spares near the send
+       engine are mostly RVT xp5 gates. Even the smallest delta missed by
+       245 ps in its first form, where the zero test's results crossed 50
+       to 85 um from weak gates.
+     - high
+     - The patch is the smallest delta: a zero test of the length in
+       parallel with the compare, and one NAND2 (with an inverter of the
+       compare) at the compare's two loads. The low bits, which start the
+       carry chain, take single-pin inputs in the nearest cluster or come
+       from buffers that their flops already drive, and each cluster's
+       result crosses to ``c17`` through a BUFx4 or an INVx3. Only bits
+       whose QN nets already drive a buffer go to the far cluster, since a
+       weak QN net sent there broke the slew limit in r20.
+     - the stage's patch endpoints at SS on the flow's wires and on
+       sign-off's parasitics, sign-off slack of tme_top-1_3 (run r20) and
+       sign-off electrical and slack of the fixed patch (r20-fix)
+   * - 23
+     - The REVISION cone does not fit the north clusters: the ring's output
+       bits come from a read mux of 50 to 70 gates by an estimate from the
+       RTL, and only ``c47``, ``c48`` and ``c49`` reach the ring node.
+     - medium
+     - A decode of 0x05 on a read beat is ORed into the D nets of the three
+       bits that 0x0103 sets, six gates and four inverters in ``c47``. The
+       read beat is taken from its buffered copy 59 um away, since the OR2
+       that starts it lies 103 um away, beyond the top's reach of 60 um.
+     - sign-off equiv and rtl of tme_top-1_3, the revision test on the 1.3
+       RTL and its self-test on 1.2's (``make check-eco13-bench-selftest``)
+   * - 24
+     - The ECO route moves neighbours and the clock trunk, unseen by any
+       check of the patch, since the router takes up nets that it touches
+       even with their wiring fixed or dont_touch.
+     - high
+     - Every net but the patch's is held as special wiring in a scratch
+       session read from the DEF, and the patch's routed wiring is spliced
+       into the patched DEF. The splice checks every other line equal to
+       the 1.2 DEF. The held wiring is judged without M4's line-end and
+       corner rules, so the whole design is checked again with its wiring
+       regular, and keep-outs stand where that check found the patch's
+       wires too close.
+     - the splice's own check (41,286 nets equal to 1.2's), the final
+       check (0 violations), sign-off frozen (clock tree, placement,
+       nets_rerouted) and DRC of tme_top-1_3 (r20, and frozen again in
+       r20-fix)
+   * - 25
+     - The 1.3 rule reverses 1.1's threshold-0 setting: 1.1 sent a
+       zero-length send by rendezvous at threshold 0, and 1.1's
+       threshold_edge test and the reset tests' length helper expect it.
+     - medium
+     - The 1.3 patch changes threshold_edge's length-0 case at threshold 0
+       to eager and makes the length helper return 1 where a threshold is 0,
+       never 0. The interface specification gives the rule of each
+       release, and the integration notes tell the host.
+     - the zero_length test, the 1.3 bench runs of sign-off (r20) and the
+       self-test on 1.2's RTL
+   * - 26
+     - A dont_touch spare can't be rewired: the edits of the ECO are
+       refused on a dont_touch instance or net, and release 1.2 set both on
+       every spare and tie net.
+     - medium
+     - The stage clears dont_touch on the spares it uses and on their tie
+       nets, edits, and sets it again, and the final session sets it on
+       every spare and tie net of the read-back database.
+     - the stage's log (41 spares rewired, 1,300 dont_touch) and the 1.3
+       spare check, which finds every unused spare tied and open
+   * - 27
+     - Sign-off's frozen layer item counts each VIA12 that a rerouted net
+       adds or drops as a change of M1, since the via has an M1 enclosure,
+       although the enclosure lands on the cell pin's M1. Any metal-only
+       change that reaches a cell pin fails it so.
+     - medium
+     - The item stays pending with a 'tool:' reason, and the mask list,
+       which compares M1 by merged geometry, stands in for it. The patch
+       was not changed for it.
+     - ``make check-mask-list`` and its self-test (r20)

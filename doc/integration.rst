@@ -956,6 +956,83 @@ for a metal-only ECO: which layers may change, and how a spare flop is
 brought onto the clock tree and into a scan chain.
 
 
+Release 1.3
+===========
+
+Release 1.3 is a metal-only ECO on the spares of release 1.2's top. It
+makes a zero-length send eager at any threshold and adds the read-only
+``REVISION`` register. The chip takes it in place of 1.2 with no change to
+its floorplan, pins, base masks or timing budgets, and the matchers are
+1.2's.
+
+What the chip sees
+------------------
+
+The module is still ``tme_top``, with the same ports, pins, pin order,
+outline and supply connections, and each matcher is still 1.2's
+``tme_matcher``: the 1.3 manifest lists the 1.2 matcher files that the top
+was built on with their hashes, and ``make views`` stops if any of them
+differs from the 1.2 matcher's own manifest. No cell was added, removed,
+resized or moved, and nothing was refilled, so every cell keeps its site
+and the clock tree and scan chains are 1.2's.
+
+Only wiring masks change. A mask set for 1.3 reuses 1.2's masks of the
+base layers (wells, implants, fin, gate, active, local interconnect, V0),
+of M1, and of V7, M8, V8 and M9, and remakes these twelve:
+
+   V1, M2, V2, M3, V3, M4, V4, M5, V5, M6, V6, M7
+
+The patch's new wiring lies on M2 to M4 with V1 to V3. The nets that it
+routes again lose their old wiring, which reached up to M7 on some of
+them, so M5 to M7 and V4 to V6 change too, by removal only. The mask list
+(``make check-mask-list``) compares the 1.3 GDS with 1.2's layer by layer
+by merged geometry, and found exactly these twelve changed. M1 holds new
+and removed V1 vias' enclosures, which lie on the cells' pins, so its
+shapes differ while its mask is equal.
+
+.. table:: Files of build/handoff/tme_top_1_3 against 1.2's
+
+   ================================  ===========  ================================================
+   file                              against 1.2  why
+   ================================  ===========  ================================================
+   ``tme_top.gds``                   changed      the twelve wiring masks above
+   ``tme_top.lef``                   reordered    the same 601 pins with the same shapes, the
+                                                  supply pins first, since the 1.3 database was
+                                                  read back from the DEF
+   ``tme_top_SS.lib``, TT, FF        changed      the port arcs follow the new extraction
+   ``tme_top.v``, ``tme_top.spef``   changed      41 spares rewired, 102 nets
+   ``tme_top.func.sdc``, shift       equal        but for the comment's mean tree arrival, which
+                                                  moved by 0.1 to 0.3 ps; the clock tree is 1.2's
+   ``tme_top.scan_chains.*``         equal        no flop was added or restitched
+   ``tme_top.audit.txt``             changed      the netlist's path
+   ``tme_top.spare_map.csv``         changed      each spare's use, and each used spare's
+                                                  function and nets
+   ``tme_top.mask_list.txt``         new          the mask list against 1.2, layer by layer
+   ================================  ===========  ================================================
+
+What the host sees
+------------------
+
+Two rules change (interface specification, Send header and Registers):
+
+* A send is rendezvous when its length is at least the threshold and not
+  0. A zero-length send is eager at every threshold. Releases 1.1 and 1.2
+  sent a zero-length send by rendezvous at threshold 0, so software that
+  programs threshold 0 to send everything by rendezvous now gets every send
+  that carries data by rendezvous and every zero-length send eager, which
+  needs no handshake. Nothing else about the threshold changes.
+* ``REVISION`` at ring address 0x05 reads 0x0103. Releases up to 1.2 read
+  0 there, so driver software can tell a 1.3 engine from an earlier one by
+  reading 0x05. A write to it is ignored and starts no core-bound message.
+
+Spare map
+---------
+
+``tme_top.spare_map.csv`` of 1.3 gives each spare as 1.2's does, and marks
+each spare that the patch used with its function and nets. The spares left
+free, and their reach, are in the specification's release 1.3 section.
+
+
 Known limits
 ============
 

@@ -1389,3 +1389,480 @@ output to the logic. A spare flop joins the design in three steps:
 
 A flop brought onto the tree so is a real sink, and the clock tree
 exception of that release no longer names it.
+
+Release 1.3
+===========
+
+Release 1.3 is the first metal-only ECO on release 1.2's spares. It changes
+two rules of the function (interface specification, Send header and
+Registers):
+
+* a zero-length send is eager whatever the threshold, so a send is
+  rendezvous when its length is at least the threshold and not 0;
+* a read-only ``REVISION`` register at ring address 0x05 reads 0x0103. A
+  write to it is ignored and starts no core-bound message, as a write to
+  ``ID`` does.
+
+The change is made on the routed 1.2 top alone. No cell is added, removed,
+resized or moved and nothing is refilled, so the base layers (wells,
+implants, diffusion, gate, local interconnect, V0) and M1 keep their masks,
+and so do the supply straps on M8 and M9 with V7 and V8. The matchers stay
+release 1.2's: their GDS, LEF, Liberty, netlist and SPEF are 1.2's files,
+and the top is timed and signed off on them. The function is release 1.1's
+patched RTL, model and testbench with the 1.3 patch (eco/) on top, applied
+to a copy of its own, so the frozen sources and 1.1's copy stay as they are.
+
+Why the patch is a small delta
+------------------------------
+
+No tool computes a functional patch, and the resynthesized fan-in cones do
+not fit the spares. Release 1.1's classify cone alone is 87 gates, which met
+setup only in SLVT, and the cone of the ring's output bits is, by an estimate
+from the RTL, 50 to 70 gates against the 22 logic spares of a cluster, with
+only ``c47``, ``c48`` and ``c49`` within reach of the ring node. So the patch
+is the smallest logic that makes the 1.2 netlist equal to the patched RTL,
+and equivalence proves the patched database against the synthesis of the
+1.3 RTL (``files.synth``).
+
+Zero-length sends
+~~~~~~~~~~~~~~~~~
+
+In the 1.2 netlist, release 1.1's compare ends in ``eco_1_1_cell_80``, an
+inverting majority gate whose output is 1 when the send is eager by the 1.1
+rule (length below the threshold). It has two loads, ``eco_1_1_cell_81/A1``
+and ``eco_1_1_cell_86/A1``, which mux the class into the classify registers
+(the two skid entries' ``mark_q``, ``port_mark_q`` and bit 124 of the send
+queue's two entries). The patch cuts both loads off the compare and drives
+them from a new net, ``eco_1_3_eager``, which is 1 when the send is below the
+threshold or of length 0:
+
+``eager = NAND2(INV(compare), nonzero(length))``
+
+The length is the host port register's bits 126 to 95
+(``u_host_in.u_buffer.port_data_q[95]`` to ``[126]``). Their flops have only
+a QN output, which is the inverted length bit, so a group of bits is nonzero
+when the NAND of its QN nets is 1. The zero test is built in three clusters
+beside the port register and joined in ``c17``, next to the compare:
+
+=======  ===========================================  ==============================================
+cluster  length bits                                  gates
+=======  ===========================================  ==============================================
+c06      0, 4, 6, 7, 8, 11, 12, 14, 16, 17, 19, 20,   two NAND2, two AOI22 with the B pair tied (a
+         21, 22, 25                                   NAND2 each), a NAND3, an OAI21 and an OAI22
+                                                      (a NAND2 each) on the QN nets; a NOR3 and two
+                                                      NOR2 of those; an SLVT NAND3 of the three; a
+                                                      BUFx4 to ``c17``
+c13      9, 10, 15, 18, 23, 24, 26, 27, 28, 29, 30,   as in ``c06`` without the NAND3 on the QN
+         31                                           nets, so one NOR2 takes a single input (an
+                                                      inverter), and the NAND3 of the three is RVT
+c18      1, 2, 3, 5, 13                               a NAND3 and a NAND2 on the buffered copies of
+                                                      these bits, a NOR2 of the two and an INVx3 to
+                                                      ``c17``
+c17      \-                                           a NOR3 of the three clusters' results and an
+                                                      inverter give ``nonzero``; an SLVT inverter
+                                                      of the compare and an SLVT NAND2 give
+                                                      ``eager``
+=======  ===========================================  ==============================================
+
+The compare path decides the timing. Its carry chain starts at the low
+bits, so bits 0, 4, 6 and 7 take the single-pin NAND2 inputs in ``c06``,
+the cluster nearest their flops, and add the least load to the nets that
+start the chain; bits 1, 2 and 3 are taken from buffers that their flops
+already drive, so their QN nets carry no new load at all. The three
+cluster results travel 50 to 85 um to ``c17``, each through a BUFx4 or an
+INVx3.
+
+Two limits shaped this. A first plan that ran those long wires from xp5
+gates missed setup by 245 ps. And a QN output of ``SDFHx1`` drives little:
+in run r20 the net of bit 15, which then went to ``c18``, 33 um from its
+flop, reached 333 ps of slew at SS, over the 320 ps limit. ``c18`` now
+takes only the five bits whose QN nets already drive a buffer (bits 1, 2,
+3, 5 and 13, at ``load_slew20688`` to ``load_slew20692``), and every other
+bit goes to ``c06`` or ``c13``, within 25 um of its flop.
+
+REVISION
+~~~~~~~~
+
+The ring node's output register (``u_ring_node.out_data_q``) takes
+``read_value`` on a read beat of a taken frame, and 1.2 reads 0 at 0x05.
+The patch ORs a decode of 0x05 into the D nets of bits 0, 1 and 8, the bits
+that 0x0103 sets:
+
+``D' = D | (read beat & address_q == 0x05)``
+
+The read beat comes from the node's own decode. The output of
+``load_slew24676``, a buffer of the read mux, is 1 exactly on a read beat
+of a taken frame with the ring out of reset, and ``_27674_``, an AND4 of the
+QN nets of ``address_q[7:4]``, is 1 when those bits are 0. The patch adds a
+NOR2 of the QN nets of ``address_q[2]`` and ``[0]`` (both 1), a NAND3 of
+``_27674_`` and the QN nets of ``address_q[3]`` and ``[1]`` (both 0), an
+inverter of the read beat, and a NOR2 of the last two. For each of the
+three bits an AOI21 of the two decodes and the old D net, and an
+inverter, give the new D net, and the flop's D pin moves to it. All of it
+sits in ``c47``, within 30 um of the node's flops and 59 um of the read
+beat's nearest cell (the read mux lies 60 to 125 um south of the node). A
+first plan took the read beat from the OR2 that starts it, 103 um away,
+beyond the top's reach of 60 um. The ring clock has 10 ns, so the long
+wires cost no timing. Reads of every other address keep their value, since the
+term is 0 there. A write to 0x05 was already taken without a message,
+since the address is not core-bound, and that stays.
+
+Spares that the patch uses
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The patch uses 41 spares in five clusters and no spare flop, so the clock
+tree and the scan chains are 1.2's. Each unused input of a used gate is
+joined to its neighbour of the same gate (A2 to A1, B2 to B1): an OAI221 so
+joined is a NAND3, an OAI22 or OAI21 a NAND2, an AOI221 a NOR3 and an AOI21
+a NOR2. A first plan tied them to logic 0, which left a tie net between
+two signal pins of a small cell and gave the router no access at three
+cells. Where a whole AND pair is unused it keeps its tie to logic 0: the
+B pairs of the four AOI22s on the length (each then a NAND2) and of the
+ring's AOI221 (then an AOI21). ``c13``'s SLVT OAI221 gave the router no
+access in every use that was tried, so it stays free.
+The used spares are:
+
+.. table:: Spares used by the patch of release 1.3
+
+   =======  ===========================  ==========================  ====  ========  ================================
+   cluster  spare                        master                      Vt    function  output net
+   =======  ===========================  ==========================  ====  ========  ================================
+   c06      ``spare_c06_nand2xp5_sl0``   ``NAND2xp5_ASAP7_75t_SL``   SLVT  NAND2     ``eco_1_3_c06_nonzero_0_4``
+   c06      ``spare_c06_nand2xp5_r0``    ``NAND2xp5_ASAP7_75t_R``    RVT   NAND2     ``eco_1_3_c06_nonzero_6_7``
+   c06      ``spare_c06_aoi22xp5_r0``    ``AOI22xp5_ASAP7_75t_R``    RVT   NAND2     ``eco_1_3_c06_nonzero_8_11``
+   c06      ``spare_c06_aoi22xp5_sl0``   ``AOI22xp5_ASAP7_75t_SL``   SLVT  NAND2     ``eco_1_3_c06_nonzero_12_14``
+   c06      ``spare_c06_oai221xp5_r0``   ``OAI221xp5_ASAP7_75t_R``   RVT   NAND3     ``eco_1_3_c06_nonzero_16_17_19``
+   c06      ``spare_c06_oai21xp5_r0``    ``OAI21xp5_ASAP7_75t_R``    RVT   NAND2     ``eco_1_3_c06_nonzero_20_21``
+   c06      ``spare_c06_oai22xp5_r0``    ``OAI22xp5_ASAP7_75t_R``    RVT   NAND2     ``eco_1_3_c06_nonzero_22_25``
+   c06      ``spare_c06_aoi221xp5_r0``   ``AOI221xp5_ASAP7_75t_R``   RVT   NOR3      ``eco_1_3_c06_zero_0``
+   c06      ``spare_c06_nor2xp67_r0``    ``NOR2xp67_ASAP7_75t_R``    RVT   NOR2      ``eco_1_3_c06_zero_1``
+   c06      ``spare_c06_aoi21xp5_r0``    ``AOI21xp5_ASAP7_75t_R``    RVT   NOR2      ``eco_1_3_c06_zero_2``
+   c06      ``spare_c06_oai221xp5_sl0``  ``OAI221xp5_ASAP7_75t_SL``  SLVT  NAND3     ``eco_1_3_c06_nonzero``
+   c06      ``spare_c06_bufx4_r0``       ``BUFx4_ASAP7_75t_R``       RVT   buffer    ``eco_1_3_c06_nonzero_driven``
+   c13      ``spare_c13_nand2xp5_sl0``   ``NAND2xp5_ASAP7_75t_SL``   SLVT  NAND2     ``eco_1_3_c13_nonzero_9_10``
+   c13      ``spare_c13_nand2xp5_r0``    ``NAND2xp5_ASAP7_75t_R``    RVT   NAND2     ``eco_1_3_c13_nonzero_15_18``
+   c13      ``spare_c13_aoi22xp5_r0``    ``AOI22xp5_ASAP7_75t_R``    RVT   NAND2     ``eco_1_3_c13_nonzero_23_24``
+   c13      ``spare_c13_aoi22xp5_sl0``   ``AOI22xp5_ASAP7_75t_SL``   SLVT  NAND2     ``eco_1_3_c13_nonzero_26_27``
+   c13      ``spare_c13_oai21xp5_r0``    ``OAI21xp5_ASAP7_75t_R``    RVT   NAND2     ``eco_1_3_c13_nonzero_28_29``
+   c13      ``spare_c13_oai22xp5_r0``    ``OAI22xp5_ASAP7_75t_R``    RVT   NAND2     ``eco_1_3_c13_nonzero_30_31``
+   c13      ``spare_c13_aoi221xp5_r0``   ``AOI221xp5_ASAP7_75t_R``   RVT   NOR3      ``eco_1_3_c13_zero_0``
+   c13      ``spare_c13_nor2xp67_r0``    ``NOR2xp67_ASAP7_75t_R``    RVT   NOR2      ``eco_1_3_c13_zero_1``
+   c13      ``spare_c13_aoi21xp5_r0``    ``AOI21xp5_ASAP7_75t_R``    RVT   inverter  ``eco_1_3_c13_zero_2``
+   c13      ``spare_c13_oai221xp5_r0``   ``OAI221xp5_ASAP7_75t_R``   RVT   NAND3     ``eco_1_3_c13_nonzero``
+   c13      ``spare_c13_bufx4_r0``       ``BUFx4_ASAP7_75t_R``       RVT   buffer    ``eco_1_3_c13_nonzero_driven``
+   c18      ``spare_c18_oai221xp5_r0``   ``OAI221xp5_ASAP7_75t_R``   RVT   NAND3     ``eco_1_3_c18_nonzero_1_2_3``
+   c18      ``spare_c18_nand2xp5_r0``    ``NAND2xp5_ASAP7_75t_R``    RVT   NAND2     ``eco_1_3_c18_nonzero_5_13``
+   c18      ``spare_c18_nor2xp67_r0``    ``NOR2xp67_ASAP7_75t_R``    RVT   NOR2      ``eco_1_3_c18_zero``
+   c18      ``spare_c18_invx3_r0``       ``INVx3_ASAP7_75t_R``       RVT   inverter  ``eco_1_3_c18_nonzero_driven``
+   c17      ``spare_c17_aoi221xp5_r0``   ``AOI221xp5_ASAP7_75t_R``   RVT   NOR3      ``eco_1_3_length_zero``
+   c17      ``spare_c17_invx1_r0``       ``INVx1_ASAP7_75t_R``       RVT   inverter  ``eco_1_3_length_nonzero``
+   c17      ``spare_c17_invx1_sl0``      ``INVx1_ASAP7_75t_SL``      SLVT  inverter  ``eco_1_3_at_least_threshold``
+   c17      ``spare_c17_nand2xp5_sl0``   ``NAND2xp5_ASAP7_75t_SL``   SLVT  NAND2     ``eco_1_3_eager``
+   c47      ``spare_c47_nor2xp67_r0``    ``NOR2xp67_ASAP7_75t_R``    RVT   NOR2      ``eco_1_3_address_bits_2_0``
+   c47      ``spare_c47_oai221xp5_r0``   ``OAI221xp5_ASAP7_75t_R``   RVT   NAND3     ``eco_1_3_not_address_high_0``
+   c47      ``spare_c47_invx3_r0``       ``INVx3_ASAP7_75t_R``       RVT   inverter  ``eco_1_3_not_read``
+   c47      ``spare_c47_aoi21xp5_r0``    ``AOI21xp5_ASAP7_75t_R``    RVT   NOR2      ``eco_1_3_read_high_0``
+   c47      ``spare_c47_aoi22xp5_r0``    ``AOI22xp5_ASAP7_75t_R``    RVT   AOI21     ``eco_1_3_not_read_bit_0``
+   c47      ``spare_c47_invx1_r0``       ``INVx1_ASAP7_75t_R``       RVT   inverter  ``eco_1_3_read_bit_0``
+   c47      ``spare_c47_aoi22xp5_sl0``   ``AOI22xp5_ASAP7_75t_SL``   SLVT  AOI21     ``eco_1_3_not_read_bit_1``
+   c47      ``spare_c47_invx1_r1``       ``INVx1_ASAP7_75t_R``       RVT   inverter  ``eco_1_3_read_bit_1``
+   c47      ``spare_c47_aoi221xp5_r0``   ``AOI221xp5_ASAP7_75t_R``   RVT   AOI21     ``eco_1_3_not_read_bit_8``
+   c47      ``spare_c47_invx1_sl0``      ``INVx1_ASAP7_75t_SL``      SLVT  inverter  ``eco_1_3_read_bit_8``
+   =======  ===========================  ==========================  ====  ========  ================================
+
+The patch taps the QN nets of 27 length flops, the compare's output, the buffered copies of bits 1, 2, 3, 5 and 13,
+the QN nets of ``address_q[3:0]``, ``_27674_``'s output, the buffered read
+beat and the old D nets of ``out_data_q[0]``, ``[1]`` and ``[8]``. It cuts
+the compare's two loads and those three D pins off their nets, and each
+used spare's inputs off its cluster's tie nets. The patch itself is
+flow/tme_top/patch_1_3.tcl, one line for each pin it connects.
+
+Wiring and masks
+----------------
+
+A spare is rewired in the routed 1.2 database: its dont_touch and its tie
+nets' are cleared, its inputs are cut off the tie nets and connected, and
+dont_touch is set again. Old logic that loses its loads stays in place, so
+no cell is added, removed, resized or moved, and nothing is refilled.
+
+The router moves neighbours and clock trunks when it routes a changed
+net, even with their wires fixed. So the patch's nets are routed in a
+scratch session read from the patched DEF, in which every other routed net
+is a special net whose shapes are its special wiring, which the router
+leaves alone. Its routed wiring is then spliced into the patched DEF, and
+every line of the result outside the patch's nets is checked equal to the
+1.2 DEF. The router reroutes each of the patch's nets whole, so the 42 nets
+that gain an input and the 19 tie nets that lose one get new wiring as
+well as the 41 new nets. New wiring is allowed on M2 to M4 only.
+
+The router also judges a new wire against special wiring without M4's
+line-end and corner rules. The stage therefore checks the whole design
+again with the wiring regular, and a keep-out on M4 stands at each place
+where that check found a patch wire at a held wire's end or corner in one
+of the stage's runs (eleven of them). The final design has no violation.
+
+The masks that change are V1 to V6 and M2 to M7. The new wiring lies on M2
+to M4 with V1 to V3, and the old wiring of the rerouted nets leaves M5 to
+M7 and V4 to V6 where it reached them. M1, V7, M8, V8, M9 and the base
+layers keep their masks, and so does every layer of the matchers.
+
+.. table:: Masks of release 1.3 against release 1.2
+
+   =============================  =========  ==================================================
+   layers                         1.3        why
+   =============================  =========  ==================================================
+   wells, implants, fin, gate,    equal      no cell moves, none is added or removed, and
+   active, local interconnect,               nothing is refilled
+   V0
+   M1                             equal      the new V1 vias land inside the cells' M1 pins
+   V1, M2, V2, M3, V3, M4         changed    the patch's new wiring
+   V4, M5, V5, M6, V6, M7         changed    old wiring of rerouted nets taken out
+   V7, M8, V8, M9                 equal      the supply straps; no signal reaches them
+   =============================  =========  ==================================================
+
+Targets
+-------
+
+========================  ===========  ==========================================================
+figure                    target       reason
+========================  ===========  ==========================================================
+``cells_added``           0            a metal-only change adds no cell
+``cells_removed``         0            old logic that loses its loads stays in place
+``cells_resized``         0            no master changes
+``cells_moved``           0            every cell keeps its site
+``nets_rerouted``         <= 102       the patch's own nets: 41 new, 42 that gain an input and
+                                       19 tie nets that lose one
+========================  ===========  ==========================================================
+
+Sign-off's configuration ``tme_top-1_3`` includes the top's locked limits
+and bumps unchanged and takes the 1.2 matcher's views. Its frozen table
+keeps ports, pins, pin order, outline, clock tree, placement and base
+layers against the routed 1.2 top, and its ``layers`` name M1, V7, M8, V8
+and M9. It has no exception, since the patch uses no spare flop. equiv
+compares the patched database with the synthesis of the 1.3 top on the 1.2
+matcher's views, and rtl with the 1.3 RTL.
+
+Spares left free
+----------------
+
+The patch leaves 1,059 of the top's 1,100 spares free (ties aside), and
+45 of its 50 clusters complete. A cluster that the patch used is no longer
+complete, so release 1.2's bound on the reach to a complete cluster (60 um)
+is reported for 1.3 and not bound: it is now 89.9 um, at the ring node's
+logic, since ``c47`` is in use. The reach of each free master is measured
+from the farthest logic cell to the nearest free spare of that master
+(``make check-spares-1-3``, run r20-fix):
+
+.. table:: Free spares of the 1.3 top
+
+   ===========================  ============  ==================
+   master                       free / total  worst reach (um)
+   ===========================  ============  ==================
+   ``AOI21xp5_ASAP7_75t_R``     47 / 50       90.4
+   ``AOI221xp5_ASAP7_75t_R``    46 / 50       90.0
+   ``AOI22xp5_ASAP7_75t_R``     47 / 50       90.3
+   ``AOI22xp5_ASAP7_75t_SL``    47 / 50       89.0
+   ``BUFx2_ASAP7_75t_R``        50 / 50       51.4
+   ``BUFx4_ASAP7_75t_R``        48 / 50       55.2
+   ``INVx1_ASAP7_75t_R``        97 / 100      90.0
+   ``INVx1_ASAP7_75t_SL``       48 / 50       88.8
+   ``INVx3_ASAP7_75t_R``        48 / 50       90.8
+   ``NAND2xp5_ASAP7_75t_R``     47 / 50       60.3
+   ``NAND2xp5_ASAP7_75t_SL``    47 / 50       67.9
+   ``NOR2xp67_ASAP7_75t_R``     46 / 50       90.4
+   ``OAI21xp5_ASAP7_75t_R``     48 / 50       55.5
+   ``OAI221xp5_ASAP7_75t_R``    46 / 50       90.2
+   ``OAI221xp5_ASAP7_75t_SL``   49 / 50       52.1
+   ``OAI22xp5_ASAP7_75t_R``     48 / 50       54.8
+   ``OAI22xp5_ASAP7_75t_SL``    50 / 50       51.4
+   ``SDFHx1_ASAP7_75t_R``       100 / 100     51.2
+   ``XNOR2xp5_ASAP7_75t_R``     50 / 50       51.7
+   ``XOR2xp5_ASAP7_75t_R``      50 / 50       51.2
+   ===========================  ============  ==================
+
+The north strip is the thin place: a second change to the ring node would
+find most gate types 90 um away, in ``c48`` and ``c49``.
+
+Timing
+------
+
+The stage times every endpoint whose fan-in the patch changes, setup at
+SS and hold at FF, before the patch on release 1.2's wires and after it on
+its own, once on the flow's extraction and once on sign-off's parasitics
+(``make eco-1-3-signoff-timing``). The classify registers are the two skid
+entries' ``mark_q``, ``port_mark_q`` and bit 124 of the send queue's two
+entries. Their worst path is release 1.1's compare, from the length's bit
+0 through the carry chain, the new inverter and NAND2 and the old mux into
+the queue's bit 124, so the table is also that path's slack.
+
+.. table:: Slack of the patch's endpoints, in ps (runs r20 and r20-fix)
+
+   ======================================  ==============  ==============  ==============  ==============
+   endpoints                               flow, 1.2       flow, 1.3       sign-off, 1.2   sign-off, 1.3
+   ======================================  ==============  ==============  ==============  ==============
+   classify registers, setup at SS         +154.8          +58.9           +183.3          +91.6
+   classify registers, hold at FF          +22.2           +22.3           +17.8           +17.9
+   ``out_data_q[0]``, [1], [8], setup SS   +5,208.9        +5,069.3        +5,222.2        +5,085.8
+   ``out_data_q[0]``, [1], [8], hold FF    +76.6           +93.9           +77.2           +90.5
+   ======================================  ==============  ==============  ==============  ==============
+
+The compare path loses 96 ps at SS on the flow's wires and 92 ps on
+sign-off's. On the flow's wires 56 ps of it comes before the compare's output, from the extra load on the length flops' QN
+nets (bit 0's QN delay rose from 150 to 166 ps) and on the compare's own
+output, which now runs 19 um to ``c17``. The new inverter and NAND2 add
+44 ps, and the old mux behind them gives back 4 ps. The zero test arrives
+at the NAND2 well before the compare. The ring's bits keep 5 ns of setup
+on the 10 ns ring clock, and their hold rises by the decode's delay.
+
+
+Tests
+-----
+
+The two rules of release 1.3 are tested by two new runs of the top
+testbench, and three old tests change with them. Their code is in the
+release's patch, next to the RTL and model hunks, so the frozen testbench
+stays as it is. Sign-off takes twelve runs at most and the top already has
+twelve, so each new test runs behind an old one through ``+next``:
+``zero_length`` after ``drain`` and ``revision`` after ``ring_cut``.
+
+.. table:: Release 1.3 tests of the top testbench
+
+   ==================  ==============================================================
+   test                checks
+   ==================  ==============================================================
+   ``zero_length``     a send of length 0 at thresholds 0x0000_1000, 0, 1 and
+                       0xFFFF_FFFF, which must be eager, and of length 1 at
+                       thresholds 0 and 1, which must be rendezvous. Then two
+                       threshold writes in mid-traffic among sends of length 0 and
+                       1, from 0x0000_1000 to 0 through ``THRESH_LO`` and on to
+                       0x0001_0000 through ``THRESH_HI``
+   ``revision``        ``REVISION`` reads 0x0103, ``ID`` 0x544D and addresses 0x06
+                       and 0x07 read 0, before and after a write of ``REVISION``
+                       and of ``ID``, and neither write starts a core-bound message
+   ``threshold_edge``  as in release 1.1, but a send of length 0 at threshold 0
+                       must now be eager
+   ``ring_cut``        0x06 takes the place of 0x05 among the unknown addresses
+   reset tests         the first send after a reset gets a length that the ring's
+                       threshold and the reset value class apart, and never 0.
+                       Thresholds 0 and 1 class every length alike, so such a pair
+                       gets length 1
+   ==================  ==============================================================
+
+The mid-traffic writes are judged like the write in ``threshold_edge``. Let
+A be the write's acknowledge on the ring and L = A + 3 ``ring_clk``
+periods. A send accepted at ``hp`` before A must have the class of the old
+threshold, and one accepted after L that of the new one. Zero-length sends
+must be eager all the way through. The one-byte sends change class at the
+write (eager to rendezvous when the threshold drops to 0, and back when it
+rises), which shows that the write really landed, and once one of them has
+the new class no later one may have the old. The test reports each class
+against the rule with its own message, and checks the other fields of these
+send headers against the model.
+
+A write that starts no core-bound message leaves no trace in the
+registers, so ``revision`` looks at the channel instead. The node takes a
+write of ``THRESH_LO``, ``THRESH_HI``, ``INJECT`` or ``SNAPSHOT`` only while
+the core-bound channel is idle. The test waits 16 ring cycles, writes the
+register and sends a ``SNAPSHOT`` write in the very next frame. That write
+must be taken after a write of ``REVISION`` or ``ID``. After a write of
+``SNAPSHOT`` it must be refused, which shows that the probe can see a busy
+channel at all. The testbench of earlier releases never wrote ``ID``, so
+this probe covers ``ID`` for the first time.
+
+``make check-eco13-bench`` runs ``zero_length``, ``revision`` and
+``threshold_edge`` on the 1.3 copy under the simulator. Each run must exit
+0, end on ``BENCH PASS`` and print the test's summary lines, for example::
+
+    zero length: threshold 00001000 to 00000000 in mid-traffic, 45 and 42 sends of length 0 and 1 before the acknowledge, 27 and 29 after landing
+    revision: a SNAPSHOT write right after a write was refused after SNAPSHOT, taken after REVISION and taken after ID
+
+Self-test
+~~~~~~~~~
+
+``make check-eco13-bench-selftest`` first checks that release 1.2's RTL
+differs from the 1.3 copy in exactly the RTL files of the patch
+(``tme_ring_node`` and ``tme_send_engine``). It then runs the three tests
+on release 1.2's RTL with the 1.3 testbench and model and every error
+reported. A run passes the self-test only when it ends on the bench's error
+count, shows every message expected of it and no other error. Release 1.2
+fails only where the two rules differ:
+
+.. table:: Errors of release 1.2's RTL under the 1.3 tests (simulator, seed 1)
+
+   ==================  =====  ==============================================================
+   test                count  error
+   ==================  =====  ==============================================================
+   ``zero_length``     1      length 0 at threshold 0 classified rendezvous
+   ``zero_length``     27     length 0 accepted after threshold 0 landed, rendezvous
+   ``zero_length``     26     length 0 accepted at threshold 0 before the write of
+                              0x0001_0000 was acknowledged, rendezvous
+   ``zero_length``     6      length 0 accepted between A and L, rendezvous
+   ``revision``        2      ``REVISION`` reads 0000, before and after its write
+   ``threshold_edge``  1      length 0 at threshold 0 classified rendezvous
+   ==================  =====  ==============================================================
+
+Release 1.2's RTL passes every other case, because both rules class them
+alike. The self-test therefore plants 13 faults, one line each, in copies
+of the 1.3 RTL and testbench, and each must fail its test with its own
+messages and no others.
+
+.. table:: Planted faults of the self-test
+
+   ====================  ==========================================  ==========================================
+   fault                 change                                      caught as
+   ====================  ==========================================  ==========================================
+   ``zero_rendezvous``   a zero-length send is always rendezvous     length 0 at all four thresholds, and on
+                                                                     both sides of both writes
+   ``one_eager``         a send of one byte is always eager          length 1 at thresholds 0 and 1, and after
+                                                                     the drop to 0 and before the rise
+   ``header``            bit 61 of every send header set             send header mismatch against the model
+   ``revision_06``,      ``REVISION`` decoded at 0x06 or 0x07        ``REVISION`` reads 0, the address read
+   ``revision_07``                                                   0x0103, before and after the writes
+   ``id_value``          ``ID`` reads the revision                   ``ID`` reads 0x0103, before and after
+   ``revision_message``  a write of ``REVISION`` is core-bound       the probe refused after ``REVISION``
+   ``id_message``        a write of ``ID`` is core-bound             the probe refused after ``ID``
+   ``probe_control``     the control writes ``ID``, not              the probe taken after the control
+                         ``SNAPSHOT`` (testbench)
+   ``probe_return``      the probe never comes back (testbench)      all three probes lost
+   ``landing_count``     no one-byte sends in mid-traffic            no one-byte send before A or after L
+                         (testbench)
+   ``landing_length``    sends of up to 2 bytes in mid-traffic       a length other than 0 or 1
+                         (testbench)
+   ``landing_order``     the recorded sends in reverse order         a one-byte send with the old class after
+                         (testbench)                                 one with the new
+   ====================  ==========================================  ==========================================
+
+Last, the self-test runs the three tests on the 1.3 copy again and shows
+that the pass check of ``make check-eco13-bench`` refuses each of these
+logs once its exit status, its ``BENCH PASS``, its run line or any one
+summary line is taken away. The whole self-test takes 15 to 21 s.
+
+Sign-off's figures
+~~~~~~~~~~~~~~~~~~
+
+Sign-off's function checks of ``tme_top-1_3`` (lock, design, bench,
+mutants and coverage, run f13, 1,361 s on four jobs) passed, with SIGNOFF
+PARTIAL as the verdict of a partial run.
+
+.. table:: Function checks of release 1.3 (run f13)
+
+   =========================  ===========================  ==========================
+   check                      result                       release 1.2 (r19)
+   =========================  ===========================  ==========================
+   bench                      12 runs passed, 33.7 s       12 runs passed
+                              together
+   coverage, lines            912 of 912                   911 of 911
+   coverage, branches         351 of 351                   350 of 350
+   mutants, all modules       27 of 30 (90%)               27 of 30 (90%)
+   mutants, control logic     20 of 20 (100%)              20 of 20 (100%)
+   =========================  ===========================  ==========================
+
+Sign-off drew the same 50 mutants as for release 1.2, and none of them
+lies in the new compare or in the ``REVISION`` decode, so the planted
+faults above are the only mutants aimed at the new logic. The three
+survivors are those of 1.2: a clock gate's test enable stuck at 1 and an
+address bit inverted at one key SRAM and at one descriptor SRAM. None of
+them changes anything at the ports, so no test from the ports can catch
+them. The bound checkers catch all three in ``make
+check-checkers-selftest``, which plants them in the frozen RTL, whose clock
+gate and SRAM wrappers release 1.3 keeps unchanged.
