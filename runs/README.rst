@@ -53,6 +53,9 @@ command writes it with ``--record``.
    r19   tme_matcher  clean checkout, sign-off      +14.2      0        +13.3   0         0      1,222 added, SIGNOFF PASS
    r19   tme_top      clean checkout, sign-off      +53.3      0        +9.2    0         0      1,300 added, SIGNOFF PASS
    r19   both         flat timing, 1.2 levels       +6.5       0        +10.3   \-        \-     flat timing PASS
+   r20   tme_top_1_3  metal ECO, sign-off (work)   +54.0      0        +9.2    0         0      0 added, SIGNOFF FAIL
+   r20   both         flat timing, 1.3 top          +6.5       0        +10.3   \-        \-     flat timing PASS
+   r20f  tme_top_1_3  slew fix, partial sign-off    +53.9      0        +9.2    0         \-     102 nets, electrical PASS
    ====  ===========  ===========================  =========  =======  ======  ========  =====  ==========================
 
 The pictures tme_matcher_place.png, tme_top_place.png,
@@ -62,3 +65,8 @@ picture (``make pictures``). tme_matcher_spares.png and tme_top_spares.png
 mark every spare of the 1.2 levels of r18, each cluster boxed and named,
 and tme_top_1_1_cone.png marks the 87 cells that release 1.1's ECO added,
 in a close-up of the 1.1 top (``make pictures-marked``).
+tme_top_1_3_send.png and tme_top_1_3_ring.png are close-ups of the 1.3
+patch's two regions on the r20-fix build, with the used spares marked and
+the patch's nets highlighted (``make pictures-eco-1-3``). Run r20-fix
+(r20f in the table) is the fix of r20's slew failure, checked by partial
+sign-off runs and the project's own checks.

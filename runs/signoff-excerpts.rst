@@ -166,3 +166,35 @@ and the script's summary::
     tme_matcher_1_2: SIGNOFF PASS tme_matcher-1_2: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
     tme_top_1_2: SIGNOFF PASS tme_top-1_2: 30 passed; not applicable: antenna, rebuilt, faults, record
     42 passed, 0 failed
+
+Run r20, the whole sign-off of ``tme_top-1_3`` on the working build
+(design of commit a6625f0)::
+
+    PASS  equiv        6 of 6 items passed, 83 s
+    PASS  rtl          6 of 6 items passed, 102 s
+    OPEN  frozen       11 of 12 items passed, 360 s
+            fail layer/M1: 97 changes: _07958_ (VIA12 new at 331.317 5.211), _07959_ (VIA12 new at 380.727 18.243), ... and 92 more [open: tool: ...]
+    PASS  mutants      2 of 2 items passed, 1183 s
+    FAIL  electrical   11 of 13 items passed, 3489 s
+            fail slew/func/SS: 7 pins over; worst _27455_/A3 0.3333 ns (at most 0.32), _27455_/A2 0.3333 ns (at most 0.32)
+            fail slew/shift/SS: 7 pins over; worst _27455_/A3 0.3333 ns (at most 0.32), _27455_/A2 0.3333 ns (at most 0.32)
+    PASS  slack        36 of 36 items passed, 3491 s
+    PASS  ir           2 of 2 items passed, 5074 s
+    PASS  drc          3 of 3 items passed, 7630 s
+            note: the deck ran on 648 of the die's 3240 windows; --seed draws others
+    PASS  goals        9 of 9 items passed, 0 s
+    ERROR record       0 of 1 items passed, 0 s
+            error run: runs/signoff.csv has no row for tme_top-1_3: run once with --record, and commit it
+    SIGNOFF FAIL tme_top-1_3 (not signed off): 28 passed; failed: electrical, record; open: frozen; not applicable: antenna, rebuilt, faults
+
+Run r20-fix, partial runs on the fixed patch (commit fc56745)::
+
+    PASS  equiv        6 of 6 items passed, 121 s
+    PASS  rtl          6 of 6 items passed, 150 s
+    OPEN  frozen       11 of 12 items passed, 392 s
+            fail layer/M1: 100 changes: _07958_ (VIA12 new at 331.317 5.211), _07962_ (VIA12 new at 352.701 4.203), ... [open: tool: ...]
+    PASS  parasitics   3 of 3 items passed, 1534 s
+    PASS  electrical   13 of 13 items passed, 1535 s
+    PASS  slack        36 of 36 items passed, 1536 s
+    PASS  corners      11 of 11 items passed, 1536 s
+    SIGNOFF PARTIAL tme_top-1_3 (not signed off): 6 passed; open: frozen; not run: lock, design, bench, ...
