@@ -192,3 +192,20 @@ set patch_endpoints {
   {u_ring_node.out_data_q[8]$_SDFF_PP0_/D}
 }
 set patch_compare_pin eco_1_1_cell_80/Y
+
+# Route keep-outs, in um: each covers a place where the final check found
+# a patch wire at a held wire's line end or corner on M4 in one of the
+# stage's runs, grown by 0.2 um
+set patch_keepouts {
+  {M4 336.58 436.02 337.01 436.45}
+  {M4 337.36 4.84 337.80 5.26}
+  {M4 341.33 6.33 341.76 6.75}
+  {M4 346.43 7.72 346.87 8.14}
+  {M4 352.05 424.29 352.49 424.71}
+  {M4 352.05 434.06 352.49 434.48}
+  {M4 354.83 29.08 355.26 29.50}
+  {M4 356.66 26.92 357.09 27.34}
+  {M4 377.62 26.49 378.05 26.91}
+  {M4 380.90 30.14 381.32 30.56}
+  {M4 400.58 25.41 401.01 25.83}
+}

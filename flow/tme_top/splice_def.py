@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Splice the routed wiring of the patch's nets into the patched DEF.
 
-The patched DEF has every net but the patch's with its release 1.2 wiring,
+The patched DEF has every net but the patch's with the start's wiring,
 and the patch's nets with none. The scratch DEF has the patch's nets routed
 and the rest moved to special nets. The output is the patched DEF with the
 entries of the patch's nets taken from the scratch DEF, and no other line

@@ -1,5 +1,5 @@
-# Slack of the patch's endpoints, setup at SS and hold at FF, and the
-# compare path through the classification, written to the stage's reports
+# Slack of the patch's endpoints, setup at SS and hold at FF, and the paths
+# through the patch's named pin, written to the stage's reports
 
 proc endpoint_slack {pin side scene} {
   set path [lindex [find_timing_paths -to [get_pins $pin] -path_delay $side -scenes $scene] 0]
@@ -11,8 +11,9 @@ proc endpoint_slack {pin side scene} {
 
 proc report_patch_timing {tag label} {
   global reports_dir patch_endpoints patch_compare_pin
-  set handle [open $reports_dir/eco_1_3_timing_$tag.txt w]
-  puts $handle "# Patch endpoints of release 1.3, $label: slack in ps"
+  set release $::env(ECO_RELEASE)
+  set handle [open $reports_dir/eco_${release}_timing_$tag.txt w]
+  puts $handle "# Patch endpoints of release [string map {_ .} $release], $label: slack in ps"
   puts $handle "endpoint,setup_SS,hold_FF"
   set worst_setup ""
   set worst_hold ""
@@ -29,15 +30,18 @@ proc report_patch_timing {tag label} {
   }
   close $handle
   puts [format "eco: %s: the patch's endpoints at worst %.1f ps setup (SS), %.1f ps hold (FF)" $label $worst_setup $worst_hold]
-  with_output_to_variable compare {
-    report_checks -through [get_pins $patch_compare_pin] -path_delay max -scenes SS -fields {capacitance slew fanout} -digits 1
-    report_checks -through [get_pins $patch_compare_pin] -path_delay min -scenes FF -fields {capacitance slew fanout} -digits 1
+  set compare ""
+  if {[info exists patch_compare_pin]} {
+    with_output_to_variable compare {
+      report_checks -through [get_pins $patch_compare_pin] -path_delay max -scenes SS -fields {capacitance slew fanout} -digits 1
+      report_checks -through [get_pins $patch_compare_pin] -path_delay min -scenes FF -fields {capacitance slew fanout} -digits 1
+    }
   }
   with_output_to_variable worst {
     report_worst_slack -max -digits 1
     report_worst_slack -min -digits 1
   }
-  set handle [open $reports_dir/eco_1_3_compare_$tag.rpt w]
+  set handle [open $reports_dir/eco_${release}_compare_$tag.rpt w]
   puts $handle $worst
   puts $handle $compare
   close $handle

@@ -1,9 +1,11 @@
-# Release 1.3 metal-only ECO on the routed 1.2 top: the spares rewired
+# Metal-only ECO on a routed top: the spares rewired. ECO_RELEASE names the
+# release (1_3), whose new nets and reports take the prefix eco_<release>_.
 source [file join [file dirname [info script]] setup.tcl]
 
 set start_db $::env(ECO_START_DB)
 set start_spef $::env(ECO_START_SPEF)
 set patch_file $::env(ECO_PATCH)
+set release $::env(ECO_RELEASE)
 
 set corners {SS FF}
 read_physical $block_lefs
@@ -41,18 +43,18 @@ proc find_iterm {name pin} {
   return $iterm
 }
 
-# Sources on the 1.2 database, before any edit
+# Sources on the start database, before any edit
 set resolved {}
 foreach entry $eco_patch {
   lassign $entry name pin source
   lassign $source kind first second
   switch $kind {
     net {
-      if {![string match eco_1_3_* $first]} {
+      if {![string match eco_${release}_* $first]} {
         error "eco: new net $first lacks the patch's prefix"
       }
       if {[$block findNet $first] ne "NULL"} {
-        error "eco: new net $first is already in the 1.2 database"
+        error "eco: new net $first is already in the start database"
       }
       set net_name $first
     }
@@ -88,15 +90,15 @@ foreach name $used_spares {
   }
 }
 
-# Timing before, on the wires that release 1.2 signed off
+# Timing before, on the start's signed-off wires
 foreach corner $corners {
   read_spef -corner $corner $start_spef
 }
-source $flow_dir/tme_top/eco_1_3_timing.tcl
-report_patch_timing before "1.2, signed-off wires"
+source $flow_dir/tme_top/metal_eco_timing.tcl
+report_patch_timing before "$::env(ECO_START_LABEL), signed-off wires"
 
 # Edits
-# The spares and their tie nets are dont_touch since release 1.2, which
+# The spares and their tie nets are dont_touch, which
 # stops any edit of them, so that is cleared first and set again after.
 set touched [dict create]
 foreach name $used_spares {

@@ -1,5 +1,5 @@
-# Release 1.3: the patch's endpoints timed on sign-off's own parasitics,
-# of the 1.2 top before the patch or of the 1.3 top after it
+# Metal-only ECO: the patch's endpoints timed on sign-off's own parasitics,
+# of the start before the patch or of the patched top after it
 source [file join [file dirname [info script]] setup.tcl]
 
 set corners {SS FF}
@@ -29,5 +29,5 @@ foreach corner $corners {
   }
   read_spef -corner $corner $spef
 }
-source $flow_dir/tme_top/eco_1_3_timing.tcl
+source $flow_dir/tme_top/metal_eco_timing.tcl
 report_patch_timing $::env(ECO_TIMING_TAG) $::env(ECO_TIMING_LABEL)

@@ -1,4 +1,4 @@
-# Release 1.3: the spliced DEF read back, checked, extracted and timed
+# Metal-only ECO: the spliced DEF read back, checked, extracted and timed
 source [file join [file dirname [info script]] setup.tcl]
 
 set corners {SS FF}
@@ -24,7 +24,7 @@ proc patch_connect {inst pin source} {
 }
 source $::env(ECO_PATCH)
 
-# Spares and their tie nets are dont_touch again, used or not, as in 1.2
+# Spares and their tie nets are dont_touch again, used or not
 set spares 0
 foreach inst [$block getInsts] {
   if {[string match spare_c* [$inst getName]]} {
@@ -65,8 +65,8 @@ write_spef $spef_file
 foreach corner $corners {
   read_spef -corner $corner $spef_file
 }
-source $flow_dir/tme_top/eco_1_3_timing.tcl
-report_patch_timing after "1.3, flow wires"
+source $flow_dir/tme_top/metal_eco_timing.tcl
+report_patch_timing after "$::env(ECO_LABEL), flow wires"
 report_corner_timing 6_final $corners
 
 # A design with violations is timed for the record, and leaves no database

@@ -1,7 +1,8 @@
-# Release 1.3: the patch's nets routed in a scratch session from the
+# Metal-only ECO: the patch's nets routed in a scratch session from the
 # patched DEF, with every other net held
 source [file join [file dirname [info script]] setup.tcl]
 
+set release $::env(ECO_RELEASE)
 set patch_layers M2-M4
 set route_threads 8
 
@@ -68,22 +69,12 @@ puts "eco: $open patch nets to route on $patch_layers"
 
 # The router judges a new wire against special wiring without the
 # line-end and corner rules of M4, which the final check applies to the
-# wiring made regular again. Each keep-out, in um, covers a place where
-# that check found a patch wire at a held wire's end or corner in one of
-# the stage's runs, grown by 0.2 um, so that the wire is routed round it.
-set patch_keepouts {
-  {M4 336.58 436.02 337.01 436.45}
-  {M4 337.36 4.84 337.80 5.26}
-  {M4 341.33 6.33 341.76 6.75}
-  {M4 346.43 7.72 346.87 8.14}
-  {M4 352.05 424.29 352.49 424.71}
-  {M4 352.05 434.06 352.49 434.48}
-  {M4 354.83 29.08 355.26 29.50}
-  {M4 356.66 26.92 357.09 27.34}
-  {M4 377.62 26.49 378.05 26.91}
-  {M4 380.90 30.14 381.32 30.56}
-  {M4 400.58 25.41 401.01 25.83}
-}
+# wiring made regular again. The patch file lists keep-outs (patch_keepouts,
+# layer and box in um) where that check found a patch wire at a held wire's
+# end or corner, so that the wire is routed round them.
+set patch_keepouts {}
+proc patch_connect {inst pin source} {}
+source $::env(ECO_PATCH)
 set to_dbu [$block getDbUnitsPerMicron]
 foreach keepout $patch_keepouts {
   lassign $keepout layer x1 y1 x2 y2
@@ -92,7 +83,7 @@ foreach keepout $patch_keepouts {
 }
 
 set_routing_layers -signal $patch_layers
-set congestion_report $reports_dir/eco_1_3_congestion.rpt
+set congestion_report $reports_dir/eco_${release}_congestion.rpt
 file delete $congestion_report
 global_route -congestion_report_file $congestion_report -verbose
 set overflow [expr {[file exists $congestion_report] ? [count_violations $congestion_report] : 0}]
@@ -100,7 +91,7 @@ if {$overflow} {
   error "eco: $overflow congested gcell edges in $congestion_report"
 }
 
-set drc_report $reports_dir/eco_1_3_route_drc.rpt
+set drc_report $reports_dir/eco_${release}_route_drc.rpt
 file delete $drc_report
 lassign [split $patch_layers -] bottom top
 set_thread_count $route_threads
@@ -123,7 +114,7 @@ foreach entry $entries {
     }
   }
 }
-set handle [open $reports_dir/eco_1_3_patch_drc.rpt w]
+set handle [open $reports_dir/eco_${release}_patch_drc.rpt w]
 puts $handle [join $patch_violations \n]
 close $handle
 puts "eco: detailed route: [llength $entries] entries, [llength $patch_violations] of them on patch nets"
@@ -131,7 +122,7 @@ if {[llength $entries] != [count_violations $drc_report]} {
   error "eco: read [llength $entries] entries of [count_violations $drc_report] in $drc_report"
 }
 if {[llength $patch_violations]} {
-  error "eco: the patch's route left [llength $patch_violations] violations, see $reports_dir/eco_1_3_patch_drc.rpt"
+  error "eco: the patch's route left [llength $patch_violations] violations, see $reports_dir/eco_${release}_patch_drc.rpt"
 }
 
 write_def $build_dir/6_2_patch_routed.def
