@@ -37,30 +37,36 @@ synth-eco-1-3: $(ECO13_SYNTH)
 .PHONY: final-eco-1-3
 ECO13_START := $(SPARES_TOP_DIR)/6_final
 ECO13_PATCH_FILE := $(TOP_FLOW)/patch_1_3.tcl
-$(eval $(call hash,eco13_patched,$(LAYOUT_COMMON) $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/eco_1_3.tcl $(TOP_FLOW)/eco_1_3_timing.tcl \
+$(eval $(call hash,eco13_patched,$(LAYOUT_COMMON) $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/metal_eco.tcl $(TOP_FLOW)/metal_eco_timing.tcl \
 	$(ECO13_PATCH_FILE) $(ECO13_START).odb $(ECO13_START).spef $(TOP_SDC) $(SPARES_MATCHER_VIEWS)))
 $(ECO13_DIR)/6_1_patched.odb: export ECO_START_DB = $(ECO13_START).odb
 $(ECO13_DIR)/6_1_patched.odb: export ECO_START_SPEF = $(ECO13_START).spef
 $(ECO13_DIR)/6_1_patched.odb: export ECO_PATCH = $(ECO13_PATCH_FILE)
+$(ECO13_DIR)/6_1_patched.odb: export ECO_RELEASE = 1_3
+$(ECO13_DIR)/6_1_patched.odb: export ECO_START_LABEL = 1.2
 $(ECO13_DIR)/6_1_patched.odb: $(BUILD)/hash/eco13_patched.sha
-	$(call layout_run,$(TOP_FLOW)/eco_1_3.tcl,$(ECO_SYNTH),$(TOP_SDC),$(SPARES_TOP_BLOCKS))
+	$(call layout_run,$(TOP_FLOW)/metal_eco.tcl,$(ECO_SYNTH),$(TOP_SDC),$(SPARES_TOP_BLOCKS))
 $(ECO13_DIR)/6_1_patched.def $(ECO13_DIR)/reports/patch_nets.txt: $(ECO13_DIR)/6_1_patched.odb ;
 
-$(eval $(call hash,eco13_route,$(LAYOUT_COMMON) $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/eco_1_3_route.tcl \
+$(eval $(call hash,eco13_route,$(LAYOUT_COMMON) $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/metal_eco_route.tcl $(ECO13_PATCH_FILE) \
 	$(ECO13_DIR)/6_1_patched.def $(ECO13_DIR)/reports/patch_nets.txt $(SPARES_MATCHER_VIEWS)))
 $(ECO13_DIR)/6_2_patch_routed.def: private LAYOUT_THREADS = 8
+$(ECO13_DIR)/6_2_patch_routed.def: export ECO_PATCH = $(ECO13_PATCH_FILE)
+$(ECO13_DIR)/6_2_patch_routed.def: export ECO_RELEASE = 1_3
 $(ECO13_DIR)/6_2_patch_routed.def: $(BUILD)/hash/eco13_route.sha
-	$(call layout_run,$(TOP_FLOW)/eco_1_3_route.tcl,$(ECO_SYNTH),$(TOP_SDC),$(SPARES_TOP_BLOCKS))
+	$(call layout_run,$(TOP_FLOW)/metal_eco_route.tcl,$(ECO_SYNTH),$(TOP_SDC),$(SPARES_TOP_BLOCKS))
 
-$(eval $(call hash,eco13_final,$(LAYOUT_COMMON) $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/eco_1_3_final.tcl $(TOP_FLOW)/eco_1_3_timing.tcl \
+$(eval $(call hash,eco13_final,$(LAYOUT_COMMON) $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/metal_eco_final.tcl $(TOP_FLOW)/metal_eco_timing.tcl \
 	$(ECO13_PATCH_FILE) $(ECO13_DIR)/6_final.def $(TOP_SDC) $(SPARES_MATCHER_VIEWS)))
 $(ECO13_DIR)/6_final.odb: export ECO_PATCH = $(ECO13_PATCH_FILE)
+$(ECO13_DIR)/6_final.odb: export ECO_RELEASE = 1_3
+$(ECO13_DIR)/6_final.odb: export ECO_LABEL = 1.3
 $(ECO13_DIR)/6_final.odb: private LAYOUT_THREADS = 8
 $(ECO13_DIR)/6_final.odb: $(BUILD)/hash/eco13_final.sha
 	mkdir -p $(@D)/logs && rm -f $@ && \
 	LAYOUT_BUILD_DIR=$(ECO13_DIR) LAYOUT_HOOKS=$(LAYOUT_HOOKS) LAYOUT_LIB_DIR=$(LAYOUT_LIB_DIR) LAYOUT_CORNER=SS \
 	LAYOUT_NETLIST=$(ECO_SYNTH) LAYOUT_SDC=$(TOP_SDC) LAYOUT_BLOCKS="$(SPARES_TOP_BLOCKS)" \
-	$(LAYPNR) -threads 8 -no_splash -exit -log $(@D)/logs/6_final.log $(TOP_FLOW)/eco_1_3_final.tcl
+	$(LAYPNR) -threads 8 -no_splash -exit -log $(@D)/logs/6_final.log $(TOP_FLOW)/metal_eco_final.tcl
 $(ECO13_DIR)/6_final.v $(ECO13_DIR)/6_final.spef $(ECO13_DIR)/reports/spare_map.csv: $(ECO13_DIR)/6_final.odb ;
 
 final-eco-1-3: $(ECO13_DIR)/6_final.odb $(ECO13_DIR)/6_final.def
@@ -71,11 +77,11 @@ final-eco-1-3: $(ECO13_DIR)/6_final.odb $(ECO13_DIR)/6_final.def
 .PHONY: eco-1-3-signoff-timing
 ECO13_SIGNOFF_OUT      := $(BUILD)/signoff/tme_top-1_3
 ECO13_BEFORE_SIGNOFF   := $(BUILD)/signoff/tme_top-1_2-parasitics
-eco13_signoff_timing = ECO_PATCH=$(ECO13_PATCH_FILE) ECO_SIGNOFF_PARASITICS=$(1) ECO_TIMING_DB=$(2) \
+eco13_signoff_timing = ECO_PATCH=$(ECO13_PATCH_FILE) ECO_RELEASE=1_3 ECO_SIGNOFF_PARASITICS=$(1) ECO_TIMING_DB=$(2) \
 	ECO_TIMING_TAG=$(3) ECO_TIMING_LABEL="$(4)" \
 	LAYOUT_BUILD_DIR=$(ECO13_DIR) LAYOUT_HOOKS=$(LAYOUT_HOOKS) LAYOUT_LIB_DIR=$(LAYOUT_LIB_DIR) LAYOUT_CORNER=SS \
 	LAYOUT_NETLIST=$(ECO_SYNTH) LAYOUT_SDC=$(TOP_SDC) LAYOUT_BLOCKS="$(SPARES_TOP_BLOCKS)" \
-	$(LAYPNR) -threads 4 -no_splash -exit -log $(ECO13_DIR)/logs/6_timing_$(3).log $(TOP_FLOW)/eco_1_3_signoff_timing.tcl
+	$(LAYPNR) -threads 4 -no_splash -exit -log $(ECO13_DIR)/logs/6_timing_$(3).log $(TOP_FLOW)/metal_eco_signoff_timing.tcl
 
 eco-1-3-signoff-timing: $(ECO13_DIR)/6_final.odb $(SPARES_TOP_DIR)/6_final.odb
 	signoff run signoff/tme_top_1_2.toml --only parasitics --out $(ECO13_BEFORE_SIGNOFF) -j 4 | tee $(ECO13_BEFORE_SIGNOFF).log
