@@ -391,10 +391,10 @@ Resets
 ``rst_n`` (core) and ``ring_rst_n`` (ring) are active low and asynchronous
 at the pins. Each edge passes a two-flop synchronizer in its own domain, so
 the chip may assert and release them at any time, alone or together, with
-no timing relation to a clock. The minimum length is counted with the clock
-running. The latency from the pin to the reset itself is three ``clk`` edges
-for the core and two ``ring_clk`` edges for the ring, and it does not count
-towards the length.
+no timing relation to a clock, apart from the power-up order given below.
+The minimum length is counted with the clock running. The latency from the
+pin to the reset itself is three ``clk`` edges for the core and two
+``ring_clk`` edges for the ring, and it does not count towards the length.
 
 .. table:: Reset lengths
 
@@ -425,10 +425,10 @@ towards the length.
                                ``STAT_*`` reads, so the ring master retries them. ``STAT_*`` keep the
                                last snapshot, and a pending snapshot is dropped
    ``rst_n`` rises             ``nh_ready`` and ``hp_ready`` stay low until the ring node has sent the
-                               current threshold and it has landed, at most 16 ``ring_clk`` cycles
-                               with the ring out of reset. The first transfer is handled as in an
-                               empty design, and the first send uses the threshold that the ring
-                               holds
+                               current threshold and it has landed, within 16 ``ring_clk`` cycles of
+                               the later of the ``rst_n`` and ``ring_rst_n`` rises. The first
+                               transfer is handled as in an empty design, and the first send uses
+                               the threshold that the ring holds
    ``ring_rst_n`` falls        from the third ``ring_clk`` edge ``ring_out_valid`` is low and every
                                frame in flight is lost
    ring in reset               the core keeps matching and accepting traffic with the threshold it
@@ -440,14 +440,19 @@ towards the length.
                                (about 10 ``ring_clk`` cycles) and must be retried
    both together               as a core reset with the ring's reset values. ``nh_ready`` and
                                ``hp_ready`` rise only after both resets have ended and the
-                               configuration has landed
+                               configuration has landed, within the bound given for the ``rst_n``
+                               rise
    ==========================  ========================================================================
 
 Note that the core's ready outputs wait for the ring. After a core reset
 ``nh_ready`` and ``hp_ready`` rise only once the ring node has answered, so
 ``ring_clk`` must run and ``ring_rst_n`` must be released for traffic to
-start. The full rules, with every edge, are in Joist-TME interfaces, section
-Resets.
+start. At power-up ``ring_clk`` runs for at least four cycles with
+``ring_rst_n`` low before ``rst_n`` is released. The ring's side of the
+core-bound handshake keeps its power-up state until the ring reset has acted,
+and a core released before then can load that state as a message and open
+its ports with a random threshold and armed injections. The full rules, with
+every edge, are in Joist-TME interfaces, section Resets.
 
 
 Timing

@@ -9,9 +9,9 @@ credits. What can be observed at the ports of ``tme_top`` and
 ``tme_matcher`` is defined here closely enough to write a testbench and the
 reference model from this page alone.
 
-The core clock ``clk`` runs at 875 MHz (period 1.1428 ns) and the ring clock
-``ring_clk`` at 100 MHz, asynchronous to ``clk``. Bit 0 is the least
-significant bit of every field.
+The core clock ``clk`` runs at 714 to 875 MHz (period 1.4 to 1.1428 ns) and
+the ring clock ``ring_clk`` at 100 MHz, asynchronous to ``clk``. Bit 0 is
+the least significant bit of every field.
 
 
 Top ports
@@ -67,11 +67,11 @@ The four wide interfaces are on the south edge, each as one contiguous group
 in the transport engine's bit order. From west to east: ``nh_valid``,
 ``nh_ready``, ``nh_data[0]`` to ``nh_data[127]``, then the ``sh`` group, the
 ``hp`` group and the ``cpl`` group in the same order (valid, ready, data
-from bit 0). ``scan_en``, ``scan_in[0]`` to ``scan_in[19]`` and
-``scan_out[0]`` to ``scan_out[19]`` follow at the east end of the south edge.
-On the north edge the ring ports (``ring_clk``, ``ring_rst_n``, then the
-ring data ports) sit west of the centre, and ``clk`` and ``rst_n`` just east
-of it.
+from bit 0). The scan ports stand where the layout put them, between these
+groups and on the north and west edges, in the order given in Joist-TME
+integration notes, section Pins. On the north edge the ring ports
+(``ring_clk``, ``ring_rst_n``, then the ring data ports) sit west of the
+centre, and ``clk`` and ``rst_n`` just east of it.
 
 Valid and ready
 ---------------
@@ -79,9 +79,9 @@ Valid and ready
 A transfer happens on a rising ``clk`` edge with valid and ready both high.
 An output held valid keeps its data until it is taken. Because ready is
 registered, the ``nh`` and ``hp`` port registers have a two-entry skid, so
-a transfer offered while ready is high is never lost. The source may hold
-valid high with ready low for any time, and the top may hold ready low for
-any time.
+a transfer offered while ready is high is never lost. A source holds valid
+and its data until the transfer, and the top may hold ready low for any
+time.
 
 ``nh_ready`` and ``hp_ready`` are low while the core is in reset and until
 the configuration from the ring has landed after a core reset. ``sh_valid``
@@ -102,7 +102,8 @@ because the buses cross most of the die.
    =====================  ===  =====  ========  ==================================================
    ``clk``                in   1      \-        core clock
    ``rst``                in   1      550 ps    synchronous reset, active high, registered copy
-                                                of the top's core reset
+                                                of the top's core reset, high for at least two
+                                                cycles
    ``scan_en``            in   1      \-        scan shift enable, held 0 in mode ``func``
    ``scan_in``            in   2      550 ps    the matcher's two scan chains
    ``scan_out``           out  2      550 ps    tied 0 in RTL
@@ -373,7 +374,8 @@ whole. A frame with another node id passes unchanged. For its own id the
 node sets bit 14 of the header when it takes the frame, and for a read it
 replaces the data beat with the register value (the data of a read frame as
 sent is ignored). A frame that is not taken passes unchanged with the
-acknowledge 0. The node never clears an acknowledge that is already set.
+acknowledge 0. An own frame that arrives with the acknowledge set is not
+taken and passes unchanged.
 
 The node takes a frame of its own id when the ring logic is out of reset and
 synchronized to frames, and also:
@@ -419,7 +421,8 @@ All registers are 16 bits.
    0x03   ``INJECT``         W, reads 0  \-        bit 0 arms PRQ injection in every matcher, bit 1
                                                    arms UMQ injection
    0x04   ``SNAPSHOT``       W, R        0         a write of any value asks the core for a status
-                                                   snapshot, bit 0 reads 1 while one is pending
+                                                   snapshot, bit 0 reads 1 while one is pending,
+                                                   bits 15:1 read 0
    0x05   ``REVISION``       R           0x0103    release of the function, 1.3 (release 1.3 on)
    0x08   ``STAT_OVERFLOW``  R           0         overflow completions since the core reset, 16-bit
                                                    wrapping, as of the last snapshot
@@ -544,8 +547,9 @@ a test.
                                           L. A send in between may use either. Once a send has
                                           used the new value, no later send uses the old one
    two ring writes in a row               they land in the order of their acknowledges. A second core-side
-                                          write is not taken until the first message has finished, and the
-                                          master retries it
+                                          write whose header comes less than seven ``ring_clk`` cycles after
+                                          the first one's is refused, and the master retries it. One that
+                                          comes ten or more cycles after it is taken
    completions of different matchers      any order at ``cpl_data``. Each matcher's completions are in its
                                           execution order
    sends and completions                  no order between them. Sends leave in acceptance order
@@ -600,30 +604,40 @@ first edge after the pin changes.
    =====================================  ==================================================================
    event                                  behaviour
    =====================================  ==================================================================
-   ``rst_n`` length                       at least 48 ``clk`` cycles (54.9 ns) with ``clk`` running
-   ``ring_rst_n`` length                  at least 8 ``ring_clk`` cycles with ``ring_clk`` running
+   ``rst_n`` length                       at least 48 ``clk`` cycles (54.9 ns at 875 MHz) with ``clk``
+                                          running
+   ``ring_rst_n`` length                  at least 8 ``ring_clk`` cycles with ``ring_clk`` running, and high
+                                          for at least three ``ring_clk`` cycles between two resets
+   power-up                               ``ring_clk`` runs for at least four cycles with ``ring_rst_n`` low
+                                          before ``rst_n`` is released
    ``rst_n`` falls                        a transfer at ``nh`` or ``hp`` may complete up to the third
                                           ``clk`` edge and is then discarded with everything in flight.
                                           ``nh_ready`` and ``hp_ready`` are low from the third edge.
                                           A send header or completion may still transfer at the fourth
                                           edge, and ``sh_valid`` and ``cpl_valid`` are low from then on
-   core in reset                          the ring does not acknowledge core-side writes or ``STAT_*``
-                                          reads and keeps forwarding every other frame. A ``STAT_*`` read
-                                          whose header reaches the node three or more ``ring_clk`` cycles
-                                          after ``rst_n`` falls, and before the configuration has landed
-                                          after the reset, is not acknowledged. The lists, FIFOs,
-                                          buffers, credits, counters and armed injections are cleared and
-                                          the core's threshold is 0x0000_1000
+   core in reset                          the ring does not acknowledge core-side writes or ``STAT_*`` reads
+                                          and keeps forwarding every other frame. A ``STAT_*`` read is not
+                                          acknowledged when its header reaches the node from three
+                                          ``ring_clk`` cycles after ``rst_n`` falls to less than one cycle
+                                          after it rises, and is acknowledged from five cycles after the
+                                          rise, whether or not the configuration has landed. A core-side
+                                          write that the node took before it saw the core in reset, and that
+                                          the core had not landed, is dropped with the core's state. A
+                                          threshold written that way stays in ``THRESH_LO`` and
+                                          ``THRESH_HI`` and reaches the core with the configuration. The
+                                          lists, FIFOs, buffers, credits, counters and armed injections are
+                                          cleared and the core's threshold is 0x0000_1000
    ``rst_n`` rises                        ``nh_ready`` and ``hp_ready`` stay low until the configuration
-                                          message has landed, which with the ring out of reset takes at
-                                          most 16 ``ring_clk`` cycles. The first transfer accepted is
-                                          handled as in an empty design, and the first send uses the
-                                          threshold that the ring holds
+                                          message has landed, within 16 ``ring_clk`` cycles of the later of
+                                          the ``rst_n`` and ``ring_rst_n`` rises. The first transfer
+                                          accepted is handled as in an empty design, and the first send uses
+                                          the threshold that the ring holds
    ``ring_rst_n`` falls                   from the third ``ring_clk`` edge ``ring_out_valid`` is low and
                                           every frame in flight is lost. A write whose acknowledge was
                                           already seen may be lost too, which the ring reset undoes anyway
    ring in reset                          the core keeps matching and accepting traffic with the threshold
-                                          it holds
+                                          it holds. ``ring_clk`` may stop once the reset has lasted its
+                                          minimum length
    ``ring_rst_n`` rises                   the node drops every beat until it has seen one cycle with
                                           ``ring_in_valid`` low, from the third ``ring_clk`` edge on. A
                                           frame whose header beat arrives at the fourth edge or later,
@@ -636,7 +650,8 @@ first edge after the pin changes.
                                           0x0000_1000 within 8 ``ring_clk`` cycles
    both resets together                   as a core reset, with the ring's reset values. ``nh_ready`` and
                                           ``hp_ready`` rise only after both resets have ended and the
-                                          configuration has landed
+                                          configuration has landed, within the bound given for the ``rst_n``
+                                          rise
    a cut frame                            a frame whose beats straddle a ring reset is never decoded from
                                           its middle and never acknowledged. The master's timeout resends
                                           it

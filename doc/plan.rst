@@ -431,11 +431,11 @@ because every functional flop uses synchronous reset (the ASAP7 scan flops
 have no asynchronous reset) and an unsynchronized assertion could land in
 the setup window of a reset flop. The top registers the synchronized core
 reset once more, in one copy for each top unit and one for each matcher (the
-matcher's ``rst``), so the top and all eight matchers enter and leave reset
-on the same edge. Inside the matcher ``rst`` goes to its reset flops with no
-further register, within the 562.8 ps that its input budget leaves. Clock
-gates in front of reset flops are enabled during reset. The synchronizers and
-the held data of the two ring handshakes have no reset.
+matcher's ``rst``), so the top's units and the eight ``rst`` inputs change on
+the same edge. The matcher registers ``rst`` once more at its pin, like every
+other input, so its flops enter and leave reset one edge after the top's.
+Clock gates in front of reset flops are enabled during reset. The
+synchronizers and the held data of the two ring handshakes have no reset.
 
 Minimum lengths
 ---------------
@@ -450,7 +450,8 @@ the ring) is latency and does not add to the length.
    ===========================================================================  ======
    what it must cover                                                           cycles
    ===========================================================================  ======
-   every reset flop of the core cleared, top and matchers on the same edge      1
+   every reset flop of the core cleared, the matchers' one edge after the       1
+   top's
    core-side synchronizers of the ring handshakes flushed                       2
    the core's running flag, low for the length of the reset, passed by the      45
    ring's two-flop synchronizer and then seen on two more ``ring_clk`` edges,
@@ -465,11 +466,14 @@ never see the core reset at all, and a status read during that reset would be
 acknowledged. The rule for such reads is given in the interface
 specification, section Resets.
 
-Because both ends of every credit loop are reset on the same edge, and every
-valid and credit flop on the buses is reset, nothing in flight on a bus
-survives a reset of any length. The length is set by the ring, which must
-see the core reset to stop acknowledging core-side writes and status reads
-and to drop a pending snapshot that the reset has lost.
+Every valid and credit flop on the buses is reset. A credit pulse or
+completion that a matcher registers on the first edge of ``rst`` still
+leaves the matcher, and the top drops it only while it is itself still in
+reset, so nothing in flight on a bus survives a reset of two or more
+cycles. After a one-cycle reset a stale ``hdr_credit`` would give the top a
+seventh credit for a six-entry FIFO. The length is set by the ring, which
+must see the core reset to stop acknowledging core-side writes and status
+reads and to drop a pending snapshot that the reset has lost.
 
 The resend of the configuration after a core reset does not lengthen the
 reset either. The core raises ``config_request`` when its reset ends and
@@ -997,9 +1001,9 @@ after exactly its minimum length, ``rst_n`` after 48 ``clk`` cycles and
 ``ring_rst_n`` after 8 ``ring_clk`` cycles, so the core comes out first and
 must hold ``nh_ready`` and ``hp_ready`` low until the ring is back and the
 configuration has landed. The matcher's ``rst`` is a registered copy of the
-core reset and has the same minimum of 48 cycles. Its testbench resets for
-16 cycles in most places, which is shorter than the minimum and asks more of
-the design.
+core reset, so the top holds it for at least 48 cycles, although the matcher
+needs only two (Joist-TME interfaces, Matcher ports). Its testbench resets
+for 16 cycles in most places.
 
 The RTL runs start from zeros. Sign-off's ``gatesim`` check repeats every
 run of both testbenches on the synthesized and the final netlists, from
@@ -1046,8 +1050,8 @@ core reset is ``rst_n``, the ring reset ``ring_rst_n`` and the matcher reset
                                                              or four ring cycles in, which is refused
    ring reset at minimum, alone      top ``reset_ring``,     every ring reset is 8 cycles                        yes
                                      ``ring_cut``
-   matcher reset at minimum, alone   matcher                 two resets of 48 cycles in mid-traffic              yes
-                                     ``random +seed=2``
+   matcher reset of 48 cycles,       matcher                 two resets of 48 cycles in mid-traffic              yes
+   alone                             ``random +seed=2``
    both at minimum, together         every top run,          both fall at the same instant and rise after their  yes
                                      ``reset_both``          minimums. ``reset_both`` does it once more in
                                                              mid-traffic with a first send and a frame in the
@@ -1063,26 +1067,33 @@ core reset is ``rst_n``, the ring reset ``ring_rst_n`` and the matcher reset
                                                              header of a ``THRESH_LO`` write, and the first
                                                              sends afterwards use what the ring holds, whether
                                                              the write was taken or not
-   core reset in a status transfer   top ``reset_core``      the reset falls 0 to 7 ring cycles after the        yes
-                                                             header of a ``SNAPSHOT`` write. ``SNAPSHOT`` reads
-                                                             0 afterwards and ``STAT_*`` hold one whole
-                                                             snapshot, the last one, the one asked for or the
-                                                             emptied core's
+   core reset in an ``INJECT``       top ``reset_inject``    the reset falls from 3.5 ring cycles before to 3.5  yes
+   write                                                     after the header of an ``INJECT`` of each list and
+                                                             both, in half cycles, and in 18 ``clk`` steps
+                                                             across the landing, where five steps clear the
+                                                             core's acknowledge before a ring edge samples it.
+                                                             After the readies rise a header and a receive in
+                                                             every matcher are stored with good parity
+   core reset in a status transfer   top ``reset_core``      the reset falls from 3 ring cycles before to 7      yes
+                                                             after the header of a ``SNAPSHOT`` write.
+                                                             ``SNAPSHOT`` reads 0 afterwards and ``STAT_*``
+                                                             hold one whole snapshot, the last one that landed
+                                                             or the one asked for, never the emptied core's
    ring reset around a frame         top ``ring_cut``        from five ring cycles before a frame's header to    yes
                                                              two after it, and released while a frame arrives
    ================================  ======================  ==================================================  ========
 
-The third outcome of a cut snapshot is easy to miss. A ``SNAPSHOT``
-write that the node takes just before it sees the core in reset stays on
-the core-bound channel, lands when the core leaves reset, and reports the
-emptied core.
+A ``SNAPSHOT`` write that the node takes just before it sees the core in
+reset, and that the core has not landed, is dropped with the core's state
+(Joist-TME interfaces, section Resets). No snapshot of the emptied core can
+reach the ``STAT_*`` registers.
 
-Two cases are not covered. No run applies a ring reset in each cycle of
+Some cases are not covered. No run applies a ring reset in each cycle of
 the configuration message that follows a core reset, although
-``reset_both`` overlaps the two resets by two and three ring cycles. And no
-matcher run sends a request in the cycle in which ``rst`` falls, which the
-specification leaves open, since the top sends nothing until the
-configuration has landed.
+``reset_both`` overlaps the two resets by two and three ring cycles. No
+matcher run holds ``rst`` for fewer than 16 cycles. And no matcher run sends a request in the cycle
+in which ``rst`` falls, which the specification leaves open, since the top
+sends nothing until the configuration has landed.
 
 
 Release 1.1
