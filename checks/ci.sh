@@ -98,15 +98,14 @@ layout_lane() {
   fi
 }
 
-# The released function: release 1.3's patched copy of the RTL, model and
-# bench, with its new bench tests seen to fail on release 1.2's RTL and on
-# planted faults. Release 1.2's function, which is 1.1's, stands signed off
-# at its own commit.
+# The released function: release 1.3.1's patched copy of the RTL, model
+# and bench, with its core-reset tests seen to fail on release 1.3's RTL.
+# Releases 1.3 and earlier stand signed off at their own commits.
 eco_lane() {
-  step eco-1-3-sources make eco-1-3-sources
-  step eco13-bench make check-eco13-bench
-  step eco13-bench-selftest make check-eco13-bench-selftest
-  step top-function signoff_only signoff/tme_top_1_3.toml lock,design,bench,mutants,coverage build/ci/top_function "$top_threads"
+  step eco-1-3-1-sources make eco-1-3-1-sources
+  step eco131-bench make check-eco131-bench
+  step eco131-bench-selftest make check-eco131-bench-selftest
+  step top-function signoff_only signoff/tme_top_1_3_1.toml lock,design,bench,mutants,coverage build/ci/top_function "$top_threads"
 }
 
 # Function checks on the RTL
@@ -116,7 +115,7 @@ layout_lane
 step matcher-function signoff_only signoff/tme_matcher_1_2.toml lock,design,bench,mutants,coverage build/ci/matcher_function
 wait "$eco"
 
-names=(matcher-function eco-1-3-sources eco13-bench eco13-bench-selftest top-function library audit-selftest matcher-place matcher-equivalence
+names=(matcher-function eco-1-3-1-sources eco131-bench eco131-bench-selftest top-function library audit-selftest matcher-place matcher-equivalence
   floorplan-targets floorplan-selftest matcher-early matcher-views matcher-gds matcher-audit top-early
   checkers checkers-selftest)
 passed=0
