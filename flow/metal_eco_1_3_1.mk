@@ -23,4 +23,24 @@ $(ECO131_SRC)/applied.txt: $(BUILD)/hash/eco131_sources.sha $(ECO13_SRC)/applied
 
 eco-1-3-1-sources: $(ECO131_SRC)/applied.txt
 
+# The patch's routed nets spliced into the patched DEF, every other line
+# held to the 1.3 top's
+$(eval $(call hash,eco131_splice,$(ECO13_SPLICE) $(ECO131_DIR)/6_1_patched.def $(ECO131_DIR)/6_2_patch_routed.def \
+	$(ECO131_DIR)/reports/patch_nets.txt $(ECO13_DIR)/6_final.def))
+$(ECO131_DIR)/6_final.def: $(BUILD)/hash/eco131_splice.sha
+	python3 $(ECO13_SPLICE) --start $(ECO13_DIR)/6_final.def --patched $(ECO131_DIR)/6_1_patched.def \
+	  --routed $(ECO131_DIR)/6_2_patch_routed.def --nets $(ECO131_DIR)/reports/patch_nets.txt --out $@.new \
+	  | tee $(ECO131_DIR)/reports/splice.txt
+	mv $@.new $@
+
+# GDS of the 1.3.1 top, with the 1.2 matcher's
+.PHONY: gds-eco-1-3-1
+$(eval $(call hash,eco131_gds,flow/common/stream.py $(ECO131_DIR)/6_final.def $(GDS_CELL_GDS) \
+	$(BUILD)/tme_matcher_1_2/6_final.gds $(BUILD)/tme_matcher_1_2/views/tme_matcher.lef))
+$(ECO131_DIR)/6_final.gds: $(BUILD)/hash/eco131_gds.sha
+	$(call stream_gds,$(ECO131_DIR)/6_final.def,$(GDS_CELL_LEFS) $(BUILD)/tme_matcher_1_2/views/tme_matcher.lef,\
+	  $(GDS_CELL_GDS) $(BUILD)/tme_matcher_1_2/6_final.gds)
+
+gds-eco-1-3-1: $(ECO131_DIR)/6_final.gds
+
 endif

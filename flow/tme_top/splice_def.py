@@ -41,6 +41,32 @@ def net_entries(lines, path):
     return entries
 
 
+def normalized_groups(lines):
+    """The lines with each entry of the GROUPS section as its sorted members."""
+    try:
+        start = next(i for i, line in enumerate(lines) if re.match(r"GROUPS \d+ ;", line))
+        end = next(i for i in range(start, len(lines)) if lines[i].startswith("END GROUPS"))
+    except StopIteration:
+        return lines
+    groups = []
+    text = "".join(lines[start + 1:end])
+    for entry in text.split(";"):
+        words = entry.split()
+        if not words:
+            continue
+        if words[0] != "-" or len(words) < 2:
+            fail(f"cannot read the group entry {entry.strip()[:60]}")
+        members = []
+        properties = []
+        for index, word in enumerate(words[2:]):
+            if word == "+":
+                properties = words[2 + index:]
+                break
+            members.append(word)
+        groups.append((words[1], tuple(sorted(members)), tuple(properties)))
+    return lines[:start + 1] + [groups] + lines[end:]
+
+
 def connections(text):
     """The connection part of an entry, before its first property."""
     head = text.split("+", 1)[0]
@@ -100,16 +126,30 @@ def main():
         else:
             out.append(patched[index])
             index += 1
-    # Outside the nets the patched DEF must equal the start, line for line
+    # Outside the nets the patched DEF must equal the start. A DEF written
+    # from a database that was read from a DEF lists each group's members
+    # in another order, so groups are compared as sets, and the output keeps
+    # the start's own lines there.
     with open(args.start) as handle:
         start = handle.readlines()
     start_nets = net_entries(start, args.start)
+    def bounds(entries):
+        return (min(first for first, _ in entries.values()) - 1,
+                max(after for _, after in entries.values()))
     def outside(lines, entries):
-        first = min(first for first, _ in entries.values()) - 1
-        last = max(after for _, after in entries.values())
+        first, last = bounds(entries)
         return lines[:first] + lines[last:]
-    if outside(start, start_nets) != outside(out, net_entries(out, args.out)):
-        fail(f"{args.patched} differs from {args.start} outside the NETS section")
+    start_outside = outside(start, start_nets)
+    out_outside = outside(out, net_entries(out, args.out))
+    if start_outside != out_outside:
+        if normalized_groups(start_outside) != normalized_groups(out_outside):
+            fail(f"{args.patched} differs from {args.start} outside the NETS section")
+        reordered = sum(1 for a, b in zip(start_outside, out_outside) if a != b)
+        print(f"splice: {reordered} lines of GROUPS list the same members in another order; "
+              f"the start's lines are kept")
+        first, last = bounds(net_entries(out, args.out))
+        start_first, start_last = bounds(start_nets)
+        out = start[:start_first] + out[first:last] + start[start_last:]
     kept = [name for name in start_nets if name not in {n.replace("[", "\\[").replace("]", "\\]") for n in names}]
     out_nets = net_entries(out, args.out)
     for name in kept:
