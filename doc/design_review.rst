@@ -387,3 +387,68 @@ Findings 22 to 27 come from that review.
        which compares M1 by merged geometry, stands in for it. The patch
        was not changed for it.
      - ``make check-mask-list`` and its self-test (r20)
+
+Release 1.3.1
+=============
+
+Release 1.3.1 answers a defect found in release 1.3 after its layout and
+two findings on the testbench and the documents. Findings 28 to 31 come
+from working reset cases through the 1.3 RTL at its ports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 30 20
+
+   * - #
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - 28
+     - A core reset clears the core's acknowledge but not the ring node's
+       core-bound request. An ``INJECT`` whose header the node takes up to
+       about three ring cycles before it sees the reset lands after the
+       reset and arms an injection, so the first header stored in each
+       matcher comes back as a parity error. A ``SNAPSHOT`` taken so lands
+       the emptied core's counts, and a reset that clears the acknowledge
+       before a ring edge samples it lands the message twice.
+     - high
+     - The node clears ``command_request_q`` while its synchronized
+       ``core_running`` is low, ahead of a new load (release 1.3.1). The
+       layout takes it as a metal-only patch of two spares in ``c47``.
+     - ``reset_inject`` and ``reset_core`` on the 1.3.1 RTL, which fail on
+       1.3's in ``make check-eco131-bench-selftest``, and sign-off's
+       equiv and rtl of tme_top-1_3_1 (p131)
+   * - 29
+     - The testbench's snapshot check accepted the emptied core's
+       snapshot, which the interface specification forbids, so it passed
+       on the defect of finding 28.
+     - high
+     - ``core_reset_in_snapshot`` fails on the emptied core's snapshot
+       again and sweeps from three ring cycles before the header. The
+       plan's reset table states the outcome that holds.
+     - ``reset_core`` (7 errors on 1.3's RTL, none on 1.3.1's)
+   * - 30
+     - The interface specification stated rules that the design does not
+       keep (``STAT_*`` refused until the configuration lands, the readies
+       rising after both resets at power-up, the matcher's ``rst`` of any
+       length, the scan ports' place) and left others to be guessed.
+     - medium
+     - The documents give the design's rules: the read window in ring
+       cycles of both ``rst_n`` edges, the power-up order, a matcher
+       ``rst`` of two or more cycles, the pin order by reference to the
+       integration notes, and the eight gaps (second write, ``SNAPSHOT``
+       bits, readies' bound, acknowledged own frame, ``ring_rst_n`` high
+       time, stopped ``ring_clk``, valid held, ``clk`` range).
+     - no test changes; items on the read window, the second write and
+       the readies were checked in throw-away simulations of the ring
+       node and status block, and the matcher's ``rst`` by reading its
+       RTL
+   * - 31
+     - ``REVISION`` reads 0x0103 in release 1.3.1 as in 1.3, so software
+       cannot tell the repaired engine from the defective one.
+     - low
+     - None. The register gives the release's major and minor number, and
+       the fix adds no function. A new value would need another change of
+       the ring's read decode.
+     - listed under the README's known limits
