@@ -44,8 +44,8 @@ early-top: $(BUILD)/tme_top/1_synth.v
 # database, the audit and the scan chains
 include flow/handoff.mk
 
-# Whole sign-off of the 1.2 matcher and the 1.3 top and the project's own
-# checks of every release, outside CI
+# Whole sign-off of the 1.2 matcher and the 1.3.1 top and the project's own
+# checks of every release but 1.3, outside CI
 signoff:
 	THREADS=$(THREADS) RECORD=$(RECORD) bash checks/signoff.sh
 

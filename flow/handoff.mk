@@ -8,6 +8,7 @@ include flow/lib.mk
 include flow/eco.mk
 include flow/spares.mk
 include flow/metal_eco.mk
+include flow/metal_eco_1_3_1.mk
 
 .PHONY: views check-handoff-eco-selftest
 
@@ -16,15 +17,16 @@ HANDOFF_SDC_DIR := $(BUILD)/handoff_sdc
 HANDOFF_MODES   := func shift
 HANDOFF_CORNERS := SS TT FF
 
-# Files of a level's folder, manifest aside; a release 1.2 or 1.3 folder adds
-# its spare map, and 1.3's its mask list against 1.2
+# Files of a level's folder, manifest aside; a folder of release 1.2 or later
+# adds its spare map, and those of 1.3 and 1.3.1 their mask lists against the
+# releases they start from
 handoff_files = $(1).gds $(1).lef $(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).lib) $(1).v $(1).spef \
 	$(foreach mode,$(HANDOFF_MODES),$(1).$(mode).sdc) $(1).audit.txt $(1).scan_chains.txt $(1).scan_chains.plusargs \
 	$(if $(HANDOFF_SPARE_MAP_$(2)),$(1).spare_map.csv) $(if $(HANDOFF_MASK_LIST_$(2)),$(1).mask_list.txt)
 
 # Each folder holds one design, taken from one build folder. Releases 1.1
-# to 1.3 keep the design's names tme_matcher and tme_top.
-HANDOFF_FOLDERS := $(LEVELS) $(ECO_LEVEL) tme_matcher_1_2 tme_top_1_2 $(ECO13_LEVEL)
+# to 1.3.1 keep the design's names tme_matcher and tme_top.
+HANDOFF_FOLDERS := $(LEVELS) $(ECO_LEVEL) tme_matcher_1_2 tme_top_1_2 $(ECO13_LEVEL) $(ECO131_LEVEL)
 
 HANDOFF_DESIGN_tme_matcher    := tme_matcher
 HANDOFF_DESIGN_tme_top        := tme_top
@@ -48,6 +50,11 @@ HANDOFF_SOURCE_$(ECO13_LEVEL)     := $(ECO13_DIR)
 HANDOFF_SDC_OUT_$(ECO13_LEVEL)    := $(HANDOFF_SDC_DIR)/$(ECO13_LEVEL)
 HANDOFF_SPARE_MAP_$(ECO13_LEVEL)  := $(ECO13_DIR)/reports/spare_map_1_3.csv
 HANDOFF_MASK_LIST_$(ECO13_LEVEL)  := $(BUILD)/mask_list/mask_list.txt
+HANDOFF_DESIGN_$(ECO131_LEVEL)    := tme_top
+HANDOFF_SOURCE_$(ECO131_LEVEL)    := $(ECO131_DIR)
+HANDOFF_SDC_OUT_$(ECO131_LEVEL)   := $(HANDOFF_SDC_DIR)/$(ECO131_LEVEL)
+HANDOFF_SPARE_MAP_$(ECO131_LEVEL) := $(ECO131_DIR)/reports/spare_map_1_3_1.csv
+HANDOFF_MASK_LIST_$(ECO131_LEVEL) := $(BUILD)/mask_list_1_3_1/mask_list.txt
 
 # The top's audit leaves the matchers to their own, and its chain trace takes
 # the matcher's chains from the matcher's folder
@@ -87,6 +94,12 @@ HANDOFF_BLOCK_$(ECO13_LEVEL)        := $(HANDOFF_BLOCK_tme_top_1_2)
 HANDOFF_VIEWS_$(ECO13_LEVEL)        := $(HANDOFF_VIEWS_tme_top_1_2)
 HANDOFF_BLOCK_FOLDER_$(ECO13_LEVEL) := tme_matcher_1_2
 HANDOFF_BLOCK_DIR_$(ECO13_LEVEL)    := $(SPARES_MATCHER_DIR)
+HANDOFF_AUDIT_$(ECO131_LEVEL)        := $(HANDOFF_AUDIT_tme_top)
+HANDOFF_CHAINS_$(ECO131_LEVEL)       := $(HANDOFF_CHAINS_tme_top)
+HANDOFF_BLOCK_$(ECO131_LEVEL)        := $(HANDOFF_BLOCK_tme_top_1_2)
+HANDOFF_VIEWS_$(ECO131_LEVEL)        := $(HANDOFF_VIEWS_tme_top_1_2)
+HANDOFF_BLOCK_FOLDER_$(ECO131_LEVEL) := tme_matcher_1_2
+HANDOFF_BLOCK_DIR_$(ECO131_LEVEL)    := $(SPARES_MATCHER_DIR)
 
 # The matcher files that a top release builds on, each as its name in the
 # matcher's folder and the file that the top's build read. Each must still
@@ -101,6 +114,7 @@ handoff_matcher_basis = tme_matcher.gds:$(1)/6_final.gds \
 HANDOFF_BASIS_$(ECO_LEVEL) := $(call handoff_matcher_basis,$(BUILD)/tme_matcher,tme_matcher)
 HANDOFF_BASIS_tme_top_1_2  := $(call handoff_matcher_basis,$(SPARES_MATCHER_DIR),tme_matcher_1_2)
 HANDOFF_BASIS_$(ECO13_LEVEL) := $(HANDOFF_BASIS_tme_top_1_2)
+HANDOFF_BASIS_$(ECO131_LEVEL) := $(HANDOFF_BASIS_tme_top_1_2)
 
 # $(call handoff_basis,NAME:FILE ...,MATCHER_MANIFEST,MANIFEST,MATCHER_FOLDER)
 # appends each matcher file to MANIFEST after comparing it with the

@@ -1,4 +1,5 @@
-# Release 1.3: mask list of the metal-only ECO against the routed 1.2 top
+# Mask lists of the metal-only ECOs: release 1.3 against the routed 1.2 top,
+# and release 1.3.1 against the routed 1.3 top
 ifndef MASK_LIST_MK
 MASK_LIST_MK := 1
 
@@ -174,5 +175,26 @@ check-mask-list-selftest: $(MASK_LIST_BASE) $(MASK_LIST_MATCHER)
 	rm -f $(MASK_LIST_SELFTEST)/cut.gds; \
 	if [ -n "$$failed" ]; then echo "mask list self-test failed:$$failed"; exit 1; fi; \
 	echo "mask list self-test: every planted fault failed the check for its own reason, and the M3 box and the via on a pin passed"
+
+# Release 1.3.1: the 1.3.1 top against the routed 1.3 top, with the same
+# allowed layers and the matcher still the 1.2 matcher's GDS. The check and
+# its options are those of 1.3, whose self-test covers them.
+.PHONY: check-mask-list-1-3-1
+
+MASK_LIST_1_3_1_BASE       ?= $(BUILD)/tme_top_1_3/6_final.gds
+MASK_LIST_1_3_1_ECO        ?= $(BUILD)/tme_top_1_3_1/6_final.gds
+MASK_LIST_1_3_1_STREAM_LOG ?= $(dir $(MASK_LIST_1_3_1_ECO))logs/6_final.gds.log
+MASK_LIST_1_3_1_DIR        ?= $(BUILD)/mask_list_1_3_1
+
+# A file of the 1.3.1 hand-off, kept only when it passes
+$(eval $(call hash,mask_list_1_3_1,checks/mask_list.py $(MASK_LIST_1_3_1_BASE) $(MASK_LIST_1_3_1_ECO) $(MASK_LIST_MATCHER)))
+$(MASK_LIST_1_3_1_DIR)/mask_list.txt: $(BUILD)/hash/mask_list_1_3_1.sha
+	@mkdir -p $(MASK_LIST_1_3_1_DIR)
+	rm -f $@
+	$(call mask_list,$(MASK_LIST_1_3_1_BASE),$(MASK_LIST_1_3_1_ECO),$(MASK_LIST_1_3_1_STREAM_LOG),$@.new) | tee $(MASK_LIST_1_3_1_DIR)/mask_list.log
+	mv $@.new $@
+
+check-mask-list-1-3-1: $(MASK_LIST_1_3_1_DIR)/mask_list.txt
+	@grep '^mask list: ' $(MASK_LIST_1_3_1_DIR)/mask_list.log
 
 endif

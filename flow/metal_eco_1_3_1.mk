@@ -43,4 +43,28 @@ $(ECO131_DIR)/6_final.gds: $(BUILD)/hash/eco131_gds.sha
 
 gds-eco-1-3-1: $(ECO131_DIR)/6_final.gds
 
+# Audit of the 1.3.1 netlist, SLVT share included, and the floorplan targets
+# on its final DEF
+.PHONY: check-audit-1-3-1 check-floorplan-1-3-1
+AUDIT_1_3_1_DIR     := $(BUILD)/audit_1_3_1
+FLOORPLAN_1_3_1_DIR := $(BUILD)/floorplan_1_3_1
+
+check-audit-1-3-1: $(LIB_ALLOWED) $(ECO131_DIR)/6_final.v
+	@mkdir -p $(AUDIT_1_3_1_DIR)
+	tclsh checks/cell_audit.tcl -top tme_top -block tme_matcher $(ECO131_DIR)/6_final.v $(LIB_ALLOWED) | tee $(AUDIT_1_3_1_DIR)/tme_top.txt
+
+check-floorplan-1-3-1: $(ECO131_DIR)/6_final.def $(BUILD)/tme_matcher_1_2/views/tme_matcher.lef
+	@mkdir -p $(FLOORPLAN_1_3_1_DIR)
+	CHECK_LEVEL=tme_top CHECK_DEF=$(ECO131_DIR)/6_final.def CHECK_BLOCKS=$(BUILD)/tme_matcher_1_2/views/tme_matcher.lef \
+	  openroad -no_init -no_splash -exit checks/floorplan_targets.tcl | tee $(FLOORPLAN_1_3_1_DIR)/tme_top.log
+
+# DRC windows of the 1.3.1 top's sign-off run that hold its patch's wiring;
+# the whole run must have ended first
+.PHONY: patch-windows-1-3-1
+PATCH_WINDOWS_1_3_1_DRC := $(BUILD)/signoff/tme_top-1_3_1/drc
+patch-windows-1-3-1: $(ECO131_DIR)/6_final.def $(ECO131_DIR)/reports/patch_nets.txt
+	$(PYTHON_EXE) checks/patch_drc_windows.py --def $(ECO131_DIR)/6_final.def --nets $(ECO131_DIR)/reports/patch_nets.txt \
+	  --drc $(PATCH_WINDOWS_1_3_1_DRC) --out $(ECO131_DIR)/reports/patch_drc_windows.txt
+	grep -c ',no$$' $(ECO131_DIR)/reports/patch_drc_windows.txt || true
+
 endif

@@ -1,4 +1,5 @@
-# Pictures that mark cells: the 1.1 ECO's added cells and the 1.2 spare cells
+# Pictures that mark cells: the 1.1 ECO's added cells, the 1.2 spare cells
+# and the spares that the metal-only patches use
 ifndef PICTURES_MK
 PICTURES_MK := 1
 
@@ -21,7 +22,7 @@ marked_picture = $(call marked_run,$(1),$(2),$(3),$(4),$(5),$(MARKED_DIR)/$(notd
 	grep '^picture: ' $(MARKED_DIR)/logs/$(notdir $(basename $@)).log && \
 	magick $(MARKED_DIR)/$(notdir $@) -resize $(PICTURE_SIZE)x -colors 64 -define png:exclude-chunks=date,time $@
 
-.PHONY: pictures-marked pictures-spares pictures-eco-1-3 check-pictures-selftest
+.PHONY: pictures-marked pictures-spares pictures-eco-1-3 pictures-eco-1-3-1 check-pictures-selftest
 
 # Release 1.1: the ECO's added cells on the top, with cells and M1 only. The
 # removed cells are gone from the database, so only the added ones are marked.
@@ -109,15 +110,17 @@ MARKED_ECO13_RING_MARGIN := 30
 MARKED_ECO13_SEND   := c06 c13 c17 c18
 MARKED_ECO13_RING   := c47
 
-# $(call eco13_used,CLUSTERS,LIST) writes the used spares of CLUSTERS as
-# 'added MASTER NAME' lines
-eco13_used = mkdir -p $(dir $(2)) && \
-	awk '$$1 == "patch_connect" && $$2 ~ /^spare_($(subst $(space),|,$(strip $(1))))_/ { print $$2 }' $(MARKED_ECO13_PATCH) | sort -u | \
+# $(call patch_used,PATCH,DEF,CLUSTERS,LIST) writes the spares of CLUSTERS
+# that PATCH uses as 'added MASTER NAME' lines, each master from DEF
+patch_used = mkdir -p $(dir $(4)) && \
+	awk '$$1 == "patch_connect" && $$2 ~ /^spare_($(subst $(space),|,$(strip $(3))))_/ { print $$2 }' $(1) | sort -u | \
 	while read -r name; do \
-	  master=$$(awk -v name="$$name" '$$1 == "-" && $$2 == name { print $$3; exit }' $(MARKED_ECO13_DEF)); \
-	  [ -n "$$master" ] || { echo "pictures: $$name is not in $(MARKED_ECO13_DEF)" >&2; exit 1; }; \
+	  master=$$(awk -v name="$$name" '$$1 == "-" && $$2 == name { print $$3; exit }' $(2)); \
+	  [ -n "$$master" ] || { echo "pictures: $$name is not in $(2)" >&2; exit 1; }; \
 	  echo "added $$master $$name"; \
-	done > $(2)
+	done > $(4)
+# $(call eco13_used,CLUSTERS,LIST) does so for the 1.3 patch
+eco13_used = $(call patch_used,$(MARKED_ECO13_PATCH),$(MARKED_ECO13_DEF),$(1),$(2))
 space := $(subst ,, )
 
 runs/tme_top_1_3_send.png: $(MARKED_ECO13_DEF) $(MARKED_ECO13_NETS) $(MARKED_ECO13_PATCH) $(MARKED_TOP_BLOCKS) $(MARKED_SCRIPT)
@@ -131,5 +134,20 @@ runs/tme_top_1_3_ring.png: $(MARKED_ECO13_DEF) $(MARKED_ECO13_NETS) $(MARKED_ECO
 	  PICTURE_MARK_LIST=$(MARKED_DIR)/eco13_ring.txt PICTURE_NETS=$(MARKED_ECO13_NETS) PICTURE_MARGIN=$(MARKED_ECO13_RING_MARGIN))
 
 pictures-eco-1-3: runs/tme_top_1_3_send.png runs/tme_top_1_3_ring.png
+
+# Release 1.3.1: a close-up of the ring node's region, with the spares of
+# c47 that the 1.3.1 patch uses marked and its nets highlighted. The margin
+# is 1.3's, which takes in the flops and buffer that the new wires reach.
+MARKED_ECO131_DEF    ?= $(BUILD)/tme_top_1_3_1/6_final.def
+MARKED_ECO131_NETS   ?= $(BUILD)/tme_top_1_3_1/reports/patch_nets.txt
+MARKED_ECO131_PATCH  := flow/tme_top/patch_1_3_1.tcl
+MARKED_ECO131_RING   := c47
+
+runs/tme_top_1_3_1_ring.png: $(MARKED_ECO131_DEF) $(MARKED_ECO131_NETS) $(MARKED_ECO131_PATCH) $(MARKED_TOP_BLOCKS) $(MARKED_SCRIPT)
+	$(call patch_used,$(MARKED_ECO131_PATCH),$(MARKED_ECO131_DEF),$(MARKED_ECO131_RING),$(MARKED_DIR)/eco131_ring.txt)
+	$(call marked_picture,$(MARKED_ECO131_DEF),$(MARKED_TOP_BLOCKS),2400,$(MARKED_LAYERS),\
+	  PICTURE_MARK_LIST=$(MARKED_DIR)/eco131_ring.txt PICTURE_NETS=$(MARKED_ECO131_NETS) PICTURE_MARGIN=$(MARKED_ECO13_RING_MARGIN))
+
+pictures-eco-1-3-1: runs/tme_top_1_3_1_ring.png
 
 endif

@@ -238,4 +238,88 @@ $(SPARES_1_3_MAP): $(BUILD)/hash/spare_map_1_3.sha
 	  { grep -v STA-1212 $(@D)/spare_map_1_3.log | tail -n 5; exit 1; }
 	@grep '^spare map:' $(@D)/spare_map_1_3.log
 
+# Release 1.3.1: the top after its second patch, checked as one patch on the
+# 1.2 top, the 1.3 patch followed by 1.3.1's. Both name their new nets
+# eco_1_3_*, and each source pin of the 1.3.1 patch is on the same net in
+# the 1.2 top as in the 1.3 top, so its sources resolve on the 1.2 top too.
+.PHONY: check-spares-1-3-1 check-spares-1-3-1-selftest spare-map-1-3-1
+
+SPARES_1_3_1_DEF     ?= $(BUILD)/tme_top_1_3_1/6_final.def
+SPARES_1_3_1_PATCH   ?= flow/tme_top/patch_1_3_1.tcl
+SPARES_1_3_1_PATCHES := $(BUILD)/tme_top_1_3_1/reports/patches_1_3_and_1_3_1.tcl
+SPARES_1_3_1_MAP     := $(BUILD)/tme_top_1_3_1/reports/spare_map_1_3_1.csv
+
+# $(call spare_patches,PATCH,COPY) writes the 1.3 patch and then PATCH to COPY
+spare_patches = cat $(SPARES_1_3_PATCH) $(1) > $(2)
+
+$(eval $(call hash,spare_patches_1_3_1,$(SPARES_1_3_PATCH) $(SPARES_1_3_1_PATCH)))
+$(SPARES_1_3_1_PATCHES): $(BUILD)/hash/spare_patches_1_3_1.sha
+	@mkdir -p $(@D)
+	$(call spare_patches,$(SPARES_1_3_1_PATCH),$@)
+
+# $(call spare_map_1_3_1,DEF,MAP) writes the map of the 1.3.1 top
+spare_map_1_3_1 = MAP_DEF=$(1) MAP_PATCH=$(SPARES_1_3_1_PATCHES) MAP_BLOCK_LEF=$(SPARES_BLOCK_LEF) MAP_LIBERTY=$(SPARES_LIBERTY) \
+	MAP_OUT=$(2) MAP_RELEASE=1.3.1 $(OPENROAD) -no_init -no_splash -exit flow/spares/patched_map.tcl
+
+check-spares-1-3-1: $(SPARES_1_3_1_DEF) $(SPARES_1_3_1_PATCHES) $(SPARES_1_3_START) $(SPARES_BLOCK_LEF) $(SPARES_MIX) $(LIB_ALLOWED)
+	@mkdir -p $(SPARES_DIR)
+	$(call spares_check_1_3,$(SPARES_1_3_1_DEF),$(SPARES_1_3_1_PATCHES),$(SPARES_1_3_START)) | tee $(SPARES_DIR)/tme_top_1_3_1.log
+
+# $(call plant_1_3_1,KIND,COPY) writes COPY, a 1.3.1 DEF or a 1.3.1 patch
+# with one fault. The DEF faults are aimed at the spares of the 1.3.1 patch.
+plant_1_3_1 = FAULT_KIND=$(1) FAULT_DEF=$(SPARES_1_3_1_DEF) FAULT_BLOCK_LEF=$(SPARES_BLOCK_LEF) FAULT_PATCH=$(SPARES_1_3_1_PATCH) \
+	FAULT_USED_BY=$(SPARES_1_3_1_PATCH) FAULT_OUT=$(2) \
+	$(if $(filter $(1),$(SPARES_1_3_1_PATCH_FAULTS)),tclsh,$(OPENROAD) -no_init -no_splash -exit) \
+	tests/cases/spare_patch_fault.tcl > $(2).fault 2>&1 && test -s $(2) && grep '^spare fault:' $(2).fault
+
+# The faults of the 1.3 self-test, planted in the 1.3.1 DEF or patch, each
+# caught at a spare of the 1.3.1 patch. The untied case and its map case are
+# left out, since both spares of the 1.3.1 patch use every input.
+SPARES_1_3_1_SELFTEST     := $(SPARES_DIR)/selftest_1_3_1
+SPARES_1_3_1_DEF_FAULTS   := moved cut wired joined
+SPARES_1_3_1_PATCH_FAULTS := dropped-spare dropped-line bad-source no-pin
+SPARES_1_3_1_USED := spare_c47_nand2xp5_(r|sl)0
+SPARES_1_3_1_REASON_moved         := ^spares: MISS patch: input [A-Z0-9]+ of $(SPARES_1_3_1_USED) is on net [^ ]+, not the patch.s
+SPARES_1_3_1_REASON_cut           := ^spares: MISS patch: output [A-Z0-9]+ of $(SPARES_1_3_1_USED) is open, not on the patch.s eco_1_3_1_
+SPARES_1_3_1_REASON_wired         := ^spares: MISS unlisted: spare_c47_[a-z0-9_]+ is wired outside the patch: [A-Z0-9]+=planted_spare_output
+SPARES_1_3_1_REASON_joined        := ^spares: MISS patch: net eco_1_3_1_[a-z0-9_]+ holds [^ ]+, which the patch does not connect to it
+SPARES_1_3_1_REASON_far           := $(SPARES_1_3_REASON_far)
+SPARES_1_3_1_REASON_dropped-spare := ^spares: MISS unlisted: $(SPARES_1_3_1_USED) is wired into the patch.s nets \(
+SPARES_1_3_1_REASON_dropped-line  := ^spares: MISS patch: input [A-Z0-9]+ of $(SPARES_1_3_1_USED) is on net [^ ]+, which is no tie of c47, and the patch names no net for it
+SPARES_1_3_1_REASON_bad-source    := ^spares: FAIL patch: $(SPARES_1_3_1_USED)/[A-Z0-9]+ has a source that is neither
+SPARES_1_3_1_REASON_no-pin        := ^spares: FAIL patch: $(SPARES_1_3_1_USED)/Z9 is no pin of the start DEF
+SPARES_1_3_1_MAP_FAULTS      := cut wired
+SPARES_1_3_1_MAP_REASON_cut   := ^spare map: FAIL $(SPARES_1_3_1_USED) is in the patch, but its output is open
+SPARES_1_3_1_MAP_REASON_wired := ^spare map: FAIL spare_c47_[a-z0-9_]+ is not in the patch, but is wired
+
+check-spares-1-3-1-selftest: $(SPARES_1_3_1_DEF) $(SPARES_1_3_1_PATCHES) $(SPARES_1_3_START) $(SPARES_BLOCK_LEF) $(SPARES_MIX) $(LIB_ALLOWED)
+	@rm -rf $(SPARES_1_3_1_SELFTEST)
+	@mkdir -p $(SPARES_1_3_1_SELFTEST)
+	@$(call spares_check_1_3,$(SPARES_1_3_1_DEF),$(SPARES_1_3_1_PATCHES),$(SPARES_1_3_START)) > $(SPARES_1_3_1_SELFTEST)/own.log 2>&1 || \
+	  { grep '^spares:' $(SPARES_1_3_1_SELFTEST)/own.log; echo "spares 1.3.1 self-test: the unplanted DEF fails"; exit 1; }
+	@grep '^spares: patch uses' $(SPARES_1_3_1_SELFTEST)/own.log
+	@failed=""; \
+	$(foreach kind,$(SPARES_1_3_1_DEF_FAULTS),$(call planted_case,$(kind),$(SPARES_1_3_1_SELFTEST)/$(kind).def,$(call plant_1_3_1,$(kind),$(SPARES_1_3_1_SELFTEST)/$(kind).def),$(SPARES_1_3_1_SELFTEST)/$(kind).log,$(SPARES_1_3_1_REASON_$(kind)),$(call spares_check_1_3,$(SPARES_1_3_1_SELFTEST)/$(kind).def,$(SPARES_1_3_1_PATCHES),$(SPARES_1_3_START))); ) \
+	$(call planted_case,far,$(SPARES_1_3_1_SELFTEST)/far.def,FAULT_BLOCK_LEF=$(SPARES_BLOCK_LEF) $(call plant_def,far,$(SPARES_1_3_1_DEF),$(SPARES_1_3_1_SELFTEST)/far.def),$(SPARES_1_3_1_SELFTEST)/far.log,$(SPARES_1_3_1_REASON_far),$(call spares_check_1_3,$(SPARES_1_3_1_SELFTEST)/far.def,$(SPARES_1_3_1_PATCHES),$(SPARES_1_3_START))); \
+	$(foreach kind,$(SPARES_1_3_1_PATCH_FAULTS),$(call planted_case,$(kind),$(SPARES_1_3_1_SELFTEST)/$(kind)_1_3_1.tcl,$(call plant_1_3_1,$(kind),$(SPARES_1_3_1_SELFTEST)/$(kind)_1_3_1.tcl) && $(call spare_patches,$(SPARES_1_3_1_SELFTEST)/$(kind)_1_3_1.tcl,$(SPARES_1_3_1_SELFTEST)/$(kind).tcl),$(SPARES_1_3_1_SELFTEST)/$(kind).log,$(SPARES_1_3_1_REASON_$(kind)),$(call spares_check_1_3,$(SPARES_1_3_1_DEF),$(SPARES_1_3_1_SELFTEST)/$(kind).tcl,$(SPARES_1_3_START))); ) \
+	$(foreach kind,$(SPARES_1_3_1_MAP_FAULTS),if [ -s $(SPARES_1_3_1_SELFTEST)/$(kind).def ]; then \
+	  $(call expect_failure,map-$(kind),$(SPARES_1_3_1_SELFTEST)/map-$(kind).log,$(SPARES_1_3_1_MAP_REASON_$(kind)),$(call spare_map_1_3_1,$(SPARES_1_3_1_SELFTEST)/$(kind).def,$(SPARES_1_3_1_SELFTEST)/map-$(kind).csv)); \
+	else echo "map-$(kind): no planted DEF"; failed="$$failed map-$(kind)"; fi; ) \
+	$(call expect_failure,no-patch,$(SPARES_1_3_1_SELFTEST)/no-patch.log,^spares: FAIL cannot read the patch,$(call spares_check_1_3,$(SPARES_1_3_1_DEF),$(SPARES_1_3_1_SELFTEST)/missing.tcl,$(SPARES_1_3_START))); \
+	$(call expect_failure,no-start,$(SPARES_1_3_1_SELFTEST)/no-start.log,^spares: FAIL cannot read the start DEF,$(call spares_check_1_3,$(SPARES_1_3_1_DEF),$(SPARES_1_3_1_PATCHES),$(SPARES_1_3_1_SELFTEST)/missing.def)); \
+	$(call expect_failure,no-start-set,$(SPARES_1_3_1_SELFTEST)/no-start-set.log,^spares: FAIL SPARES_PATCH and SPARES_START_DEF go together,$(call spares_check_1_3,$(SPARES_1_3_1_DEF),$(SPARES_1_3_1_PATCHES),)); \
+	if [ -n "$$failed" ]; then echo "spares 1.3.1 self-test failed:$$failed"; exit 1; fi; \
+	echo "spares 1.3.1 self-test: every planted fault failed the check"
+
+# Spare map of the 1.3.1 top, each used spare marked with its function and
+# nets, from both patches
+spare-map-1-3-1: $(SPARES_1_3_1_MAP)
+
+$(eval $(call hash,spare_map_1_3_1,$(SPARES_1_3_1_DEF) $(SPARES_1_3_1_PATCHES) $(SPARES_BLOCK_LEF) flow/spares/patched_map.tcl $(LIB_ALLOWED)))
+$(SPARES_1_3_1_MAP): $(BUILD)/hash/spare_map_1_3_1.sha
+	@mkdir -p $(@D)
+	$(call spare_map_1_3_1,$(SPARES_1_3_1_DEF),$@) > $(@D)/spare_map_1_3_1.log 2>&1 || \
+	  { grep -v STA-1212 $(@D)/spare_map_1_3_1.log | tail -n 5; exit 1; }
+	@grep '^spare map:' $(@D)/spare_map_1_3_1.log
+
 endif

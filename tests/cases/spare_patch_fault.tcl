@@ -2,6 +2,10 @@
 # for the self-test of the spare check after a patch (FAULT_KIND, FAULT_OUT,
 # and FAULT_DEF with FAULT_BLOCK_LEF or FAULT_PATCH)
 #
+# A DEF patched twice holds the spares of both patches. FAULT_USED_BY then
+# names the later patch, and the DEF faults take only its spares as the used
+# ones, while a gate wired by either patch is still not free.
+#
 # On the DEF, which openroad reads:
 #   moved          the first used spare's first input that the patch names
 #                  moved onto the net of another used spare's input
@@ -123,6 +127,21 @@ foreach inst $spares {
 if {![llength $used]} {
   fail "no used spare in $::env(FAULT_DEF)"
 }
+set wired $used
+if {[info exists ::env(FAULT_USED_BY)] && $::env(FAULT_USED_BY) ne ""} {
+  set file [open $::env(FAULT_USED_BY)]
+  set named {}
+  foreach line [split [read $file] \n] {
+    if {[regexp {^\s*patch_connect\s+(spare_\S+)\s} $line -> name]} {
+      lappend named $name
+    }
+  }
+  close $file
+  set used [lmap inst $used { expr {[$inst getName] in $named ? $inst : [continue]} }]
+  if {![llength $used]} {
+    fail "no spare of $::env(FAULT_USED_BY) is used in $::env(FAULT_DEF)"
+  }
+}
 set first [lindex $used 0]
 
 switch -- $kind {
@@ -166,7 +185,7 @@ switch -- $kind {
     set gate ""
     foreach inst $spares {
       set master [$inst getMaster]
-      if {[cluster_of $inst] ne [cluster_of $first] || $inst in $used || [$master getType] ne "CORE" ||
+      if {[cluster_of $inst] ne [cluster_of $first] || $inst in $wired || [$master getType] ne "CORE" ||
           [regexp {^SDF} [$master getName]]} continue
       set gate $inst
       break
