@@ -63,4 +63,28 @@ $(ECO131_DIR)/6_final.v $(ECO131_DIR)/6_final.spef $(ECO131_DIR)/reports/spare_m
 
 final-eco-1-3-1: $(ECO131_DIR)/6_final.odb $(ECO131_DIR)/6_final.def
 
+# The patch's endpoint on sign-off's parasitics: the 1.3 top's, from a
+# parasitics run of its own, and the 1.3.1 top's, from its whole run, which
+# must have ended first. The 'before' half can run on its own.
+.PHONY: eco-1-3-1-signoff-timing eco-1-3-1-signoff-timing-before
+ECO131_SIGNOFF_OUT    := $(BUILD)/signoff/tme_top-1_3_1
+ECO131_BEFORE_SIGNOFF := $(BUILD)/signoff/tme_top-1_3-parasitics
+ECO131_SIGNOFF_JOBS   ?= 4
+ECO131_TIMING_THREADS ?= 4
+eco131_signoff_timing = ECO_PATCH=$(ECO131_PATCH_FILE) ECO_RELEASE=1_3_1 ECO_SIGNOFF_PARASITICS=$(1) ECO_TIMING_DB=$(2) \
+	ECO_TIMING_TAG=$(3) ECO_TIMING_LABEL="$(4)" \
+	LAYOUT_BUILD_DIR=$(ECO131_DIR) LAYOUT_HOOKS=$(LAYOUT_HOOKS) LAYOUT_LIB_DIR=$(LAYOUT_LIB_DIR) LAYOUT_CORNER=SS \
+	LAYOUT_NETLIST=$(ECO_SYNTH) LAYOUT_SDC=$(TOP_SDC) LAYOUT_BLOCKS="$(SPARES_TOP_BLOCKS)" \
+	$(LAYPNR) -threads $(ECO131_TIMING_THREADS) -no_splash -exit -log $(ECO131_DIR)/logs/6_timing_$(3).log $(TOP_FLOW)/metal_eco_signoff_timing.tcl
+
+eco-1-3-1-signoff-timing-before: $(ECO131_DIR)/6_final.odb $(ECO13_DIR)/6_final.odb
+	signoff run signoff/tme_top_1_3.toml --only parasitics --out $(ECO131_BEFORE_SIGNOFF) -j $(ECO131_SIGNOFF_JOBS) \
+	  | tee $(ECO131_BEFORE_SIGNOFF).log
+	tail -n 1 $(ECO131_BEFORE_SIGNOFF).log | grep -q '^SIGNOFF PARTIAL'
+	$(call eco131_signoff_timing,$(ECO131_BEFORE_SIGNOFF)/parasitics,$(ECO13_DIR)/6_final.odb,signoff_before,1.3 on sign-off's parasitics)
+
+eco-1-3-1-signoff-timing: eco-1-3-1-signoff-timing-before
+	$(call eco131_signoff_timing,$(ECO131_SIGNOFF_OUT)/parasitics,$(ECO131_DIR)/6_final.odb,signoff_after,1.3.1 on sign-off's parasitics)
+	cat $(ECO131_DIR)/reports/eco_1_3_1_timing_signoff_before.txt $(ECO131_DIR)/reports/eco_1_3_1_timing_signoff_after.txt
+
 endif
