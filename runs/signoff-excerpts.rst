@@ -198,3 +198,33 @@ Run r20-fix, partial runs on the fixed patch (commit fc56745)::
     PASS  slack        36 of 36 items passed, 1536 s
     PASS  corners      11 of 11 items passed, 1536 s
     SIGNOFF PARTIAL tme_top-1_3 (not signed off): 6 passed; open: frozen; not run: lock, design, bench, ...
+
+Run r21, the clean-checkout ``make signoff RECORD=1`` of commit e14e374,
+the top's run (the lock line shortened here: no lock lay beside the
+clone)::
+
+    N/A   lock         there is no [lock beside the clone], so nothing was compared
+    PASS  equiv        6 of 6 items passed, 84 s
+    PASS  rtl          6 of 6 items passed, 255 s
+    OPEN  frozen       11 of 12 items passed, 366 s
+            fail layer/M1: 100 changes: _07958_ (VIA12 new at 331.317 5.211), _07962_ (VIA12 new at 352.701 4.203), ... [open: tool: ...]
+    PASS  electrical   13 of 13 items passed, 1995 s
+    PASS  slack        36 of 36 items passed, 1996 s
+    PASS  ir           2 of 2 items passed, 3203 s
+    PASS  drc          3 of 3 items passed, 3700 s
+            note: the deck ran on 648 of the die's 3240 windows; --seed draws others
+    PASS  goals        9 of 9 items passed, 0 s
+    N/A   record       25 figures were written to runs/signoff.csv, not compared
+    SIGNOFF OPEN tme_top-1_3 (not signed off): 28 passed; open: frozen; not applicable: lock, antenna, rebuilt, faults, record
+
+the lock alone, afterwards, with the lock beside the clone::
+
+    PASS  lock         1 of 1 items passed, 0 s
+    SIGNOFF PARTIAL tme_top-1_3 (not signed off): 1 passed; not run: design, bench, ...
+
+and the script's summary::
+
+    tme_matcher_1_2: SIGNOFF PASS tme_matcher-1_2: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+    tme_top_1_3: SIGNOFF OPEN tme_top-1_3 (not signed off): 28 passed; open: frozen; not applicable: lock, antenna, rebuilt, faults, record
+    failed steps: signoff-top-1-3
+    58 passed, 1 failed

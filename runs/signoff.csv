@@ -160,3 +160,28 @@ tme_top-1_2,setup_slack_ns,0.053346
 tme_top-1_2,synth_cells,18947
 tme_top-1_2,timed_endpoints,43148
 tme_top-1_2,wire_length_um,1.02831e+06
+tme_top-1_3,bench_after_both_resets_rate_pct,100
+tme_top-1_3,bench_after_core_reset_rate_pct,100
+tme_top-1_3,bench_before_both_resets_rate_pct,100
+tme_top-1_3,bench_before_core_reset_rate_pct,100
+tme_top-1_3,bench_cycles,9584
+tme_top-1_3,bench_drain_one_matcher_pct,100
+tme_top-1_3,bench_drain_rate_pct,100
+tme_top-1_3,bench_drain_spread_pct,100
+tme_top-1_3,bench_hit_latency_cycles,9
+tme_top-1_3,bench_hit_rate_pct,100
+tme_top-1_3,bench_hit_rate_several_pct,100
+tme_top-1_3,bench_hit_rate_single_pct,100
+tme_top-1_3,cell_area_um2,6352.61
+tme_top-1_3,core_area_um2,319258
+tme_top-1_3,die_area_um2,319885
+tme_top-1_3,excepted_endpoints,492
+tme_top-1_3,exceptions,14
+tme_top-1_3,hold_slack_ns,0.009157
+tme_top-1_3,max_delays_ns,1.1428
+tme_top-1_3,period_ns,1.1428
+tme_top-1_3,power_mw,231.865
+tme_top-1_3,setup_slack_ns,0.053853
+tme_top-1_3,synth_cells,18988
+tme_top-1_3,timed_endpoints,43148
+tme_top-1_3,wire_length_um,1.0295e+06
