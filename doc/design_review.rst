@@ -418,7 +418,7 @@ from working reset cases through the 1.3 RTL at its ports.
        layout takes it as a metal-only patch of two spares in ``c47``.
      - ``reset_inject`` and ``reset_core`` on the 1.3.1 RTL, which fail on
        1.3's in ``make check-eco131-bench-selftest``, and sign-off's
-       equiv and rtl of tme_top-1_3_1 (p131)
+       equiv and rtl of tme_top-1_3_1 (r22)
    * - 29
      - The testbench's snapshot check accepted the emptied core's
        snapshot, which the interface specification forbids, so it passed

@@ -1038,6 +1038,60 @@ each spare that the patch used with its function and nets. The spares left
 free, and their reach, are in the specification's release 1.3 section.
 
 
+Release 1.3.1
+=============
+
+Release 1.3.1 is a second metal-only ECO, on the spares of release 1.3's
+top. It mends one defect of 1.3 and adds no function: a core reset now
+drops a core-bound message that the ring node took and the core had not
+landed, where 1.3 landed it once the reset ended. The chip takes it in
+place of 1.3 with no change to its floorplan, pins, base masks or timing
+budgets, and the matchers are 1.2's.
+
+What the chip sees
+------------------
+
+The module, ports, pins, pin order, outline, supply connections, clock
+tree, scan chains and matchers are those of 1.3 (and of 1.2). Two spares
+of ``c47`` are rewired and seven nets are routed again, and no cell is
+added, removed, resized or moved. A mask set for 1.3.1 reuses 1.3's masks
+of the base layers, M1, V7, M8, V8 and M9, and remakes the same twelve
+wiring masks as 1.3 did (V1 to V6 and M2 to M7): the new wiring lies on M2
+to M4, and the rerouted nets' old wiring leaves M5 to M7 (``make
+check-mask-list-1-3-1``, against the 1.3 GDS).
+
+.. table:: Files of build/handoff/tme_top_1_3_1 against 1.3's
+
+   ================================  ===========  ================================================
+   file                              against 1.3  why
+   ================================  ===========  ================================================
+   ``tme_top.gds``                   changed      the twelve wiring masks above
+   ``tme_top.lef``                   equal
+   ``tme_top_SS.lib``, TT, FF        changed      the port arcs follow the new extraction
+   ``tme_top.v``, ``tme_top.spef``   changed      2 spares rewired, 7 nets
+   ``tme_top.func.sdc``, shift       equal
+   ``tme_top.scan_chains.*``         equal        no flop was added or restitched
+   ``tme_top.audit.txt``             changed      the netlist's path
+   ``tme_top.spare_map.csv``         changed      the two ``c47`` NAND2s' use and nets
+   ``tme_top.mask_list.txt``         changed      the mask list against 1.3
+   ================================  ===========  ================================================
+
+What the host sees
+------------------
+
+The registers and rules are 1.3's, and ``REVISION`` still reads 0x0103, so
+software cannot tell 1.3.1 from 1.3 by it. One case changes. A
+core-side write (``THRESH_LO``, ``THRESH_HI``, ``INJECT`` or ``SNAPSHOT``)
+that the ring acknowledged in the last ring cycles before the node saw a
+core reset, and that the core had not landed, is dropped with the core's
+state. An ``INJECT`` so acknowledged arms nothing, and a ``SNAPSHOT``
+reports nothing, so ``STAT_*`` keep the last snapshot that landed. A
+threshold so written stays in ``THRESH_LO`` and ``THRESH_HI`` and reaches
+the core with the configuration after the reset. Software that resets the
+core re-issues an injection or a snapshot it still wants once the readies
+have risen.
+
+
 Known limits
 ============
 

@@ -1877,3 +1877,227 @@ them changes anything at the ports, so no test from the ports can catch
 them. The bound checkers catch all three in ``make
 check-checkers-selftest``, which plants them in the frozen RTL, whose clock
 gate and SRAM wrappers release 1.3 keeps unchanged.
+
+
+Release 1.3.1
+=============
+
+Release 1.3.1 mends one defect of release 1.3 and adds no function. A core
+reset cleared the core's end of the core-bound handshake but not the ring
+node's request, so a message that the node had taken just before the reset
+landed once the reset ended. An ``INJECT`` taken in the last ring cycles
+before the node saw the reset armed its injection in the emptied core, and
+a ``SNAPSHOT`` reported the emptied core over the snapshot that the host is
+promised to keep (interface specification, Resets and Core-bound and status
+channels). The same happened when the reset cleared the core's acknowledge
+less than a ring cycle after a landing, before a ring edge had sampled it,
+so that the message landed twice.
+
+The node now clears ``command_request_q`` whenever its synchronized
+``core_running`` is low, ahead of a new load. A message that the core has
+not landed when it enters reset is therefore dropped with the core's state.
+A threshold written that way is not lost, since it stays in the ring's
+``THRESH_LO`` and ``THRESH_HI`` and reaches the core with the configuration
+that the core asks for after its reset. A load that the synchronizers' skew
+lets through while ``core_running`` is still low is retried by the
+configuration request. The status handshake needs no change, because a
+snapshot that a ring reset interrupts may land afterwards (interface
+specification, Resets), and the core drops its own request in its reset.
+
+``REVISION`` still reads 0x0103, since the register gives the release's
+major and minor number and the fix adds no function. Software cannot tell
+1.3.1 from 1.3 by it.
+
+The function is release 1.3's patched copy with the 1.3.1 patch
+(eco/core_reset_command.patch) on top. The change is made on the routed
+1.3 top by the same stage as release 1.3's, on two spares that release 1.3
+left free. The matchers stay release 1.2's.
+
+The patch
+---------
+
+The request's D is an AOI21 of the synthesized 1.0 netlist (``_29132_``),
+whose B input is the ring reset and whose A pair holds the load and the
+request held until the acknowledge. The repair only has to force D low
+while ``core_running`` is low, so B takes the ring reset OR NOT
+``core_running``. The synchronizer's flop has only QN, and ``c47``, 24 um
+from the flop, has no free inverter or NOR2 left after release 1.3, so the
+OR is made from two NAND2s:
+
+.. table:: Spares that the 1.3.1 patch uses
+
+   =======  ===========================  ==========================  ====  ========  ============================
+   cluster  spare                        master                      Vt    use       output net
+   =======  ===========================  ==========================  ====  ========  ============================
+   c47      ``spare_c47_nand2xp5_sl0``   ``NAND2xp5_ASAP7_75t_SL``   SLVT  inverter  ``eco_1_3_1_core_running``
+   c47      ``spare_c47_nand2xp5_r0``    ``NAND2xp5_ASAP7_75t_R``    RVT   NAND2     ``eco_1_3_1_request_clear``
+   =======  ===========================  ==========================  ====  ========  ============================
+
+The inverter's two inputs are joined on the QN net of
+``u_ring_node.u_core_running_sync.second_stage``. The NAND2 takes it and
+the ring reset synchronizer's QN as buffered by ``load_slew27763``, which
+is NOT ring reset, and its output replaces the ring reset at
+``_29132_``'s B. The patch is flow/tme_top/patch_1_3_1.tcl.
+
+Wiring and masks
+----------------
+
+The stage is release 1.3's (flow/tme_top/metal_eco.tcl,
+metal_eco_route.tcl, metal_eco_final.tcl and splice_def.py), run from the
+routed 1.3 top with the 1.3.1 patch. Seven nets are routed, on M2 to M4:
+the two new nets, the synchronizer's QN net and the buffered NOT ring
+reset, which each gain an input, the buffered ring reset, which loses
+``_29132_``'s B, and the two tie nets of ``c47``, which lose the spares'
+inputs. Every other net
+keeps 1.3's wiring, which the splice checks line for line (41,384 nets).
+The route needs no keep-out, and the final check of the whole design with
+the wiring regular found no violation.
+
+The router reroutes each of those nets whole, so the old wiring of the
+rerouted nets leaves M5 to M7 where it reached them, and the same twelve masks change as in release 1.3 (``make
+check-mask-list-1-3-1``, against the 1.3 GDS): V1, M2, V2, M3, V3 and M4
+with shapes added and removed, and V4, M5, V5, M6, V6 and M7 with shapes
+removed only. M1's shapes differ where the new VIA12s' enclosures land on
+cell pins, and its mask, the merged geometry, is equal. The base layers,
+V7, M8, V8, M9 and every layer of the matchers are equal.
+
+Targets
+-------
+
+========================  ===========  ==========================================================
+figure                    target       reason
+========================  ===========  ==========================================================
+``cells_added``           0            a metal-only change adds no cell
+``cells_removed``         0            ``_29132_``'s old B net keeps its other loads
+``cells_resized``         0            no master changes
+``cells_moved``           0            every cell keeps its site
+``nets_rerouted``         <= 7         2 new nets, 2 that gain an input, 1 that loses one and
+                                       2 tie nets that lose the spares' inputs
+========================  ===========  ==========================================================
+
+Sign-off's configuration ``tme_top-1_3_1`` is ``tme_top-1_3``'s with the
+routed 1.3 top as the frozen start and these targets, and with equiv
+against the synthesis of the 1.3.1 top on the 1.2 matcher's views and rtl
+against the 1.3.1 RTL.
+
+Spares left free
+----------------
+
+The two releases together use 43 of the top's 1,100 spares, and 1,057 are
+free (``make check-spares-1-3-1``, which checks 1.3's and 1.3.1's patches
+together against the 1.2 DEF). 45 of the 50 clusters are complete, and the
+reach to a complete cluster is still 89.9 um, reported and not bound. Only
+the NAND2s' reach changes, since ``c47`` no longer has one free: 46 RVT
+NAND2s are free at a worst reach of 90.3 um (60.3 um in 1.3) and 46 SLVT
+ones at 90.5 um (67.9 um). The next change at the ring node finds most
+gate types about 90 um away.
+
+Timing
+------
+
+The request's D is the only endpoint whose fan-in changes. It is on the
+10 ns ring clock, so its setup is large either way. The new B path starts
+at the two synchronizers next to the ring node instead of the ring reset's
+buffer 110 um south, so setup grows by about 100 ps. Hold hardly
+moves:
+
+.. table:: Slack of the request's D, in ps (runs r22 and r21)
+
+   ===============  ==============  ==============  ==============  ==============
+   check            flow, 1.3       flow, 1.3.1     sign-off, 1.3   sign-off, 1.3.1
+   ===============  ==============  ==============  ==============  ==============
+   setup at SS      +9,472.0        +9,569.2        +9,470.5        +9,583.7
+   hold at FF       +64.9           +64.5           +62.8           +62.6
+   ===============  ==============  ==============  ==============  ==============
+
+The design's worst slacks are those of release 1.3, setup +53.9 ps and
+hold +9.2 ps on sign-off's parasitics (run r22).
+
+Tests
+-----
+
+The repair is tested by a new run of the top testbench and by the
+restored snapshot check of ``reset_core``. Their code is in the 1.3.1
+patch. ``reset_inject`` runs behind ``reset_core`` through ``+next``, so
+sign-off still has twelve runs.
+
+.. table:: Release 1.3.1 tests of the top testbench
+
+   ====================  ==============================================================
+   test                  checks
+   ====================  ==============================================================
+   ``reset_inject``      an ``INJECT`` of each list and of both, with ``rst_n``
+                         falling for its minimum in half ring cycles from 3.5 before
+                         to 3.5 after the header (45 resets), then 18 resets in
+                         ``clk`` steps from 16 ns after the header, across the
+                         landing. After each reset every matcher takes a header and
+                         a receive of different keys, then the receive for the header
+                         and the header for the receive, and every completion must be
+                         the model's: a parity completion means that an injection
+                         acted after the reset. A write whose header comes before
+                         ``rst_n`` falls must be taken, and one that reaches the node
+                         three ring cycles into the reset must be refused
+   ``reset_core``        the snapshot sweep runs from three ring cycles before the
+                         header to seven after it (14 resets), and ``STAT_*`` must
+                         hold the last snapshot or the one asked for. If the last
+                         snapshot reads zero, as an emptied core does, a fresh one is
+                         taken first, so that the two can be told apart
+   ====================  ==============================================================
+
+Five of the 18 ``clk`` steps clear the core's acknowledge with no
+``ring_clk`` edge inside it (steps 8 to 12, ``rst_n`` 25.1 to 29.7 ns after
+the header, an acknowledge of 1.1 to 5.7 ns). That was measured once by
+looking inside the design in a throw-away run, since the testbench drives
+and reads only ports and also runs on the netlists. From the ports a second
+landing of an ``INJECT`` looks like one late landing, so the test asks that
+the message never acts after the reset.
+
+``make check-eco131-bench`` runs both tests on the 1.3.1 copy and requires
+their summary lines, for example::
+
+    INJECT around reset: 45 core resets, 34 writes taken, 11 refused, 0 with an injection after the reset
+    INJECT landing in reset: 18 core resets in clk steps from 16.0 ns after the header, 18 writes taken, 0 with an injection after the reset
+    snapshot in reset: 14 core resets around a SNAPSHOT write, STAT kept the last snapshot 10 times, the one asked for 4 times and the emptied core's 0 times
+
+``make check-eco131-bench-selftest`` checks that release 1.3's RTL differs
+from the 1.3.1 copy only in ``tme_ring_node``, runs both tests on it with
+every error reported, and requires each listed message and no other. It
+then shows the pass check refusing a good 1.3.1 log without its exit
+status, ``BENCH PASS``, run line or any summary line.
+
+.. table:: Errors of release 1.3's RTL under the 1.3.1 tests (simulator, seed 1)
+
+   ================  =====  ==============================================================
+   test              count  error
+   ================  =====  ==============================================================
+   ``reset_core``    7      ``STAT_*`` read the emptied core's zeros, with the reset 1.5,
+                            1.0 or 0.5 ring cycles before the header, or 0, 1, 2 or 3
+                            after it
+   ``reset_inject``  30     every entry stored after the reset came back as a parity
+                            error (8 PRQ and 8 UMQ for 0x0003, 8 PRQ for 0x0001, 8 UMQ
+                            for 0x0002), offsets 1.5 before to 3.0 after the header
+   ``reset_inject``  13     the same for 0x0003 at ``clk`` steps 0 to 12, five of them
+                            with the acknowledge cut short
+   ================  =====  ==============================================================
+
+Sign-off's function checks of ``tme_top-1_3_1`` (lock, design, bench,
+mutants and coverage, run r22 on three jobs) passed, with SIGNOFF PARTIAL
+as the verdict of a partial run.
+
+.. table:: Function checks of release 1.3.1 (run r22)
+
+   =========================  ===========================  ==========================
+   check                      result                       release 1.3 (f13)
+   =========================  ===========================  ==========================
+   bench                      12 runs passed               12 runs passed
+   coverage, lines            914 of 914                   912 of 912
+   coverage, branches         352 of 352                   351 of 351
+   mutants, all modules       27 of 30 (90%)               27 of 30 (90%)
+   mutants, control logic     20 of 20 (100%)              20 of 20 (100%)
+   =========================  ===========================  ==========================
+
+None of the 50 mutants that sign-off drew lies in the new clear term, so
+release 1.3's RTL in the self-test is the check aimed at it. The three
+survivors are those of releases 1.2 and 1.3 (a clock gate's test enable
+stuck at 1 and an SRAM address bit inverted at two SRAMs), which no test
+from the ports can catch and the bound checkers catch.
