@@ -2011,7 +2011,11 @@ moves:
    ===============  ==============  ==============  ==============  ==============
 
 The design's worst slacks are those of release 1.3, setup +53.9 ps and
-hold +9.2 ps on sign-off's parasitics (run r22).
+hold +9.2 ps on sign-off's parasitics (runs r22 and r23). The whole
+sign-off of ``tme_top-1_3_1`` (run r23) gave the same IR drop (1.455% on
+VDD, 1.353% on VSS) and power (231.9 mW) as 1.3, no DRC marker beyond a
+stock block's in its 648 windows, and checked 13 of the 19 windows that
+hold the patch's wiring.
 
 Tests
 -----

@@ -8,8 +8,9 @@ The DRC column is the router's own count up to r08; from r09 on it is the
 sign-off command's count of markers beyond a stock block's.
 runs/signoff.csv is the sign-off command's record of the last recorded
 whole run of each configuration (the 1.0 levels and the 1.1 top from r17,
-the 1.2 levels from r19, which wrote the same figures as r18, and the 1.3
-top from r21); the command writes it with ``--record``.
+the 1.2 levels from r19, which wrote the same figures as r18, the 1.3
+top from r21 and the 1.3.1 top from r23); the command writes it with
+``--record``.
 
 .. table::
 
@@ -61,6 +62,9 @@ top from r21); the command writes it with ``--record``.
    r21   both           flat timing, 1.3 top          +6.5       0        +10.3   \-        \-     flat timing PASS
    r22   tme_top_1_3_1  metal ECO, partial sign-off  +53.9      0        +9.2    0         \-     7 nets, frozen OPEN (tool)
    r22   both           flat timing, 1.3.1 top        +6.5       0        +10.3   \-        \-     flat timing PASS
+   r23   tme_matcher    clean checkout, sign-off      +14.2      0        +13.3   0         0      1.2 matcher, SIGNOFF PASS
+   r23   tme_top_1_3_1  clean checkout, sign-off      +53.9      0        +9.2    0         0      7 nets, SIGNOFF OPEN (tool)
+   r23   both           flat timing, 1.3.1 top        +6.5       0        +10.3   \-        \-     flat timing PASS
    ====  =============  ===========================  =========  =======  ======  ========  =====  ==========================
 
 The pictures tme_matcher_place.png, tme_top_place.png,

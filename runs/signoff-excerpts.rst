@@ -228,3 +228,27 @@ and the script's summary::
     tme_top_1_3: SIGNOFF OPEN tme_top-1_3 (not signed off): 28 passed; open: frozen; not applicable: lock, antenna, rebuilt, faults, record
     failed steps: signoff-top-1-3
     58 passed, 1 failed
+
+Run r23, the clean-checkout ``make signoff RECORD=1`` of commit 5fb83ba,
+the top's run::
+
+    PASS  lock         1 of 1 items passed, 0 s
+    PASS  equiv        6 of 6 items passed, 71 s
+    PASS  rtl          6 of 6 items passed, 98 s
+    OPEN  frozen       11 of 12 items passed, 388 s
+            fail layer/M1: 7 changes: _09774_ (VIA12 new at 360.099 397.359), eco_1_3_1_core_running (VIA12 new at 351.513 412.713), ... [open: tool: ...]
+    PASS  ir           2 of 2 items passed, 3322 s
+    PASS  electrical   13 of 13 items passed, 3481 s
+    PASS  slack        36 of 36 items passed, 3482 s
+    PASS  drc          3 of 3 items passed, 3795 s
+            note: the deck ran on 648 of the die's 3240 windows; --seed draws others
+    PASS  goals        9 of 9 items passed, 0 s
+    N/A   record       25 figures were written to runs/signoff.csv, not compared
+    SIGNOFF OPEN tme_top-1_3_1 (not signed off): 29 passed; open: frozen; not applicable: antenna, rebuilt, faults, record
+
+and the script's summary::
+
+    tme_matcher_1_2: SIGNOFF PASS tme_matcher-1_2: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    tme_top_1_3_1: SIGNOFF OPEN tme_top-1_3_1 (not signed off): 29 passed; open: frozen; not applicable: antenna, rebuilt, faults, record
+    failed steps: signoff-top-1-3-1
+    57 passed, 1 failed

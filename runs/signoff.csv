@@ -185,3 +185,28 @@ tme_top-1_3,setup_slack_ns,0.053853
 tme_top-1_3,synth_cells,18988
 tme_top-1_3,timed_endpoints,43148
 tme_top-1_3,wire_length_um,1.0295e+06
+tme_top-1_3_1,bench_after_both_resets_rate_pct,100
+tme_top-1_3_1,bench_after_core_reset_rate_pct,100
+tme_top-1_3_1,bench_before_both_resets_rate_pct,100
+tme_top-1_3_1,bench_before_core_reset_rate_pct,100
+tme_top-1_3_1,bench_cycles,9584
+tme_top-1_3_1,bench_drain_one_matcher_pct,100
+tme_top-1_3_1,bench_drain_rate_pct,100
+tme_top-1_3_1,bench_drain_spread_pct,100
+tme_top-1_3_1,bench_hit_latency_cycles,9
+tme_top-1_3_1,bench_hit_rate_pct,100
+tme_top-1_3_1,bench_hit_rate_several_pct,100
+tme_top-1_3_1,bench_hit_rate_single_pct,100
+tme_top-1_3_1,cell_area_um2,6352.61
+tme_top-1_3_1,core_area_um2,319258
+tme_top-1_3_1,die_area_um2,319885
+tme_top-1_3_1,excepted_endpoints,492
+tme_top-1_3_1,exceptions,14
+tme_top-1_3_1,hold_slack_ns,0.009157
+tme_top-1_3_1,max_delays_ns,1.1428
+tme_top-1_3_1,period_ns,1.1428
+tme_top-1_3_1,power_mw,231.865
+tme_top-1_3_1,setup_slack_ns,0.053853
+tme_top-1_3_1,synth_cells,18976
+tme_top-1_3_1,timed_endpoints,43148
+tme_top-1_3_1,wire_length_um,1.02953e+06
